@@ -137,3 +137,23 @@ proc check_supplies {stage {unplaced 0}} {
   }
   utl::report "$stage: every supply pin is connected"
 }
+
+# ============================================================================
+# Slack
+# ============================================================================
+
+# Worst setup and hold slack and setup TNS at each corner, into the log and
+# REPORTS_DIR/STAGE_slack.rpt. A report only: the stage goes on.
+proc report_stage_slack {stage} {
+  set report [open $::env(REPORTS_DIR)/${stage}_slack.rpt w]
+  foreach corner {slow fast} {
+    set setup [worst_slack -max -corner $corner]
+    set hold  [worst_slack -min -corner $corner]
+    set tns   [total_negative_slack -max -corner $corner]
+    set line [format "%s %-4s setup %8.1f ps  TNS %10.1f ps  hold %8.1f ps" \
+                $stage $corner $setup $tns $hold]
+    puts $report $line
+    utl::report $line
+  }
+  close $report
+}

@@ -42,7 +42,7 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Clock wires are estimated with M5's resistance, and M8 and M9 get the
+# Wires of clock nets are estimated with M5's resistance, and M8 and M9 get the
 # extraction rules' values so that the drop analysis can run.
 export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
@@ -64,7 +64,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # Outline, pins, macros and grid
 export FLOORPLAN_UTILIZATION = 52
 export PIN_REVISION         ?= a
-export PRE_FLOORPLAN_TCL     = flow/outline.tcl
+export PRE_FLOORPLAN_TCL     = flow/pre_floorplan.tcl
 export FOOTPRINT_TCL         = flow/pins_rev$(PIN_REVISION).tcl
 export POST_FLOORPLAN_TCL    = flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL   = flow/floorplan.tcl
@@ -88,6 +88,7 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/post_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # ============================================================================
@@ -99,5 +100,17 @@ export HOLD_SLACK_MARGIN      = 10
 # Port budgets follow the built tree, so the SDC is read again after it and
 # repair runs from the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
 export LCO_SDC_FILE           = flow/l3_lco.sdc
+
+# The tree is built of LVT buffers, the first flavour.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export POST_GLOBAL_ROUTE_TCL  = flow/post_global_route.tcl
+export SKIP_REPORT_METRICS    = 1
+

@@ -29,52 +29,88 @@ FLOW_ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_ORFS)/Makefile \
                  VERILOG_FILES="$(FLOW_RTL)" \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-FLOW_FLOORPLAN_FILES = flow/config.mk flow/parasitics.tcl flow/checks.tcl \
-                       flow/outline.tcl flow/post_floorplan.tcl \
-                       flow/pins_rev$(FLOW_REVISION).tcl \
-                       flow/floorplan.tcl flow/post_macro_place.tcl flow/way_cells.tcl \
-                       flow/pdn.tcl flow/post_pdn.tcl
-
-FLOW_PLACE_FILES     = flow/post_global_place.tcl
-
-.PHONY: synth floorplan place pins flow-check flow-check-cases flow-image
+.PHONY: synth floorplan place cts grt route final gds pins flow-check flow-check-cases flow-image FORCE
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-# Each stage reruns whole once any of its inputs changed. A changed SDC
-# reruns only the step that reads it into the netlist database.
+# A stage reruns when the content of its own inputs changes, or when the stage
+# before it ran again. Each stage's inputs are summed into a stamp that keeps
+# its date while their content stays the same, so that a checkout laid anew
+# over an old build folder reruns nothing. The stamp also holds the section
+# of config.mk that the stage reads.
+FLOW_SECTION = sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk
+
+# $(1) stage, $(2) files, $(3) first and last config.mk section headings
+define flow_stamp
+$(FLOW_RESULTS)/$(1).stamp: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) /dev/null; $(call FLOW_SECTION,$(word 1,$(3)),$(word 2,$(3))); \
+	   echo "threads $(FLOW_THREADS) revision $(FLOW_REVISION) dont_use $(FLOW_DONT_USE)"; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+FORCE:
+
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_INCLUDES),Sources Floorplan))
+$(eval $(call flow_stamp,synth_sdc,flow/l3_lco.sdc,Sources Floorplan))
+$(eval $(call flow_stamp,floorplan,flow/parasitics.tcl flow/checks.tcl flow/scan.tcl \
+  flow/pre_floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/pins_rev$(FLOW_REVISION).tcl \
+  flow/floorplan.tcl flow/post_macro_place.tcl flow/way_cells.tcl flow/pdn.tcl flow/post_pdn.tcl,Floorplan Placement))
+$(eval $(call flow_stamp,place,flow/scan.tcl flow/post_place_skip_io.tcl flow/post_global_place.tcl,Placement Clock))
+$(eval $(call flow_stamp,cts,flow/macro_clock.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/l3_lco.sdc,Clock Routing))
+$(eval $(call flow_stamp,route,flow/post_global_route.tcl,Routing Finishing))
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-# Synthesis reruns only when the settings ahead of the floorplan section
-# change; the stamp keeps its old date while their text stays the same.
-FLOW_SYNTH_SETTINGS = $(FLOW_RESULTS)/synth_settings.mk
-
-$(FLOW_SYNTH_SETTINGS): flow/config.mk
-	@mkdir -p $(@D)
-	@sed '/^# Floorplan$$/,$$d' flow/config.mk > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RTL) $(FLOW_INCLUDES) $(FLOW_SYNTH_SETTINGS)
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/synth.stamp
 	$(FLOW_ORFS_MAKE) do-yosys-canonicalize
 	$(FLOW_ORFS_MAKE) do-yosys
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v flow/l3_lco.sdc
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/synth_sdc.stamp
 	cp flow/l3_lco.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS_MAKE) do-1_synth
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_FILES)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/floorplan.stamp
 	$(FLOW_ORFS_MAKE) do-floorplan
 
+# Global placement, with the scan chains stitched on its first pass
 place: $(FLOW_PLACED)
 
-$(FLOW_PLACED): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_FILES)
+$(FLOW_PLACED): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/place.stamp
 	$(FLOW_ORFS_MAKE) do-3_1_place_gp_skip_io
 	$(FLOW_ORFS_MAKE) do-3_2_place_iop
 	$(FLOW_ORFS_MAKE) do-3_3_place_gp
+
+# Repair, legalization and the clock tree
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) $(FLOW_RESULTS)/cts.stamp
+	$(FLOW_ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(FLOW_ORFS_MAKE) do-4_1_cts do-4_cts
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.stamp
+	$(FLOW_ORFS_MAKE) do-5_1_grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS_MAKE) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ORFS_MAKE) do-gds
 
 # ============================================================================
 # Pin files
