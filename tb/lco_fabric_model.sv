@@ -36,6 +36,8 @@ class lco_fabric_model;
   int hint_gap;
   int peer_hint [16];
   bit hint_from_own;
+  bit hints_paused;
+  bit hint_junk;
 
   // ==========================================================================
   // State
@@ -129,6 +131,8 @@ class lco_fabric_model;
     beat_gap_percent = 0;
     hint_gap         = 4;
     hint_from_own    = 1'b0;
+    hints_paused     = 1'b0;
+    hint_junk        = 1'b0;
     rx_turn          = 0;
     hint_timer       = 0;
     hint_next        = 0;
@@ -513,6 +517,11 @@ class lco_fabric_model;
     vif.south_lco_rx_beat   = 2'(lco_random::next());
   endfunction
 
+  function void drive_hint_junk();
+    vif.south_hint_in_region = 4'(lco_random::next());
+    vif.south_hint_in_level  = 2'(lco_random::next());
+  endfunction
+
   function void step();
     int cls;
     int chosen;
@@ -563,10 +572,12 @@ class lco_fabric_model;
     if (junk) drive_junk();
     else if (chosen >= 0) send_rx(chosen);
 
-    // capacity hints from peers, one per hint_gap cycles
+    // capacity hints from peers, one per hint_gap cycles; region and level
+    // carry noise between hints when hint_junk is set
     vif.south_hint_in_valid = 1'b0;
+    if (hint_junk) drive_hint_junk();
     hint_timer = hint_timer + 1;
-    if (active && (hint_urgent.size() > 0 || hint_timer >= hint_gap)) begin
+    if (active && !hints_paused && (hint_urgent.size() > 0 || hint_timer >= hint_gap)) begin
       if (hint_urgent.size() > 0) begin
         peer = hint_urgent.pop_front();
       end else begin

@@ -1853,6 +1853,16 @@ class lco_ref_model;
     dir_seed[set][way] = seed;
   endfunction
 
+  // Directed tests that pause the model drop the castout-in records they made
+  function void forget_inbound(input int key);
+    logic [38:0] addr;
+    if (!inbound.exists(key)) return;
+    addr = inbound[key].addr;
+    inbound.delete(key);
+    if (inbound_of.exists(addr)) inbound_of.delete(addr);
+    set_users[set_of(addr)]--;
+  endfunction
+
   // ==========================================================================
   // Quiet check
   // ==========================================================================

@@ -21,8 +21,9 @@ class lco_run_pairs;
   // know the grant order of two operations in flight, so each pair is checked
   // here against the outcomes of both orders, with the model paused.
 
-  localparam int WAY_A = 4;
-  localparam int WAY_B = 9;
+  localparam int WAY_A     = 4;
+  localparam int WAY_B     = 9;
+  localparam int WAY_EVICT = 0;
 
   int next_set;
   int order_seen [string];
@@ -444,6 +445,173 @@ class lco_run_pairs;
   endtask
 
   // ==========================================================================
+  // A line placed, then evicted from the same way
+  // ==========================================================================
+
+  // The second INSTALL into a one-way set evicts the line the first placed,
+  // whose tag it reads from the pending write. The castout must name that
+  // line. Bit 27 of the line address is 0, so that a stray 1 shows.
+  task automatic install_then_evict(input int distance);
+    int          set;
+    logic [38:0] first;
+    logic [38:0] line;
+    int unsigned seed;
+    int          id [2];
+    int          start;
+    int          others;
+    set   = fresh_set();
+    first = env.new_line(set);
+    first[27] = 1'b0;
+    line  = env.new_line(set);
+    seed  = env.new_seed();
+    pair_begin();
+    start = env.vif.cycle + 6;
+    id[0] = env.core.issue(CMD_INSTALL, first, 4'(COH_M), env.new_seed(), start);
+    id[1] = env.core.issue(CMD_INSTALL, line, 4'(COH_E), seed, start + distance);
+    pair_end();
+    check_distance(-1, id[0], 0, start);
+    check_distance(-1, id[1], 0, start + distance);
+    others = 0;
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= pair_start && env.fabric.tx_log[i].msg.cls == 2'(CLS_REQ) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(REQ_CO_REQ) && set_of(env.fabric.tx_log[i].msg.addr) == set &&
+          env.fabric.tx_log[i].msg.addr != first) others++;
+    end
+    env.expect_true(env.core.result[id[0]] == RES_INSTALLED && env.core.result[id[1]] == RES_INSTALLED &&
+                    env.core.result_way[id[1]] == WAY_EVICT,
+                    $sformatf("INSTALL then INSTALL at %0d into one way answered %s and %s way %0d", distance,
+                              core_result_name(env.core.result[id[0]]), core_result_name(env.core.result[id[1]]),
+                              env.core.result_way[id[1]]));
+    env.expect_true(requests_since(first, pair_start) == 1 && others == 0,
+                    $sformatf("castout of %h at distance %0d: %0d requests for it, %0d for other lines of the set",
+                              first, distance, requests_since(first, pair_start), others));
+    env.model.force_way(set, WAY_EVICT, 4'(COH_E), tag_of(line), seed);
+    env.array.core_write(set, WAY_EVICT, seed);
+    pair_resume();
+  endtask
+
+  // ==========================================================================
+  // Pseudo-LRU victims
+  // ==========================================================================
+
+  // Ways 0 and 2 are disabled, so some walks meet a node that points at no
+  // candidate. Castouts in are installed after a PROBE of another set of
+  // the same LRU macro, whose tree is all zeros.
+  localparam int          LRU_SET   = 1600;
+  localparam int          LRU_OTHER = 1604;
+  localparam logic [15:0] LRU_OFF   = 16'h0005;
+
+  logic [14:0] tree;
+  logic [38:0] tree_line [16];
+
+  // Every node on the way's path points away from it
+  function void touch(input int way);
+    for (int depth = 0; depth < 4; depth++) begin
+      tree[(1 << depth) - 1 + (way >> (4 - depth))] = ((way >> (3 - depth)) & 1) == 0;
+    end
+  endfunction
+
+  // Victim by the rules of Design Specification section 5.4, every way of
+  // the set without a pending read or install
+  function int victim_of(input logic [15:0] candidates);
+    int  node;
+    int  low;
+    int  size;
+    bit  lower_any;
+    bit  upper_any;
+    bit  upper;
+    for (int way = 0; way < 16; way++) begin
+      if (candidates[way] && tree_line[way] == 39'd0) return way;
+    end
+    node = 0;
+    low  = 0;
+    size = 16;
+    for (int depth = 0; depth < 4; depth++) begin
+      size      = size / 2;
+      lower_any = (candidates & (16'((32'd1 << size) - 1) << low)) != 16'd0;
+      upper_any = (candidates & (16'((32'd1 << size) - 1) << (low + size))) != 16'd0;
+      upper     = lower_any && upper_any ? tree[node] : upper_any;
+      node      = 2 * node + 1 + int'(upper);
+      low       = low + (upper ? size : 0);
+    end
+    return low;
+  endfunction
+
+  task automatic lru_install();
+    logic [38:0] line;
+    int          expected;
+    int          way;
+    line     = env.new_line(LRU_SET);
+    expected = victim_of(~LRU_OFF);
+    env.install(line, 4'(COH_E), way);
+    env.expect_true(way == expected, $sformatf("INSTALL chose way %0d, the pseudo-LRU gives way %0d (tree %h)",
+                                               way, expected, tree));
+    touch(way);
+    tree_line[way] = line;
+  endtask
+
+  task automatic lru_read(input int way);
+    int         result;
+    int         hit_way;
+    logic [3:0] state;
+    env.core_op(CMD_READ, tree_line[way], 4'd0, result, hit_way, state);
+    touch(way);
+  endtask
+
+  task automatic lru_castout_in();
+    logic [38:0] line;
+    int unsigned seed;
+    int          expected;
+    int          way;
+    int          result;
+    int          hit_way;
+    logic [3:0]  state;
+    line     = env.new_line(LRU_SET);
+    seed     = env.new_seed();
+    expected = victim_of(~LRU_OFF);
+    env.core_op(CMD_PROBE, env.new_line(LRU_OTHER), 4'd0, result, hit_way, state);
+    void'(env.fabric.inbound_send(2, line, 4'(COH_E), 4'(COH_E), seed, 4, 1'b0));
+    env.wait_quiet("castout in", 3000);
+    way = -1;
+    foreach (env.array.install_log[i]) begin
+      if (env.array.install_log[i].set == LRU_SET && env.array.install_log[i].data == beat_data(seed, 0)) way = env.array.install_log[i].way;
+    end
+    env.expect_true(way == expected, $sformatf("castout in installed in way %0d, the pseudo-LRU gives way %0d (tree %h)",
+                                               way, expected, tree));
+    touch(way);
+    tree_line[way] = line;
+  endtask
+
+  task automatic lru_victims();
+    int reads [4];
+    env.begin_case("pairs.lru_victims");
+    env.configure(1'b0, 1'b1, 16'hFFFF);
+    env.write_register(3, 32'(LRU_OFF));
+    tree = '0;
+    foreach (tree_line[w]) tree_line[w] = 39'd0;
+    for (int i = 0; i < 14; i++) lru_install();
+    lru_install();
+    reads = '{3, 1, 5, 9};
+    foreach (reads[i]) lru_read(reads[i]);
+    lru_install();
+    lru_castout_in();
+    for (int i = 0; i < 12; i++) lru_step(i);
+    env.write_register(3, 32'd0);
+    env.configure(1'b0, 1'b0, 16'hFFFF);
+    env.end_case("victims follow the tree around disabled ways");
+  endtask
+
+  // A hit on a random enabled way, then an install or a castout in
+  task automatic lru_step(input int index);
+    int way;
+    way = lco_random::range(0, 15);
+    while (LRU_OFF[way]) way = lco_random::range(0, 15);
+    lru_read(way);
+    if (index % 3 == 2) lru_castout_in();
+    else lru_install();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -491,6 +659,14 @@ class lco_run_pairs;
 
     install_victim_read_order();
     env.write_register(3, 32'd0);
+
+    env.begin_case("pairs.install_then_evict");
+    env.write_register(3, ~(32'd1 << WAY_EVICT));
+    for (int d = 1; d <= 6; d++) install_then_evict(d);
+    env.write_register(3, 32'd0);
+    env.end_case("distances 1 to 6, the castout names the placed line");
+
+    lru_victims();
     foreach (order_seen[key]) $display("pair order: %s", key);
   endtask
 

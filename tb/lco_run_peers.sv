@@ -198,6 +198,290 @@ class lco_run_peers;
   endtask
 
   // ==========================================================================
+  // Scores and history counts
+  // ==========================================================================
+
+  // Hints of at most two peers, every other peer at 0
+  task automatic two_hints(input int first, input int first_level, input int second, input int second_level);
+    int level [16];
+    level = '{default: 0};
+    if (first >= 0) level[first] = first_level;
+    if (second >= 0) level[second] = second_level;
+    hints(level);
+  endtask
+
+  // Refusals of modified lines bring a peer's history count to 0.
+  task automatic history_to_zero(input int peer);
+    int target;
+    two_hints(peer, 3, -1, 0);
+    env.fabric.accept_percent[peer] = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (env.model.history[peer] > 0) castout_one(4'(COH_M), target);
+    end
+    env.fabric.accept_percent[peer] = 100;
+    env.expect_true(env.model.history[peer] == 0, $sformatf("bench: history of peer %0d not brought to 0", peer));
+  endtask
+
+  // One castout that must go to the given target
+  task automatic castout_to(input logic [3:0] state, input int expected, input string why);
+    int target;
+    castout_one(state, target);
+    env.expect_true(target == expected, $sformatf("castout went to %0d; %s", target, why));
+  endtask
+
+  // Accepted castouts to one peer alone
+  task automatic accepted_castouts(input int peer, input int count);
+    two_hints(peer, 3, -1, 0);
+    for (int i = 0; i < count; i++) castout_to(4'(COH_E), peer, "only that peer has a hint");
+  endtask
+
+  task automatic tied_castout_zero_two(output int target);
+    castout_one(4'(COH_E), target);
+    env.expect_true(target == 0 || target == 2, $sformatf("castout went to %0d with peers 0 and 2 tied", target));
+  endtask
+
+  // Peers 0 and 2 climb from 0, peer 0 by one ACCEPT more than saturation
+  // needs. Tied at 3 + 3 they must then alternate, which a count that
+  // wrapped or never rose would break. Peer 6 at level 1 and history 3
+  // must then lose to peer 2 at level 2 and history 3.
+  task automatic history_counts();
+    int target;
+    int previous;
+    int changes;
+    env.begin_case("peers.history_counts");
+    history_to_zero(0);
+    history_to_zero(2);
+    history_to_zero(6);
+    accepted_castouts(0, 4);
+    accepted_castouts(2, 3);
+    accepted_castouts(6, 3);
+
+    two_hints(0, 3, 2, 3);
+    previous = -1;
+    changes  = 0;
+    for (int i = 0; i < 4; i++) begin
+      tied_castout_zero_two(target);
+      if (previous >= 0 && target != previous) changes++;
+      previous = target;
+    end
+    env.expect_true(changes == 3, $sformatf("peers 0 and 2 at history 3 did not alternate (%0d changes in four castouts)",
+                                            changes));
+
+    two_hints(6, 1, 2, 2);
+    for (int i = 0; i < 2; i++) castout_to(4'(COH_E), 2, "peer 2 scores 5, peer 6 scores 4");
+    env.end_case("history raised by ACCEPT, lowered by REFUSE, saturating at 0 and 3");
+  endtask
+
+  // Region and level carry noise whenever south_hint_in_valid is low.
+  task automatic hint_fields();
+    env.begin_case("peers.hint_fields_without_valid");
+    two_hints(3, 3, -1, 0);
+    env.fabric.hint_junk = 1'b1;
+    env.settle();
+    for (int i = 0; i < 4; i++) castout_to(4'(COH_M), 3, "only peer 3 sent a hint above 0");
+    env.fabric.hint_junk = 1'b0;
+    env.end_case("hint region and level are read only with valid");
+  endtask
+
+  // ==========================================================================
+  // Every way disabled
+  // ==========================================================================
+
+  // The model does not follow lines that find no usable way, so these cases
+  // pause it and judge the pins here.
+
+  function int accepted_slot(input int source, input int id, input logic [38:0] line, input int from);
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(CLS_RSP) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(RSP_ACCEPT) && env.fabric.tx_log[i].msg.target == 5'(source) &&
+          env.fabric.tx_log[i].msg.id == 6'(id) && env.fabric.tx_log[i].msg.addr == line) begin
+        return int'(env.fabric.tx_log[i].msg.slot);
+      end
+    end
+    return -1;
+  endfunction
+
+  function int messages_for(input logic [38:0] line, input int cls, input int cmd, input int from);
+    int count;
+    count = 0;
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(cls) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(cmd) && env.fabric.tx_log[i].msg.addr == line) count++;
+    end
+    return count;
+  endfunction
+
+  function int install_beats_since(input int from);
+    int count;
+    count = 0;
+    foreach (env.array.install_log[i]) begin
+      if (env.array.install_log[i].cycle >= from) count++;
+    end
+    return count;
+  endfunction
+
+  // The line's last CO_REQ went to memory under the given id (any entry
+  // when negative), followed by its four beats with the line's data
+  function void memory_copy(input logic [38:0] line, input int id, input int unsigned seed, input int from,
+                            input string what);
+    logic [255:0] expected [4];
+    int           requests;
+    int           request_id;
+    int           wrong;
+    int           beats;
+    foreach (expected[b]) expected[b] = beat_data(seed, b);
+    requests   = 0;
+    request_id = id;
+    wrong      = 0;
+    beats      = 0;
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.addr == line &&
+          env.fabric.tx_log[i].msg.cls == 2'(CLS_REQ) && env.fabric.tx_log[i].msg.cmd == 3'(REQ_CO_REQ)) begin
+        if (env.fabric.tx_log[i].msg.target != 5'(TARGET_MEMORY) || env.fabric.tx_log[i].msg.state[1:0] != 2'(COH_M) ||
+            (id >= 0 && env.fabric.tx_log[i].msg.id != 6'(id))) wrong++;
+        request_id = int'(env.fabric.tx_log[i].msg.id);
+        requests++;
+        beats = 0;
+      end
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.addr == line &&
+          env.fabric.tx_log[i].msg.cls == 2'(CLS_DATA) && env.fabric.tx_log[i].msg.cmd == 3'(DATA_CO_DATA)) begin
+        if (env.fabric.tx_log[i].msg.target != 5'(TARGET_MEMORY) || int'(env.fabric.tx_log[i].msg.id) != request_id ||
+            env.fabric.tx_log[i].msg.beat != 2'(beats) || env.fabric.tx_log[i].msg.data != expected[beats % 4]) wrong++;
+        beats++;
+      end
+    end
+    env.expect_true(requests > 0 && wrong == 0 && beats == 4,
+                    $sformatf("%s %h: %0d requests, %0d beats after the last, %0d wrong fields (expected memory, id %0d, 4 beats)",
+                              what, line, requests, beats, wrong, request_id));
+  endfunction
+
+  // Checks one castout-in line that found no usable way
+  function void unplaced_line(input int key, input int source, input int id, input logic [38:0] line,
+                              input logic [3:0] state, input int unsigned seed, input int from);
+    int slot;
+    slot = accepted_slot(source, id, line, from);
+    env.expect_true(slot >= 0, $sformatf("castout in of %h from %0d was not accepted", line, source));
+    env.expect_true(messages_for(line, CLS_RSP, RSP_COMPLETE, from) == 1,
+                    $sformatf("castout in of %h: %0d COMPLETE messages", line, messages_for(line, CLS_RSP, RSP_COMPLETE, from)));
+    if (is_modified(state)) begin
+      memory_copy(line, 16 + slot, seed, from, "modified line without a way");
+    end else begin
+      env.expect_true(messages_for(line, CLS_REQ, REQ_CO_REQ, from) == 0,
+                      $sformatf("clean line %h without a way was requested to %0d", line, request_target(line, from)));
+    end
+    env.model.forget_inbound(key);
+  endfunction
+
+  task automatic drain(input int limit);
+    int start;
+    start = env.vif.cycle;
+    while ((env.core.outstanding() > 0 || env.fabric.pending() > 0 || env.array.pending() > 0) &&
+           env.vif.cycle - start < limit) @(negedge env.vif.core_clk);
+    env.wait_cycles(40);
+    env.expect_true(env.vif.cycle - start < limit + 40, "traffic did not drain");
+  endtask
+
+  // Castouts in with every way disabled, one slot alone and then four at
+  // once with memory holding its answers
+  task automatic inbound_without_way();
+    int          from;
+    int          keys [6];
+    int          sources [6];
+    int          ids [6];
+    logic [38:0] lines [6];
+    logic [3:0]  states [6];
+    int unsigned seeds [6];
+    env.begin_case("peers.inbound_without_way");
+    two_hints(-1, 0, -1, 0);
+    env.write_register(3, 32'h0000_FFFF);
+    env.wait_quiet("before every way is disabled", 3000);
+    env.model.enable = 1'b0;
+    from = env.vif.cycle;
+    sources = '{1, 2, 1, 2, 4, 6};
+    states  = '{4'(COH_E), 4'(COH_M), 4'(COH_M), 4'(COH_M), 4'(COH_M), 4'(COH_E)};
+    foreach (lines[i]) lines[i] = env.new_line(fresh_set());
+    foreach (seeds[i]) seeds[i] = env.new_seed();
+
+    keys[0] = env.fabric.inbound_send(sources[0], lines[0], states[0], states[0], seeds[0], 1, 1'b0);
+    env.wait_cycles(40);
+    keys[1] = env.fabric.inbound_send(sources[1], lines[1], states[1], states[1], seeds[1], 4, 1'b0);
+    env.wait_cycles(300);
+    env.fabric.inbound_beats(keys[0], 4);
+    env.wait_cycles(100);
+
+    env.fabric.hold_target[TARGET_MEMORY] = 1'b1;
+    for (int i = 2; i < 6; i++) keys[i] = env.fabric.inbound_send(sources[i], lines[i], states[i], states[i], seeds[i], 4, 1'b0);
+    env.wait_cycles(150);
+    env.fabric.hold_target[TARGET_MEMORY] = 1'b0;
+    env.fabric.release_responses(TARGET_MEMORY);
+    drain(3000);
+
+    foreach (keys[i]) ids[i] = keys[i] % 64;
+    foreach (keys[i]) unplaced_line(keys[i], sources[i], ids[i], lines[i], states[i], seeds[i], from);
+    env.expect_true(install_beats_since(from) == 0, $sformatf("%0d install beats with every way disabled",
+                                                               install_beats_since(from)));
+    env.model.enable = 1'b1;
+    env.check_status(1'b1);
+    env.end_case("modified lines to memory under id 16 plus the slot, clean lines dropped");
+  endtask
+
+  task automatic demand_retry(input logic [38:0] line);
+    int         result;
+    int         way;
+    logic [3:0] state;
+    env.core_op(CMD_READ, line, 4'd0, result, way, state);
+    env.expect_true(result == RES_RETRY, $sformatf("demand on castout %h answered %s", line, core_result_name(result)));
+  endtask
+
+  // Cancelled castouts whose reinstalls find every way disabled: each
+  // modified line must still reach memory, with its data.
+  task automatic reinstall_without_way();
+    int          from;
+    int          sets [4];
+    int          ids [4];
+    logic [38:0] victims [4];
+    int unsigned victim_seeds [4];
+    logic [38:0] lines [4];
+    int unsigned seeds [4];
+    env.begin_case("peers.reinstall_without_way");
+    env.write_register(3, ~(32'd1 << WAY));
+    foreach (sets[i]) sets[i] = fresh_set();
+    foreach (sets[i]) fill_set(sets[i]);
+    foreach (sets[i]) victims[i] = env.model.line_in_way(sets[i], WAY);
+    foreach (sets[i]) victim_seeds[i] = env.model.dir_seed[sets[i]][WAY];
+    foreach (sets[i]) lines[i] = env.new_line(sets[i]);
+    foreach (sets[i]) seeds[i] = env.new_seed();
+    env.wait_quiet("before the reinstalls", 3000);
+    env.model.enable = 1'b0;
+    from = env.vif.cycle;
+    env.array.hold_reads = 1'b1;
+    foreach (sets[i]) ids[i] = env.core.issue(CMD_INSTALL, lines[i], 4'(COH_E), seeds[i], 0);
+    foreach (ids[i]) env.core.wait_done(ids[i], 1000);
+    foreach (ids[i]) begin
+      env.expect_true(env.core.result[ids[i]] == RES_INSTALLED, $sformatf("INSTALL of %h answered %s", lines[i],
+                                                                         core_result_name(env.core.result[ids[i]])));
+    end
+    env.wait_cycles(20);
+    foreach (victims[i]) demand_retry(victims[i]);
+    env.write_register(3, 32'h0000_FFFF);
+    env.array.hold_reads = 1'b0;
+    drain(3000);
+
+    for (int i = 0; i < 4; i++) begin
+      memory_copy(victims[i], -1, victim_seeds[i], from, "cancelled line without a way");
+    end
+    env.expect_true(install_beats_since(from) == 0, $sformatf("%0d install beats with every way disabled",
+                                                               install_beats_since(from)));
+    env.write_register(3, ~(32'd1 << WAY));
+    foreach (sets[i]) env.model.force_way(sets[i], WAY, 4'(COH_E), tag_of(lines[i]), seeds[i]);
+    foreach (sets[i]) env.array.core_write(sets[i], WAY, seeds[i]);
+    env.model.enable = 1'b1;
+    env.wait_quiet("after the reinstalls", 3000);
+    env.check_status(1'b1);
+    env.end_case("a cancelled modified line with no way left goes to memory");
+  endtask
+
+  // ==========================================================================
   // Saturated peers and the two-region dependency
   // ==========================================================================
 
@@ -468,6 +752,10 @@ class lco_run_peers;
     lateral_lines();
     stale_responses();
     cancels();
+    history_counts();
+    hint_fields();
+    inbound_without_way();
+    reinstall_without_way();
     saturated();
     dependency();
   endtask

@@ -286,6 +286,145 @@ class lco_run_races;
   endtask
 
   // ==========================================================================
+  // Ways with install beats pending
+  // ==========================================================================
+
+  // The first line takes every install credit, so the second is decided
+  // but cannot present its beats. Its way stays busy, and a core INSTALL
+  // of another line into the one enabled way of that set answers RETRY.
+  // The model does not know the busy way and is paused for that request.
+  task automatic install_beats_pending();
+    int          set;
+    int          id;
+    int          way;
+    logic [38:0] line;
+    logic [38:0] other;
+    env.begin_case("races.install_beats_pending");
+    env.array.hold_installs = 1'b1;
+    void'(env.fabric.inbound_send(9, env.new_line(fresh_set()), 4'(COH_E), 4'(COH_E), env.new_seed(), 4, 1'b0));
+    env.wait_cycles(200);
+    set  = fresh_set();
+    line = env.new_line(set);
+    void'(env.fabric.inbound_send(9, line, 4'(COH_E), 4'(COH_E), env.new_seed(), 4, 1'b0));
+    env.wait_cycles(200);
+    other = env.new_line(set);
+    env.model.enable = 1'b0;
+    id = env.core.issue(CMD_INSTALL, other, 4'(COH_E), env.new_seed(), 0);
+    env.core.wait_done(id, 1000);
+    env.model.enable = 1'b1;
+    env.expect_true(env.core.result[id] == RES_RETRY,
+                    $sformatf("INSTALL into a way whose install beats wait answered %s way %0d",
+                              core_result_name(env.core.result[id]), env.core.result_way[id]));
+    env.array.hold_installs = 1'b0;
+    env.wait_quiet("install beats pending", 3000);
+    env.install(other, 4'(COH_E), way);
+    env.end_case("a way stays busy until its fourth install beat");
+  endtask
+
+  // ==========================================================================
+  // Snoop against a reinstall
+  // ==========================================================================
+
+  // Judged here with the model paused: 0 the entry answered and nothing
+  // was installed, 1 RETRY while the reinstall was in flight, 2 the
+  // directory answered after the fourth install beat.
+  function int reinstall_outcome(input int tag, input int set, input int unsigned seed, input int from);
+    int first;
+    int last;
+    int beats;
+    int answer;
+    first = -1;
+    last  = -1;
+    beats = 0;
+    foreach (env.array.install_log[i]) begin
+      if (env.array.install_log[i].cycle >= from && env.array.install_log[i].set == set &&
+          env.array.install_log[i].data == beat_data(seed, env.array.install_log[i].beat)) begin
+        if (first < 0) first = env.array.install_log[i].cycle;
+        last = env.array.install_log[i].cycle;
+        beats++;
+      end
+    end
+    answer = env.snoop.sent_cycle[tag] + env.snoop.latency[tag];
+    if (env.snoop.result[tag] == SRES_RETRY) begin
+      env.expect_true(beats == 4, $sformatf("KILL answered RETRY, but the reinstall presented %0d beats", beats));
+      return 1;
+    end
+    if (env.snoop.result[tag] == SRES_HIT_CLEAN && beats == 0) return 0;
+    if (env.snoop.result[tag] == SRES_HIT_CLEAN && beats == 4 && answer > last) return 2;
+    env.model.fail($sformatf("KILL sent in cycle %0d answered %s in %0d, reinstall beats %0d from %0d to %0d; no order gives this",
+                             env.snoop.sent_cycle[tag], snoop_result_name(env.snoop.result[tag]), answer, beats, first, last));
+    return -1;
+  endfunction
+
+  // A modified line's castout is cancelled while its victim read is held,
+  // and a KILL comes offset cycles after the read is released.
+  task automatic reinstall_point(input int offset, output int outcome);
+    int          set;
+    int          way;
+    int          id;
+    int          tag;
+    int          from;
+    int          start;
+    int          result;
+    logic [3:0]  state;
+    logic [38:0] victim;
+    logic [38:0] line;
+    int unsigned victim_seed;
+    int unsigned seed;
+    set    = fresh_set();
+    victim = env.new_line(set);
+    env.install(victim, 4'(COH_M), way);
+    victim_seed = env.model.dir_seed[set][WAY];
+    line = env.new_line(set);
+    seed = env.new_seed();
+    env.wait_quiet("before a reinstall", 3000);
+    env.model.enable = 1'b0;
+    from = env.vif.cycle;
+    env.array.hold_reads = 1'b1;
+    id = env.core.issue(CMD_INSTALL, line, 4'(COH_S), seed, 0);
+    env.core.wait_done(id, 1000);
+    env.core_op(CMD_READ, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_RETRY, $sformatf("demand on a castout before its data answered %s", core_result_name(result)));
+    env.wait_cycles(30);
+    start = env.vif.cycle + 2;
+    tag = env.snoop.issue(SNP_KILL, victim, start + offset, 0);
+    env.wait_until(start);
+    env.array.hold_reads = 1'b0;
+    drain();
+    outcome = reinstall_outcome(tag, set, victim_seed, from);
+    if (outcome == 0) begin
+      env.model.force_way(set, WAY, 4'(COH_S), tag_of(line), seed);
+      env.array.core_write(set, WAY, seed);
+    end else begin
+      env.model.force_way(set, WAY, outcome == 1 ? 4'(COH_M) | QUAL_SOURCE : 4'd0, tag_of(victim), victim_seed);
+    end
+    env.model.enable = 1'b1;
+  endtask
+
+  task automatic drain();
+    int start;
+    start = env.vif.cycle;
+    while ((env.core.outstanding() > 0 || env.snoop.outstanding() > 0 || env.fabric.pending() > 0 ||
+            env.array.pending() > 0) && env.vif.cycle - start < 3000) @(negedge env.vif.core_clk);
+    env.wait_cycles(30);
+    env.expect_true(env.vif.cycle - start < 3000, "reinstall traffic did not drain");
+  endtask
+
+  task automatic reinstall_sweep();
+    int counts [3];
+    int outcome;
+    env.begin_case("races.snoop_vs_reinstall");
+    counts = '{default: 0};
+    for (int k = -2; k <= 20; k++) begin
+      reinstall_point(k, outcome);
+      if (outcome >= 0) counts[outcome]++;
+    end
+    $display("KILL against a reinstall: %0d from the entry, %0d RETRY, %0d after the install", counts[0], counts[1], counts[2]);
+    env.expect_true(counts[0] > 0 && counts[1] > 0, "bench: the sweep did not span the reinstall's grant");
+    env.end_case("a snoop before the reinstall decides leaves nothing to install");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -307,6 +446,8 @@ class lco_run_races;
     first_beat_sweep(1'b1);
     install_sweep();
     owner_slot();
+    install_beats_pending();
+    reinstall_sweep();
   endtask
 
 endclass

@@ -271,6 +271,47 @@ class lco_run_resets;
     env.end_case("core reset after quiescing through the ring [finding 13]");
   endtask
 
+  // Peers send no hints from before the reset until the castout has been
+  // requested, so the levels they sent before it must be gone.
+  task automatic peer_levels();
+    int          set;
+    int          way;
+    int          start;
+    logic [38:0] victim;
+    int          target;
+    env.begin_case("core_reset.peer_levels");
+    env.configure(1'b1, 1'b1, 16'hFFFF);
+    for (int p = 0; p < 16; p++) env.fabric.set_hint(p, 3);
+    env.settle();
+    env.fabric.hints_paused = 1'b1;
+    env.assert_core_reset();
+    env.wait_cycles(20);
+    env.release_core_reset();
+    env.wait_link_up();
+    env.check_start_credits();
+    env.configure(1'b1, 1'b1, 16'hFFFF);
+    env.write_register(3, 32'h0000_FFFE);
+    env.settle();
+    set    = quiet_set(600);
+    victim = env.new_line(set);
+    env.install(victim, 4'(COH_M), way);
+    start = env.vif.cycle;
+    env.install(env.new_line(set), 4'(COH_E), way);
+    env.wait_quiet("castout after the reset", 3000);
+    target = -1;
+    foreach (env.fabric.tx_log[i]) begin
+      if (target < 0 && env.fabric.tx_log[i].cycle >= start && env.fabric.tx_log[i].msg.cls == 2'(CLS_REQ) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(REQ_CO_REQ) && env.fabric.tx_log[i].msg.addr == victim) begin
+        target = int'(env.fabric.tx_log[i].msg.target);
+      end
+    end
+    env.expect_true(target == TARGET_MEMORY,
+                    $sformatf("modified line went to %0d after a core reset, before any peer sent a hint", target));
+    env.fabric.hints_paused = 1'b0;
+    env.write_register(3, 32'd0);
+    env.end_case("capacity hints from before a core reset are cleared");
+  endtask
+
   task automatic run_core_reset();
     env.watchdog_cycles = 40000;
     traffic_on = 1'b0;
@@ -278,6 +319,7 @@ class lco_run_resets;
     power_up_tags();
     mid_traffic();
     quiesced();
+    peer_levels();
   endtask
 
   // ==========================================================================

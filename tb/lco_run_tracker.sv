@@ -215,6 +215,29 @@ class lco_run_tracker;
     env.end_case("no response dropped with north_resp_ready low");
   endtask
 
+  // Invalidating snoops on every credit keep the tag write queue full, so
+  // queued writes issue only in the cycles a snoop has to wait. Every line
+  // must be gone afterwards.
+  task automatic write_queue_full();
+    int          sets [$];
+    logic [38:0] lines [$];
+    int          tags [$];
+    int          worst;
+    env.begin_case("tracker.write_queue_full");
+    fill(48, sets);
+    foreach (sets[i]) lines.push_back(env.model.line_in_way(sets[i], WAY));
+    env.wait_quiet("before the snoop stream", 3000);
+    foreach (lines[i]) tags.push_back(env.snoop.issue(SNP_KILL, lines[i], 0, 0));
+    env.wait_quiet("invalidating snoop stream", 3000);
+    worst = 0;
+    foreach (tags[i]) worst = env.snoop.latency[tags[i]] > worst ? env.snoop.latency[tags[i]] : worst;
+    $display("invalidating snoop stream: %0d snoops, worst latency %0d", tags.size(), worst);
+    env.expect_true(worst > 7, "bench: the snoop stream never filled the tag write queue");
+    foreach (lines[i]) void'(env.core.issue(CMD_PROBE, lines[i], 4'd0, 0, 0));
+    env.wait_quiet("probes after the snoop stream", 3000);
+    env.end_case("no tag write lost while snoops hold the queue full");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -233,6 +256,7 @@ class lco_run_tracker;
     full_snoop_stream();
     completion_during_snoop_read(SNP_READ, 1);
     completion_during_snoop_read(SNP_READ_EXCL, 6);
+    write_queue_full();
   endtask
 
 endclass
