@@ -87,7 +87,9 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY         = 0.60
+# At 0.60 the logic gathered between the line buffers and into the middle
+# channels, and global routing overflowed there; the core has room to spread.
+export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/post_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 

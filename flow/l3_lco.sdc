@@ -76,6 +76,12 @@ if {$mode eq "func"} {
   set_case_analysis 1 [ports_of input scan_en]
   # scan_mode is high for the whole test
   set_case_analysis 1 [ports_of input scan_mode]
+} else {
+  # The flow leaves scan_en and scan_mode free so that hold repair sees the
+  # shift paths. Both are static in functional operation and switch at the
+  # 10 ns shift clock in test, which the shift mode times, so their setup is
+  # taken out of the flow's repair at the core clock.
+  set_false_path -setup -from [concat [ports_of input scan_en] [ports_of input scan_mode]]
 }
 
 # ============================================================================

@@ -22,9 +22,22 @@
 namespace eval lco_scan {
   variable core_chains 16
   variable ring_chain  16
-  variable exclude     {*sync_stage*}
+  # Synchronizer flops stay off the chains. Synthesis may name a second stage
+  # after the sync_cell's output (u_request_sync.q), so every flop under a
+  # sync_cell instance (u_*_sync) is matched as well as the stage names.
+  variable exclude     {*sync_stage* *_sync.*}
   # Serpentine band height of the location order (um)
   variable band        12.0
+}
+
+proc lco_scan::excluded {name} {
+  variable exclude
+  foreach pattern $exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Plain flop master to scan master: same drive, same flavour.
@@ -69,7 +82,7 @@ proc lco_scan::scan_swap {} {
     if {![$master isSequential]} continue
     if {[$master isBlock]} continue
     set name [$inst getName]
-    if {[string match $exclude $name]} {
+    if {[excluded $name]} {
       lappend kept $name
       continue
     }
@@ -273,7 +286,7 @@ proc lco_scan::scan_stitch {chain_file} {
   set foreign {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match $exclude [$inst getName]]} {
+    if {[excluded [$inst getName]]} {
       error "scan.tcl: synchronizer flop [$inst getName] is a scan flop"
     }
     switch -- [clock_root $inst] {

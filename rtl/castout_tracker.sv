@@ -559,7 +559,6 @@ module castout_tracker
           next_reinstall_busy = 1'b0;
           case (result_outcome)
             INSTALL_DONE: begin
-              next_live            = 1'b0;
               next_copy_pending    = 1'b1;
               next_copy_way        = result_way;
               next_copy_wait       = result_wait;
@@ -607,10 +606,14 @@ module castout_tracker
         if (victim_write && victim_head_slot == INDEX) begin
           next_beats_in[victim_head_beat] = 1'b1;
         end
+        // A reinstalled line stays live, and is answered RETRY as if its
+        // data had left, until its fourth install beat is granted. The tag
+        // and the entry would otherwise both answer for it.
         if (install_grant && copy_index == INDEX) begin
           next_copy_beat = copy_beat[e] + 2'd1;
           if (copy_beat[e] == 2'd3) begin
             next_copy_pending = 1'b0;
+            next_live         = 1'b0;
           end
         end
         if (req_grant && req_index == INDEX) begin
@@ -714,7 +717,7 @@ module castout_tracker
       assign entry_set[e]         = entry_addr[e][SET_BITS-1:0];
       assign entry_live[e]        = alloc_here || (live && !result_ends[e]);
       assign entry_held[e]        = live;
-      assign entry_data_left[e]   = tx_beat[e] != 3'd0 && !alloc_here;
+      assign entry_data_left[e]   = (tx_beat[e] != 3'd0 || copy_busy) && !alloc_here;
       assign entry_cancelled[e]   = cancelled_now && !result_to_memory[e] && !alloc_here;
       assign entry_state[e]       = snoop_here ? snoop_update_state : alloc_here ? alloc_state : state;
       assign entry_busy_ways[e]   = (read_busy ? 16'd1 << read_way : 16'd0)

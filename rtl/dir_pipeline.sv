@@ -512,6 +512,7 @@ module dir_pipeline
   logic                          decide_same_set_prev;
   logic                          decide_tag_equal_prev;
   logic                          decide_younger_same_set;
+  logic                          decide_younger_tag_prev;
   logic [15:0]                   correct_busy;
   logic [15:0]                   decide_busy;
 
@@ -537,6 +538,7 @@ module dir_pipeline
     decide_same_set_prev    <= correct_op.addr[SET_BITS-1:0] == decide_op.addr[SET_BITS-1:0];
     decide_tag_equal_prev   <= correct_op.addr[LINE_BITS-1:SET_BITS] == decide_op.addr[LINE_BITS-1:SET_BITS];
     decide_younger_same_set <= correct_op.addr[SET_BITS-1:0] == access_op.addr[SET_BITS-1:0];
+    decide_younger_tag_prev <= access_op.addr[LINE_BITS-1:SET_BITS] == decide_op.addr[LINE_BITS-1:SET_BITS];
     decide_busy             <= correct_busy;
   end
 
@@ -650,11 +652,13 @@ module dir_pipeline
   // ==========================================================================
 
   // Ways whose victim read or install data is still pending are never
-  // chosen again, and neither is a way just written with a new line.
+  // chosen again.
   logic [15:0]  patch_busy;
   logic [15:0]  patch_free;
   logic [15:0]  choice_valid;
   logic [15:0][3:0] choice_state;
+  logic [15:0][TAG_BITS-1:0] choice_tag;
+  logic [15:0]  choice_younger_equal;
   logic [15:0]  candidates;
   logic [15:0]  invalid_candidates;
   logic         invalid_any;
@@ -667,17 +671,22 @@ module dir_pipeline
   logic [14:0]  lru_view;
 
   // The way written by the previous operation is left out of the victim
-  // choice when that write placed a line or starts install beats, because
-  // its pending work is not yet in the busy ways. Any other write only
-  // changed the state, which is taken from the registered write so that
-  // the choice never waits for the patch.
-  assign patch_busy = patch && last_write_busy ? last_write_one_hot : '0;
+  // choice when that write starts install beats or a victim read, because
+  // this pending work is not yet in the busy ways. Any other write leaves
+  // the way a candidate, a core INSTALL without a victim read included.
+  // Its state and tag then come from the registered write, and the younger
+  // operation's compare from a register, so that the choice never waits
+  // for the patch.
+  assign patch_busy = patch && (last_write_busy || last_alloc_valid) ? last_write_one_hot : '0;
   assign patch_free = patch && !last_write_busy ? last_write_one_hot : '0;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      choice_valid[way] = patch_free[way] ? last_write_keeps : way_valid[way];
-      choice_state[way] = patch_free[way] ? last_write_state : way_state[way];
+      choice_valid[way]         = patch_free[way] ? last_write_keeps : way_valid[way];
+      choice_state[way]         = patch_free[way] ? last_write_state : way_state[way];
+      choice_tag[way]           = patch_free[way] ? last_write_tag : way_tag[way];
+      choice_younger_equal[way] = patch_free[way] && last_write_new_tag ? decide_younger_tag_prev
+                                                                        : way_younger_equal[way];
     end
   end
 
@@ -704,7 +713,7 @@ module dir_pipeline
     victim_tag   = '0;
     for (int way = 0; way < WAYS; way++) begin
       victim_state = victim_state | (choice_state[way] & {4{victim_one_hot[way]}});
-      victim_tag   = victim_tag | (way_tag[way] & {TAG_BITS{victim_one_hot[way]}});
+      victim_tag   = victim_tag | (choice_tag[way] & {TAG_BITS{victim_one_hot[way]}});
     end
   end
 
@@ -982,7 +991,7 @@ module dir_pipeline
   // The result is registered and joins that operation's matches in its own
   // decide cycle, together with the registered allocation.
   always_ff @(posedge clk) begin
-    alloc_younger <= decide_younger_same_set && (victim_one_hot & way_younger_equal) != '0;
+    alloc_younger <= decide_younger_same_set && (victim_one_hot & choice_younger_equal) != '0;
   end
 
 
@@ -1022,7 +1031,7 @@ module dir_pipeline
     last_write_state   <= write_state[1:0] == COH_I ? STATE_INVALID : write_state;
     last_write_set     <= decide_op.addr[SET_BITS-1:0];
     last_write_new_tag <= place;
-    last_write_busy    <= place || install_hit;
+    last_write_busy    <= install_place || install_hit;
     last_write_tag     <= writeback ? writeback_tag : decide_op.addr[LINE_BITS-1:SET_BITS];
     last_alloc_addr    <= {victim_tag, decide_op.addr[SET_BITS-1:0]};
     lru_update_set     <= decide_op.addr[SET_BITS-1:0];
@@ -1066,8 +1075,8 @@ module dir_pipeline
       cancel_entries         <= decided_cancel ? entry_hits : '0;
       reinstall_copies       <= is_reinstall && decided_result_outcome == INSTALL_DONE ? source_one_hot : '0;
       reinstall_to_memory    <= is_reinstall && to_memory ? source_one_hot : '0;
-      reinstall_ends         <= is_reinstall && decided_result_outcome != INSTALL_RETRY && !to_memory
-                              ? source_one_hot : '0;
+      reinstall_ends         <= is_reinstall && decided_result_outcome != INSTALL_RETRY
+                                && decided_result_outcome != INSTALL_DONE && !to_memory ? source_one_hot : '0;
       install_copies         <= is_install && decided_result_outcome == INSTALL_DONE ? source_one_hot : '0;
       install_drops          <= is_install && decided_result_outcome == INSTALL_NO_WAY
                                 && decide_op.state[1:0] != COH_M ? source_one_hot : '0;

@@ -41,6 +41,7 @@ module install_tracker
   input  logic                                  rsp_valid,
   input  logic [2:0]                            rsp_cmd,
   input  logic [5:0]                            rsp_id,
+  input  logic [3:0]                            rsp_slot,
   input  logic [LINE_BITS-1:0]                  rsp_addr,
 
   // Install operations through the directory
@@ -85,6 +86,7 @@ module install_tracker
   input  logic                                  wb_req_grant,
   output logic                                  wb_data_valid,
   output logic [1:0]                            wb_data_beat,
+  output logic [3:0]                            wb_memory_slot,
   input  logic                                  wb_data_grant,
 
   // Install beats read from the inbound buffer
@@ -145,6 +147,7 @@ module install_tracker
   logic [SLOTS-1:0][1:0]       beat_out;
   logic [SLOTS-1:0][1:0]       memory_phase;
   logic [SLOTS-1:0][3:0]       written_way;
+  logic [SLOTS-1:0][3:0]       memory_slot;
 
   logic [SLOTS-1:0]            free_slots;
   logic [SLOTS-1:0]            finished;
@@ -394,12 +397,13 @@ module install_tracker
     .offer_one_hot (memory_data_one_hot)
   );
 
-  assign wb_req_valid  = memory_req_any;
-  assign wb_data_valid = !memory_req_any && memory_data_any;
-  assign wb_slot       = wb_req_valid ? memory_req_index : memory_data_index;
-  assign wb_addr       = select_line(slot_addr, memory_req_any ? memory_req_one_hot : memory_data_one_hot);
-  assign wb_state      = state[wb_slot];
-  assign wb_data_beat  = beat_out[wb_slot];
+  assign wb_req_valid   = memory_req_any;
+  assign wb_data_valid  = !memory_req_any && memory_data_any;
+  assign wb_slot        = wb_req_valid ? memory_req_index : memory_data_index;
+  assign wb_addr        = select_line(slot_addr, memory_req_any ? memory_req_one_hot : memory_data_one_hot);
+  assign wb_state       = state[wb_slot];
+  assign wb_data_beat   = beat_out[wb_slot];
+  assign wb_memory_slot = memory_slot[wb_slot];
 
   // ==========================================================================
   // Last install beat
@@ -435,6 +439,7 @@ module install_tracker
   logic [3:0]       memory_rsp_slot;
   logic [SLOTS-1:0] memory_rsp_slots;
   logic [2:0]       memory_rsp_cmd;
+  logic [3:0]       memory_accept_slot;
 
   assign memory_rsp_slot = rsp_id[3:0];
   assign memory_rsp      = rsp_valid && rsp_id[5:4] == 2'b01 && phase[memory_rsp_slot] == SLOT_MEMORY
@@ -449,7 +454,8 @@ module install_tracker
   end
 
   always_ff @(posedge clk) begin
-    memory_rsp_cmd <= rsp_cmd;
+    memory_rsp_cmd     <= rsp_cmd;
+    memory_accept_slot <= rsp_slot;
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
@@ -606,6 +612,9 @@ module install_tracker
       if (result_copies[s]) begin
         written_way[s] <= result_way;
         wait_entry[s]  <= result_wait_entry;
+      end
+      if (memory_rsp_slots[s] && memory_rsp_cmd == RSP_ACCEPT && memory_phase[s] == MEMORY_WAIT) begin
+        memory_slot[s] <= memory_accept_slot;
       end
     end
   end

@@ -782,6 +782,7 @@ module l3_lco
   logic                  wb_req_grant;
   logic                  wb_data_valid;
   logic [1:0]            wb_data_beat;
+  logic [3:0]            wb_memory_slot;
   logic                  wb_data_grant;
   logic                  slot_copy_valid;
   logic [3:0]            slot_copy_slot;
@@ -822,6 +823,7 @@ module l3_lco
     .rsp_valid            (rx_rsp_valid),
     .rsp_cmd              (rx_cmd),
     .rsp_id               (rx_id),
+    .rsp_slot             (rx_slot),
     .rsp_addr             (rx_addr),
     .install_valid        (install_valid),
     .install_slot         (install_slot),
@@ -858,6 +860,7 @@ module l3_lco
     .wb_req_grant         (wb_req_grant),
     .wb_data_valid        (wb_data_valid),
     .wb_data_beat         (wb_data_beat),
+    .wb_memory_slot       (wb_memory_slot),
     .wb_data_grant        (wb_data_grant),
     .copy_valid           (slot_copy_valid),
     .copy_slot            (slot_copy_slot),
@@ -989,6 +992,7 @@ module l3_lco
     .wb_req_grant         (wb_req_grant),
     .wb_data_valid        (wb_data_valid),
     .wb_data_beat         (wb_data_beat),
+    .wb_memory_slot       (wb_memory_slot),
     .wb_data_grant        (wb_data_grant),
     .install_valid        (slot_copy_valid),
     .install_slot         (slot_copy_slot),

@@ -136,6 +136,7 @@ module line_stage
   output logic                   wb_req_grant,
   input  logic                   wb_data_valid,
   input  logic [1:0]             wb_data_beat,
+  input  logic [3:0]             wb_memory_slot,
   output logic                   wb_data_grant,
   input  logic                   install_valid,
   input  logic [3:0]             install_slot,
@@ -539,7 +540,8 @@ module line_stage
                   | (take_data ? data_id : 6'd0) | (take_req ? {2'b00, req_entry} : 6'd0)
                   | (take_wb ? {2'b01, wb_slot} : 6'd0);
     stage_slot   <= (take_rsp ? rsp_slot : 4'd0) | (take_pass ? pass_slot : 4'd0)
-                  | (take_data ? data_slot : 4'd0) | (take_req && req_cmd == REQ_RELEASE ? req_slot : 4'd0);
+                  | (take_data ? data_slot : 4'd0) | (take_req && req_cmd == REQ_RELEASE ? req_slot : 4'd0)
+                  | (take_wb_data ? wb_memory_slot : 4'd0);
     stage_addr   <= (take_rsp ? rsp_addr : '0) | (take_pass ? pass_addr : '0) | (take_data ? data_addr : '0)
                   | (take_req ? req_addr : '0) | (take_wb ? wb_addr : '0);
     stage_state  <= (take_pass && victim_head_beat == 2'd0 ? pass_state : 4'd0)
