@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/l3_lco.toml
 THREADS    ?= 8
 
-.PHONY: all test mutants ci model lint clean
+.PHONY: all test mutants coverage ci model lint clean signoff bumps own-signoff-checks
 
 all: place
 
@@ -19,6 +19,9 @@ test:
 
 mutants:
 	signoff run $(CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage
 
 # The ICG cell's model serves the lint run alone: sign-off builds its own from
 # the Liberty.
@@ -35,6 +38,38 @@ model:
 # ============================================================================
 
 include flow/flow.mk
+include scripts/own_checks.mk
+include scripts/scan_shift.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The bump feed points follow the routed grid. sign-off compares the committed
+# copy with this one ([[rebuilt]]).
+bumps: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p build/bumps
+	FLOW_ODB=$< BUMPS_TOML=build/bumps/bumps.toml $(FLOW_OPENROAD) scripts/bumps.tcl
+
+# Every result from the RTL to GDS, the whole sign-off run and the project's
+# own checks. A check that fails passes the target only while signoff/pending
+# lists it; sign-off itself ends OPEN in that case.
+OWN_SIGNOFF_CHECKS = scan_shift:scan-shift four_state:four-state clock_skew:clock-skew \
+                     slvt_share:slvt-share outline:outline south_ports:south-ports
+
+signoff: gds bumps
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/l3_lco
+	$(MAKE) --no-print-directory own-signoff-checks
+
+own-signoff-checks:
+	@failed=0; \
+	for entry in $(OWN_SIGNOFF_CHECKS); do \
+	  python3 scripts/pending_gate.py --key $${entry%%:*} -- $(MAKE) --no-print-directory $${entry#*:} || failed=1; \
+	done; \
+	exit $$failed
+
+south-ports:
+	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_CLOCK_BUILT=1 $(FLOW_OPENROAD) scripts/south_ports.tcl
 
 # ============================================================================
 # Continuous integration
@@ -45,7 +80,7 @@ include flow/flow.mk
 # check on the placed database. A floorplan miss passes only while it is
 # listed in signoff/pending.
 ci:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	python3 scripts/pending_gate.py floorplan check_floorplan: -- $(MAKE) --no-print-directory flow-check
 	$(MAKE) flow-check-cases

@@ -19,7 +19,6 @@
     "rtl/reset_sync.sv",
     "rtl/response_queue.sv",
     "rtl/ring_node.sv",
-    "rtl/round_robin.sv",
     "rtl/small_fifo.sv",
     "rtl/sram_line.sv",
     "rtl/sram_lru.sv",

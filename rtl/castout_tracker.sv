@@ -405,6 +405,29 @@ module castout_tracker
     localparam logic [3:0] INDEX = 4'(e);
 
     if (e < TRACKER_ENTRIES) begin : gen_used
+      // Entry registers, driven into the shared arrays below
+      logic               valid_q;
+      logic [2:0]         request_q;
+      logic [2:0]         tx_beat_q;
+      logic [4:0]         target_q;
+      logic [3:0]         peer_slot_q;
+      logic [5:0]         snoop_id_q;
+      logic [1:0]         snoop_beat_q;
+      logic [1:0]         copy_beat_q;
+      logic [3:0]         copy_way_q;
+      logic [3:0]         victim_way_q;
+
+      assign valid[e]      = valid_q;
+      assign request[e]    = request_q;
+      assign tx_beat[e]    = tx_beat_q;
+      assign target[e]     = target_q;
+      assign peer_slot[e]  = peer_slot_q;
+      assign snoop_id[e]   = snoop_id_q;
+      assign snoop_beat[e] = snoop_beat_q;
+      assign copy_beat[e]  = copy_beat_q;
+      assign copy_way[e]   = copy_way_q;
+      assign victim_way[e] = victim_way_q;
+
       logic                 live;
       logic                 cancelled;
       logic [LINE_BITS-1:0] addr;
@@ -656,11 +679,11 @@ module castout_tracker
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          valid[e]          <= 1'b0;
+          valid_q        <= 1'b0;
           live              <= 1'b0;
           cancelled         <= 1'b0;
-          request[e]        <= REQUEST_IDLE;
-          tx_beat[e]        <= 3'd0;
+          request_q      <= REQUEST_IDLE;
+          tx_beat_q      <= 3'd0;
           read_pending      <= 1'b0;
           beats_in          <= 4'h0;
           snoop_pending     <= 1'b0;
@@ -669,11 +692,11 @@ module castout_tracker
           copy_pending      <= 1'b0;
           copy_wait         <= 1'b0;
         end else begin
-          valid[e]          <= next_valid;
+          valid_q        <= next_valid;
           live              <= next_live;
           cancelled         <= next_cancelled;
-          request[e]        <= next_request;
-          tx_beat[e]        <= next_tx_beat;
+          request_q      <= next_request;
+          tx_beat_q      <= next_tx_beat;
           read_pending      <= next_read_pending;
           beats_in          <= next_beats_in;
           snoop_pending     <= next_snoop_pending;
@@ -686,19 +709,19 @@ module castout_tracker
 
       always_ff @(posedge clk) begin
         state           <= next_state;
-        target[e]       <= next_target;
-        peer_slot[e]    <= next_peer_slot;
-        snoop_id[e]     <= next_snoop_id;
-        snoop_beat[e]   <= next_snoop_beat;
-        copy_way[e]     <= next_copy_way;
+        target_q     <= next_target;
+        peer_slot_q  <= next_peer_slot;
+        snoop_id_q   <= next_snoop_id;
+        snoop_beat_q <= next_snoop_beat;
+        copy_way_q   <= next_copy_way;
         copy_wait_entry <= next_copy_wait_entry;
-        copy_beat[e]    <= next_copy_beat;
+        copy_beat_q  <= next_copy_beat;
       end
 
       always_ff @(posedge clk) begin
         if (alloc_here) begin
           addr          <= alloc_addr;
-          victim_way[e] <= alloc_way;
+          victim_way_q <= alloc_way;
         end
       end
 

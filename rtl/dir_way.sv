@@ -115,9 +115,9 @@ module dir_way
   function automatic difference_t summarize(input logic [TAG_BITS-1:0] difference);
     difference_t level [2 * 32];
     for (int index = 0; index < 32; index++) begin
-      level[32 + index].any  = index < TAG_BITS && difference[index];
-      level[32 + index].many = 1'b0;
-      level[32 + index].code = index < TAG_BITS && difference[index] ? 6'(ecc_position(index)) : 6'd0;
+      logic bit_differs;
+      bit_differs       = index < TAG_BITS && difference[index];
+      level[32 + index] = {bit_differs, 1'b0, bit_differs ? 6'(ecc_position(index)) : 6'd0};
     end
     for (int node = 31; node >= 1; node--) begin
       level[node] = merge(level[2 * node], level[2 * node + 1]);

@@ -119,9 +119,11 @@ module ring_node (
       RING_IDLE: begin
         request <= 1'b0;
         discard <= 1'b0;
-        if (accept && ring_rst_n) begin
-          ring_state <= acknowledge_ring ? RING_DRAIN : RING_WAIT;
-          request    <= !acknowledge_ring;
+        if (accept && ring_rst_n && acknowledge_ring) begin
+          ring_state <= RING_DRAIN;
+        end else if (accept && ring_rst_n) begin
+          ring_state <= RING_WAIT;
+          request    <= 1'b1;
         end
       end
       RING_DRAIN: begin
@@ -137,7 +139,11 @@ module ring_node (
           discard <= 1'b1;
         end
         if (acknowledge_ring || !core_running_ring || (!ring_rst_n && !request)) begin
-          ring_state <= discard || !ring_rst_n ? RING_IDLE : RING_SEND;
+          if (discard || !ring_rst_n) begin
+            ring_state <= RING_IDLE;
+          end else begin
+            ring_state <= RING_SEND;
+          end
           request    <= 1'b0;
         end
       end

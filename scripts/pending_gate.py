@@ -2,9 +2,14 @@
 # ----------------------------------------------------------------------------
 # pending_gate.py  Own check's misses against signoff/pending
 # ----------------------------------------------------------------------------
-"""Run one of the project's own checks and pass only when every FAIL or SKIP
-line it prints is listed in signoff/pending under PREFIX_NAME, and the check
-printed its closing line. Usage: pending_gate.py PREFIX CLOSING -- COMMAND..."""
+"""Run one of the project's own checks against signoff/pending.
+
+pending_gate.py PREFIX CLOSING -- COMMAND...
+    passes when every FAIL or SKIP line that the check prints is listed under
+    PREFIX_NAME and the check printed its closing line.
+pending_gate.py --key KEY -- COMMAND...
+    passes when the check passes and KEY is not listed, or when it fails and
+    KEY is listed."""
 
 import re
 import subprocess
@@ -21,7 +26,21 @@ def listed_keys(path):
     return keys
 
 
+def whole_check(key, command):
+    result = subprocess.run(command)
+    listed = key in listed_keys("signoff/pending")
+    if result.returncode == 0 and listed:
+        sys.exit(f"pending_gate: {key} passes but is listed in signoff/pending, remove it")
+    if result.returncode != 0 and not listed:
+        sys.exit(f"pending_gate: {key} failed (exit {result.returncode}) and is not listed in signoff/pending")
+    state = "failed, listed" if listed else "passed"
+    print(f"pending_gate: {key} {state}")
+
+
 def main():
+    if len(sys.argv) > 3 and sys.argv[1] == "--key" and sys.argv[3] == "--":
+        whole_check(sys.argv[2], sys.argv[4:])
+        return
     if "--" not in sys.argv or sys.argv.index("--") != 3:
         sys.exit("usage: pending_gate.py PREFIX CLOSING -- COMMAND...")
     prefix, closing = sys.argv[1], sys.argv[2]
