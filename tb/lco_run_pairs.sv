@@ -491,16 +491,75 @@ class lco_run_pairs;
   endtask
 
   // ==========================================================================
+  // Snoop behind an install that evicts the line placed just before it
+  // ==========================================================================
+
+  // Line A is placed in the one enabled way of an empty set, and B evicts
+  // it one cycle later with the tag of A's pending write. A snoop READ of A
+  // follows B by distance cycles. It is at least two cycles behind A and so
+  // ordered after it, which leaves two answers: HIT_DATA from the way if it
+  // is ordered ahead of B, or BUFFER_DATA from the castout entry after B.
+  // The core's data for A is put in the array before the pair, since the
+  // block relies on that write landing ahead of any later read.
+  task automatic evict_then_snoop(input int distance, output bit from_entry);
+    int          set;
+    logic [38:0] first;
+    logic [38:0] line;
+    int unsigned first_seed;
+    int unsigned seed;
+    int          id [2];
+    int          tag;
+    int          start;
+    int          reads;
+    bit          from_way;
+    set        = fresh_set();
+    first      = env.new_line(set);
+    line       = env.new_line(set);
+    first_seed = env.new_seed();
+    seed       = env.new_seed();
+    env.array.core_write(set, WAY_EVICT, first_seed);
+    pair_begin();
+    start = env.vif.cycle + 6;
+    id[0] = env.core.issue(CMD_INSTALL, first, 4'(COH_M), first_seed, start);
+    id[1] = env.core.issue(CMD_INSTALL, line, 4'(COH_E), seed, start + 1);
+    tag   = env.snoop.issue(SNP_READ, first, start + 1 + distance, 0);
+    pair_end();
+    check_distance(tag, id[0], start + 1 + distance, start);
+    check_distance(-1, id[1], 0, start + 1);
+    env.expect_true(env.core.result[id[0]] == RES_INSTALLED && env.core.result[id[1]] == RES_INSTALLED &&
+                    env.core.result_way[id[1]] == WAY_EVICT,
+                    $sformatf("INSTALL then INSTALL into one way answered %s and %s way %0d",
+                              core_result_name(env.core.result[id[0]]), core_result_name(env.core.result[id[1]]),
+                              env.core.result_way[id[1]]));
+    reads      = reads_since(set, pair_start);
+    from_way   = env.snoop.result[tag] == SRES_HIT_DATA && env.snoop.result_way[tag] == WAY_EVICT && reads == 0 &&
+                 requests_since(first, pair_start) == 0;
+    from_entry = env.snoop.result[tag] == SRES_BUFFER_DATA && reads == 1;
+    env.expect_true(from_way || from_entry,
+                    $sformatf("snoop READ of the evicted line %0d cycles after the evicting INSTALL: %s with %0d victim reads",
+                              distance, snoop_result_name(env.snoop.result[tag]), reads));
+    if (from_entry) snooped_castout(first, first_seed, SNP_READ);
+    order_seen[$sformatf("evict_then_snoop %0d %s", distance, from_entry ? "entry" : "way")] = 1;
+    env.model.force_way(set, WAY_EVICT, 4'(COH_E), tag_of(line), seed);
+    env.array.core_write(set, WAY_EVICT, seed);
+    pair_resume();
+  endtask
+
+  // ==========================================================================
   // Pseudo-LRU victims
   // ==========================================================================
 
-  // Ways 0 and 2 are disabled, so some walks meet a node that points at no
-  // candidate. Castouts in are installed after a PROBE of another set of
-  // the same LRU macro, whose tree is all zeros.
+  // Ways 0 and 2 are disabled first, so some walks meet a node that points
+  // at no candidate. Way 12 alone follows, then ways 0 to 7. Castouts in
+  // are installed after a PROBE of another set of the same LRU macro, whose
+  // tree is all zeros.
   localparam int          LRU_SET   = 1600;
   localparam int          LRU_OTHER = 1604;
-  localparam logic [15:0] LRU_OFF   = 16'h0005;
+  localparam logic [15:0] LRU_FIRST = 16'h0005;
+  localparam logic [15:0] LRU_NODE  = 16'h1000;
+  localparam logic [15:0] LRU_LOWER = 16'h00FF;
 
+  logic [15:0] lru_off;
   logic [14:0] tree;
   logic [38:0] tree_line [16];
 
@@ -542,7 +601,7 @@ class lco_run_pairs;
     int          expected;
     int          way;
     line     = env.new_line(LRU_SET);
-    expected = victim_of(~LRU_OFF);
+    expected = victim_of(~lru_off);
     env.install(line, 4'(COH_E), way);
     env.expect_true(way == expected, $sformatf("INSTALL chose way %0d, the pseudo-LRU gives way %0d (tree %h)",
                                                way, expected, tree));
@@ -568,7 +627,7 @@ class lco_run_pairs;
     logic [3:0]  state;
     line     = env.new_line(LRU_SET);
     seed     = env.new_seed();
-    expected = victim_of(~LRU_OFF);
+    expected = victim_of(~lru_off);
     env.core_op(CMD_PROBE, env.new_line(LRU_OTHER), 4'd0, result, hit_way, state);
     void'(env.fabric.inbound_send(2, line, 4'(COH_E), 4'(COH_E), seed, 4, 1'b0));
     env.wait_quiet("castout in", 3000);
@@ -586,7 +645,8 @@ class lco_run_pairs;
     int reads [4];
     env.begin_case("pairs.lru_victims");
     env.configure(1'b0, 1'b1, 16'hFFFF);
-    env.write_register(3, 32'(LRU_OFF));
+    lru_off = LRU_FIRST;
+    env.write_register(3, 32'(lru_off));
     tree = '0;
     foreach (tree_line[w]) tree_line[w] = 39'd0;
     for (int i = 0; i < 14; i++) lru_install();
@@ -596,16 +656,46 @@ class lco_run_pairs;
     lru_install();
     lru_castout_in();
     for (int i = 0; i < 12; i++) lru_step(i);
+    lru_node_13();
+    lru_upper_half();
     env.write_register(3, 32'd0);
     env.configure(1'b0, 1'b0, 16'hFFFF);
     env.end_case("victims follow the tree around disabled ways");
+  endtask
+
+  // Way 12 disabled. Ways 0 and 2 are empty and filled first. The reads
+  // then leave the walk at node 13 with its bit toward way 12, so the
+  // victim must be way 13.
+  task automatic lru_node_13();
+    int reads [4];
+    lru_off = LRU_NODE;
+    env.write_register(3, 32'(lru_off));
+    lru_install();
+    lru_install();
+    reads = '{13, 14, 9, 1};
+    foreach (reads[i]) lru_read(reads[i]);
+    env.expect_true(tree[13] == 1'b0 && victim_of(~lru_off) == 13,
+                    $sformatf("bench: the walk does not meet node 13 pointing at way 12 (tree %h)", tree));
+    lru_install();
+    for (int i = 0; i < 6; i++) lru_step(i);
+  endtask
+
+  // Ways 0 to 7 disabled. A hit on way 9 turns the root toward ways 0 to
+  // 7, and the walk must still go to ways 8 to 15.
+  task automatic lru_upper_half();
+    lru_off = LRU_LOWER;
+    env.write_register(3, 32'(lru_off));
+    lru_read(9);
+    env.expect_true(tree[0] == 1'b0, $sformatf("bench: the root does not point at ways 0 to 7 (tree %h)", tree));
+    lru_install();
+    for (int i = 0; i < 6; i++) lru_step(i);
   endtask
 
   // A hit on a random enabled way, then an install or a castout in
   task automatic lru_step(input int index);
     int way;
     way = lco_random::range(0, 15);
-    while (LRU_OFF[way]) way = lco_random::range(0, 15);
+    while (lru_off[way]) way = lco_random::range(0, 15);
     lru_read(way);
     if (index % 3 == 2) lru_castout_in();
     else lru_install();
@@ -616,6 +706,8 @@ class lco_run_pairs;
   // ==========================================================================
 
   task automatic run();
+    bit from_entry;
+    int entry_answers;
     env.watchdog_cycles = 60000;
     next_set = 300;
     env.power_up();
@@ -665,6 +757,17 @@ class lco_run_pairs;
     for (int d = 1; d <= 6; d++) install_then_evict(d);
     env.write_register(3, 32'd0);
     env.end_case("distances 1 to 6, the castout names the placed line");
+
+    env.begin_case("pairs.evict_then_snoop");
+    env.write_register(3, ~(32'd1 << WAY_EVICT));
+    entry_answers = 0;
+    for (int d = 1; d <= 5; d++) begin
+      evict_then_snoop(d, from_entry);
+      entry_answers += int'(from_entry);
+    end
+    env.expect_true(entry_answers > 0, "bench: no snoop of the sweep was ordered after the evicting INSTALL");
+    env.write_register(3, 32'd0);
+    env.end_case("distances 1 to 5, the snoop finds the line in the way or the castout entry");
 
     lru_victims();
     foreach (order_seen[key]) $display("pair order: %s", key);

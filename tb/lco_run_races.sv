@@ -322,6 +322,132 @@ class lco_run_races;
   endtask
 
   // ==========================================================================
+  // Several owner slots waiting for install credits
+  // ==========================================================================
+
+  // The array keeps its install credits, so the first line decided takes
+  // all four and the others wait as owners. Lines 1 and 2 share a set, and
+  // so do lines 3 and 4. The later line of a pair may take the way only
+  // after the earlier one has presented its fourth install beat, and then
+  // evicts it to memory. Each line must be installed once, with its own
+  // data, and completed once.
+  localparam int HELD = 5;
+
+  function int complete_count(input logic [38:0] line);
+    int count;
+    count = 0;
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].msg.cls == 2'(CLS_RSP) && env.fabric.tx_log[i].msg.cmd == 3'(RSP_COMPLETE) &&
+          env.fabric.tx_log[i].msg.addr == line) count++;
+    end
+    return count;
+  endfunction
+
+  // Install beats of the line's own data to its set and way since a cycle
+  function int install_beats(input logic [38:0] line, input int unsigned seed, input int from);
+    int count;
+    count = 0;
+    foreach (env.array.install_log[i]) begin
+      if (env.array.install_log[i].cycle >= from && env.array.install_log[i].set == set_of(line) &&
+          env.array.install_log[i].way == WAY &&
+          env.array.install_log[i].data == beat_data(seed, env.array.install_log[i].beat)) count++;
+    end
+    return count;
+  endfunction
+
+  function int set_beats(input int set, input int from);
+    int count;
+    count = 0;
+    foreach (env.array.install_log[i]) begin
+      if (env.array.install_log[i].cycle >= from && env.array.install_log[i].set == set) count++;
+    end
+    return count;
+  endfunction
+
+  // CO_DATA beats of the line to memory that carry its own data
+  function int memory_beats(input logic [38:0] line, input int unsigned seed, input int from);
+    int count;
+    count = 0;
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(CLS_DATA) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(DATA_CO_DATA) && env.fabric.tx_log[i].msg.addr == line &&
+          env.fabric.tx_log[i].msg.target == 5'(TARGET_MEMORY) &&
+          env.fabric.tx_log[i].msg.data == beat_data(seed, int'(env.fabric.tx_log[i].msg.beat))) count++;
+    end
+    return count;
+  endfunction
+
+  function void check_installed(input logic [38:0] line, input int unsigned seed, input int from);
+    int beats;
+    beats = install_beats(line, seed, from);
+    env.expect_true(beats == 4 && complete_count(line) == 1,
+                    $sformatf("line %h: %0d install beats with its data and %0d COMPLETE after the credits returned",
+                              line, beats, complete_count(line)));
+  endfunction
+
+  // A line still hits, or it was evicted and left for memory with its data
+  task automatic check_kept(input logic [38:0] line, input int unsigned seed, input int from, output bit kept);
+    int         result;
+    int         way;
+    logic [3:0] state;
+    int         beats;
+    env.core_op(CMD_READ, line, 4'd0, result, way, state);
+    beats = memory_beats(line, seed, from);
+    kept  = result == RES_HIT && way == WAY && state == (4'(COH_M) | QUAL_COPY);
+    env.expect_true(kept ? beats == 0 : result == RES_MISS && beats == 4,
+                    $sformatf("line %h after the installs: %s way %0d state %h, %0d beats of its data to memory",
+                              line, core_result_name(result), way, state, beats));
+  endtask
+
+  task automatic installs_wait_for_credits();
+    logic [38:0] lines [HELD];
+    int unsigned seeds [HELD];
+    int          sets [3];
+    logic [31:0] status;
+    int          from;
+    int          waiting;
+    bit          kept;
+    int          kept_count;
+    env.begin_case("races.installs_wait_for_credits");
+    env.wait_quiet("before the held installs", 3000);
+    from = env.vif.cycle;
+    env.array.hold_installs = 1'b1;
+    foreach (sets[k]) sets[k] = fresh_set();
+    foreach (lines[i]) begin
+      lines[i] = env.new_line(sets[(i + 1) / 2]);
+      seeds[i] = env.new_seed();
+      void'(env.fabric.inbound_send(10 + i, lines[i], 4'(COH_M), 4'(COH_M), seeds[i], 4, 1'b0));
+    end
+    env.wait_cycles(300);
+    env.read_register(6, status);
+    waiting = 0;
+    foreach (lines[i]) begin
+      env.expect_true(complete_count(lines[i]) == 1, $sformatf("line %h held for install credits: %0d COMPLETE sent",
+                                                               lines[i], complete_count(lines[i])));
+      if (install_beats(lines[i], seeds[i], from) < 4) waiting++;
+    end
+    $display("install credits held: %0d lines waiting, STATUS shows %0d inbound slots busy", waiting, status[10:6]);
+    env.expect_true(waiting >= 3 && int'(status[10:6]) >= waiting,
+                    $sformatf("bench: %0d lines wait for install credits, STATUS shows %0d inbound slots busy",
+                              waiting, status[10:6]));
+    env.array.hold_installs = 1'b0;
+    env.wait_quiet("held installs", 3000);
+
+    foreach (lines[i]) check_installed(lines[i], seeds[i], from);
+    foreach (sets[k]) begin
+      env.expect_true(set_beats(sets[k], from) == (k == 0 ? 4 : 8),
+                      $sformatf("%0d install beats to set %0d", set_beats(sets[k], from), sets[k]));
+    end
+    kept_count = 0;
+    foreach (lines[i]) begin
+      check_kept(lines[i], seeds[i], from, kept);
+      kept_count += int'(kept);
+    end
+    env.expect_true(kept_count == 3, $sformatf("%0d of five lines in three one-way sets still hit", kept_count));
+    env.end_case("every waiting line installed once with its own data");
+  endtask
+
+  // ==========================================================================
   // Snoop against a reinstall
   // ==========================================================================
 
@@ -447,6 +573,7 @@ class lco_run_races;
     install_sweep();
     owner_slot();
     install_beats_pending();
+    installs_wait_for_credits();
     reinstall_sweep();
   endtask
 
