@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 CONFIG     := signoff/l3_lco.toml
 THREADS    ?= 8
 
-.PHONY: all test mutants coverage ci model lint clean signoff bumps own-signoff-checks
+.PHONY: all test mutants coverage ci model lint clean signoff bumps rebuilt-views own-signoff-checks south-ports
 
 all: place
 
@@ -57,7 +57,14 @@ bumps: $(FLOW_RESULTS)/6_final.odb
 OWN_SIGNOFF_CHECKS = scan_shift:scan-shift four_state:four-state clock_skew:clock-skew \
                      slvt_share:slvt-share outline:outline south_ports:south-ports
 
-signoff: gds bumps
+# Generated files that are committed are built again beside them for the
+# check rebuilt.
+rebuilt-views: bumps
+	@mkdir -p build/pins
+	python3 flow/pins.py --revision a --output build/pins/pins_reva.tcl
+	python3 flow/pins.py --revision b --output build/pins/pins_revb.tcl
+
+signoff: gds rebuilt-views
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/l3_lco
 	$(MAKE) --no-print-directory own-signoff-checks
 
@@ -81,9 +88,11 @@ south-ports:
 # listed in signoff/pending.
 ci:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) four-state
 	$(MAKE) place
 	python3 scripts/pending_gate.py floorplan check_floorplan: -- $(MAKE) --no-print-directory flow-check
 	$(MAKE) flow-check-cases
+	$(MAKE) own-check-cases OWN_CASES="four_state slvt_share outline" OWN_CASE_ODB=$(FLOW_PLACED)
 	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_PLACED) --out build/signoff/early
 
 clean:

@@ -623,7 +623,14 @@ ring chain. No chain crosses a clock domain, and the core tree is balanced
 within the skew limit of section 14, so no lockup latches are used. The chains
 are stitched after placement in placement order. Synchronizer and reset
 synchronizer flops are not scanned, and no chain ends on the first stage of a
-synchronizer. With ``scan_mode`` high each ``reset_sync`` passes its reset pin
+synchronizer.
+
+Every other flop is an ASAP7 scan flop (SDFH), which has only an inverted
+output. Each flop's QN feeds the next flop's SI, so the bit inverts once per
+flop along a chain. A chain of odd length ends on an inverter at its
+``scan_out`` pin and a chain of even length on a buffer, so that every chain
+is non-inverting from ``scan_in`` to ``scan_out``. The order of each chain is
+written with the layout in ``scan_chains.json``. With ``scan_mode`` high each ``reset_sync`` passes its reset pin
 straight through. The macros have no test logic and are not on the chains.
 
 The two timing modes are set by case analysis. In ``func`` both ``scan_en``
@@ -752,6 +759,12 @@ tree, so that macros and flops arrive together. The tag macros' clock pins
 sit near the top of the tag row, so the tree climbs each channel. Core-domain
 skew is at most 80 ps over every sink, macro clock pins included. The ring
 domain has its own small tree at the west end.
+
+The macro clock pins are detached before the tree is built. Afterwards each
+macro gets a buffer of the leaf level at its clock pin, driven by the parent
+net of the nearest ungated leaf buffer. The register file's ``rclk`` and
+``wclk`` share one buffer. Clock gates are cells of the tree and not sinks of
+the skew limit.
 
 15. Power grid
 --------------

@@ -524,8 +524,11 @@ proc next_in_chain {net} {
     set pending [lrange $pending 1 end]
     if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} continue
     lappend seen $net
+    # A flop that drives a functional port through a buffer still links on
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue

@@ -10,6 +10,7 @@ OWN_SPEF          ?=
 OWN_CASE_ODB      ?= $(OWN_RESULTS)/3_3_place_gp.odb
 OWN_CASE_CTS_ODB  ?= $(OWN_RESULTS)/4_cts.odb
 FOUR_STATE_SOURCE ?= rtl
+OWN_CASES         ?= four_state slvt_share outline clock_skew
 
 OWN_OPENROAD       = openroad -no_splash -exit -threads $(OWN_THREADS)
 
@@ -62,19 +63,19 @@ endef
 # Its delayed flop must come out as the latest sink.
 own-check-cases:
 	@mkdir -p $(OWN_OUT)/cases; failed=0; \
-	for folder in four_state slvt_share outline clock_skew; do \
+	for folder in $(OWN_CASES); do \
 	  ls tests/cases/$$folder/* > /dev/null 2>&1 || { echo "FAIL tests/cases/$$folder holds no case"; failed=1; }; \
 	done; \
-	for case in $(wildcard tests/cases/four_state/*.sv); do \
+	for case in $(if $(filter four_state,$(OWN_CASES)),$(wildcard tests/cases/four_state/*.sv)); do \
 	  $(call own_case,$$case,FOUR_STATE_SOURCE=$(FOUR_STATE_SOURCE) FOUR_STATE_CASE=$$case scripts/four_state.sh,^X/Z on ); \
 	done; \
-	for case in $(wildcard tests/cases/slvt_share/*.tcl); do \
+	for case in $(if $(filter slvt_share,$(OWN_CASES)),$(wildcard tests/cases/slvt_share/*.tcl)); do \
 	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_ODB) FLOW_DAMAGE=$$case $(OWN_OPENROAD) scripts/slvt_share.tcl,^slvt_share: FAIL above); \
 	done; \
-	for case in $(wildcard tests/cases/outline/*.tcl); do \
+	for case in $(if $(filter outline,$(OWN_CASES)),$(wildcard tests/cases/outline/*.tcl)); do \
 	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_ODB) FLOW_DAMAGE=$$case $(OWN_OPENROAD) scripts/outline_check.tcl,^outline: FAIL (aspect|stored_utilization|start_utilization) ); \
 	done; \
-	for case in $(wildcard tests/cases/clock_skew/*.tcl); do \
+	for case in $(if $(filter clock_skew,$(OWN_CASES)),$(wildcard tests/cases/clock_skew/*.tcl)); do \
 	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_CTS_ODB) FLOW_DAMAGE=$$case CLOCK_SKEW_OUT=$(OWN_OUT)/cases $(OWN_OPENROAD) scripts/clock_skew.tcl,^clock_skew: max .* u_core_reset\.sync_stage_first); \
 	done; \
 	exit $$failed

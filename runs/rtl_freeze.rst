@@ -1,0 +1,39 @@
+.. ----------------------------------------------------------------------------
+.. rtl_freeze.rst  RTL freeze of l3_lco rev A
+.. ----------------------------------------------------------------------------
+
+=====================
+RTL Freeze, Rev A
+=====================
+
+The RTL is frozen at commit 449111b. From there on an RTL change needs a
+reason from a report, a review or a failing test, given in its run record.
+
+At freeze the whole testbench passes (14 of 14 runs, snoop latency 7 cycles,
+999 cycles per 1,000 directory operations, 699 and 799 cycles per 100
+castout lines out and in), coverage reaches 99.5% of lines and 98.1% of
+branches, and the RTL compiles and runs in Icarus without an unknown control
+output after reset. The last changes before freeze fixed the three faults
+that the directed tests of that week found, and recoded three constructs for
+Icarus without a change of function.
+
+The figures below come from the synthesis and floorplan of run
+route_449111b, with scan flops swapped in before the outline is sized.
+
+======================================  ======================
+Figure                                  Value
+======================================  ======================
+Instances after synthesis               68,636
+Flops (9,477 scan, 10 synchronizer)     9,487
+Standard-cell area                      9,513.4 um2
+Macro area (22 macros)                  58,427.4 um2
+Core area at 52% utilization            130,655.5 um2
+Core                                    510.624 x 255.690 um
+Die (2.16 um margin)                    514.944 x 260.010 um
+Starting utilization                    52.04%
+======================================  ======================
+
+The core's height is set by 52% utilization and the 2:1 aspect, and stays
+above the 250.56 um that the tag row and the south band need. Its width is
+then rounded to the tag row's site grid, which leaves it 0.756 um short of
+twice the height.
