@@ -380,9 +380,10 @@ lowered by REFUSE, both saturating.
 6.3 Receiving a castout
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The block accepts a CO_REQ when lateral receive is enabled, the source is not
-this region and one of its 16 inbound slots is free, and refuses it
-otherwise. It always consumes REQ and RSP messages. An accepted slot becomes
+The fabric delivers a castout-in message only to the region that its target
+names, so the block does not read ``south_lco_rx_target``. The block accepts
+a CO_REQ when lateral receive is enabled, the source is not this region and
+one of its 16 inbound slots is free, and refuses it otherwise. It always consumes REQ and RSP messages. An accepted slot becomes
 the owner of the line in the cycle that it holds all four beats, and then
 sends COMPLETE. The install goes through the directory, which chooses a way,
 writes the tag with the state from beat 0 and the lateral copy qualifier, and

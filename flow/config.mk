@@ -113,12 +113,12 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # Routing
 # ============================================================================
 
-export POST_GLOBAL_ROUTE_TCL  = flow/post_global_route.tcl
 export SKIP_REPORT_METRICS    = 1
 
-# The south band overflows in global routing (runs first_tree and
-# route_449111b). Rev A's first pass goes on to GDS with the overflow left to
-# the detailed router, which stops after a bounded number of passes.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
+# The middle of the south band overflows in global routing (runs first_tree
+# and route_449111b), and extra router passes do not clear it. Rev A's first
+# pass routes globally with its own stage (flow/global_route.tcl) and leaves
+# the overflow to the detailed router, which stops after a bounded number of
+# passes.
+export DETAILED_ROUTE_END_ITERATION = 3
 

@@ -60,7 +60,7 @@ $(eval $(call flow_stamp,floorplan,flow/parasitics.tcl flow/checks.tcl flow/scan
   flow/floorplan.tcl flow/post_macro_place.tcl flow/way_cells.tcl flow/pdn.tcl flow/post_pdn.tcl,Floorplan Placement))
 $(eval $(call flow_stamp,place,flow/scan.tcl flow/post_place_skip_io.tcl flow/post_global_place.tcl,Placement Clock))
 $(eval $(call flow_stamp,cts,flow/macro_clock.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/l3_lco.sdc,Clock Routing))
-$(eval $(call flow_stamp,route,flow/post_global_route.tcl,Routing Finishing))
+$(eval $(call flow_stamp,route,flow/global_route.tcl,Routing Finishing))
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
@@ -95,7 +95,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) $(FLOW_RESULTS)/cts.stamp
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.stamp
-	$(FLOW_ORFS_MAKE) do-5_1_grt
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+	  $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt.log; exit $${PIPESTATUS[0]}
 
 route: $(FLOW_RESULTS)/5_route.odb
 
