@@ -118,7 +118,6 @@ export SKIP_REPORT_METRICS    = 1
 # The middle of the south band overflows in global routing (runs first_tree
 # and route_449111b), and extra router passes do not clear it. Rev A's first
 # pass routes globally with its own stage (flow/global_route.tcl) and leaves
-# the overflow to the detailed router, which stops after a bounded number of
-# passes.
-export DETAILED_ROUTE_END_ITERATION = 3
+# the overflow to the detailed router, which stops after its first pass.
+export DETAILED_ROUTE_END_ITERATION = 1
 
