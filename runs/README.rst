@@ -41,3 +41,24 @@ overflow is the global router's, and area is the standard-cell area.
      - 2.26% of tiles (placer)
      - not run
      - not measured
+   * - first_tree (commit 7b98329, RTL 25a5bc1)
+     - global route, stopped
+     - -47.9 after tree
+     - -136.9
+     - +12.7
+     - did not converge
+     - not run
+     - not measured
+   * - route_449111b (RTL 449111b, flow 0163a07)
+     - detailed route, stopped at 70% of its first pass
+     - -121.9 after tree
+     - -1,634.6
+     - +8.2
+     - 60,939 (M2, M4, M6)
+     - 128,102 router markers at 70%
+     - 9,513 at synthesis
+
+Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+for its throughput), ``first_tree.rst``, ``rtl_freeze.rst`` and
+``route_449111b.rst``.
+

@@ -7,65 +7,98 @@ macros: sixteen 2048x39 tag macros, four 128x64 pseudo-LRU register files and
 two 64x256 line buffers. The chip carries sixteen copies. A rev B ECO on
 rev A's routed database takes new south-edge budgets and a changed bus order.
 
-![Placed design, run placement, commit bc68cca](runs/placement_bc68cca.png)
+![Placed design, run route_449111b](runs/route_449111b_place.png)
 
-The picture is the globally placed design of run `placement`
-(commit bc68cca): the tag macros stand as mirrored pairs in the tag row, the
-line buffers and LRU macros sit in the south band, and each way's read
-registers sit in its pin channel.
+The picture is the globally placed design of run `route_449111b` (RTL
+commit 449111b, flow commit 449111b, placement density 0.45): the tag macros
+stand as mirrored pairs in the tag row, the line buffers and the four LRU
+macros sit in the south band, and each way's read registers sit in its pin
+channel. The logic gathers in the middle of the south band, where global
+routing overflows.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models
-and the flow through global placement are in place. Clock tree, routing,
-GDS and the whole sign-off run have not been done yet, and scan flops are not
-yet in the netlist. Rev B has not started.
+The block is **not signed off**. The RTL is frozen at commit 449111b
+(runs/rtl_freeze.rst), with the whole testbench, coverage, mutants and the
+four-state run passing. Rev A has been taken through scan insertion, the
+clock tree and global routing. Global routing overflows in the middle of the
+south band, and the first pass of detailed routing had reached 70% with
+128,102 router markers when the run was stopped, so there is no routed
+database, no GDS and no whole sign-off run yet. Rev B has not started.
 
-Targets against measured results. Bench figures come from `signoff run
-signoff/l3_lco.toml --only lock,design,bench` on commit cf3aa6f; placement
-figures from run `placement` on commit bc68cca (runs/placement.rst).
+Targets against measured results. Function figures come from `make test`,
+`make coverage` and `make mutants` on commit b823adc (the RTL of 449111b);
+layout figures from run `route_449111b` (runs/route_449111b.rst) on that
+RTL.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock setup at SS, placed | 1,176 ps, within 5% at placement | WNS +45.4 ps, TNS 0 (func, ideal clock, no scan flops) | runs/placement.rst | trial target met; sign-off not run |
-| Hold at SS and FF | 0 ps | not run | | open |
+| Core clock setup at SS, placed | within 5% of 1,176 ps (-59 ps) | WNS -14.8 ps, TNS -15.5 ps (func, scan flops, ideal clock) | route_449111b, global placement | met |
+| Core clock setup at SS, after the tree | 0 ps | WNS -121.9 ps, TNS -1,634.6 ps (func, placement parasitics) | route_449111b, tree | open |
+| Core clock setup and hold, routed | 0 ps | not run | | open |
+| Hold after the tree, SS and FF | 0 ps | +8.2 ps SS (func); flow: +13.5 ps SS, +10.0 ps FF | route_449111b, tree | met before routing |
 | Snoop response, uncontended | 7 cycles | 7 | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 999 | bench, workload | met |
 | Castout out | 800 cycles per 100 lines | 699 | bench, workload | met |
 | Castout in | 800 cycles per 100 lines | 799 | bench, workload | met, no margin |
-| South budgets 470 ps (rev A), 588 ps (rev B) | 150 ps margin in rev A | not measured | | open |
-| Core-domain skew | 80 ps | no clock tree yet | | open |
-| SLVT share | 35% of cells | 9.2% of 69,168 cells after placement | runs/placement.rst | met at placement |
-| Outline | 2:1, 52% utilization | 507.6 x 254.1 um core, 2.00 to 1 | runs/placement.rst | met at floorplan |
+| Mutants | 85% all, 70% control | 28 of 30, 18 of 20 | `make mutants` | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.3% branches | `make coverage` | met |
+| Four-state outputs after reset | none unknown | 2,638 samples of 14 control bits, 0 unknown | `make four-state` | met |
+| Scan chains | 16 core of nearly equal length, 1 ring | core 584 to 585 flops, ring 126; shift simulation 17 of 17 on the tree's netlist | floorplan check, `make scan-shift` | met before routing |
+| South port registers | within 10 um, 150 ps of setup slack | 1,139 of 1,285 ports beyond 10 um; 5 under 150 ps (worst -22.3 ps) | `scripts/south_ports.tcl`, tree | open |
+| Core-domain skew | 80 ps | 223.8 ps at SS (placement parasitics); flops alone 178.2 ps | `make clock-skew`, tree | open |
+| SLVT share | 35% of cells | 10.2% of 72,235 cells, placed | floorplan check | met |
+| Outline | 2:1, 52% utilization | core 510.624 x 255.690 um, 52.04% | runs/rtl_freeze.rst | met |
+| Global routing | no overflow | 60,939 overflow, M2, M4 and M6 between x = 200 and 350 um | route_449111b | open |
+| DRC, LVS, antennas | clean | antennas: none at global route (ASAP7 has no rules); DRC and LVS not run | route_449111b | open |
 | Static IR drop | 3% per rail | not run | | open |
-| Cells | about 50,000 planned | 67,114 at 8 entries | runs/first_synthesis.rst | planned size corrected |
-| DRC, LVS, antennas | clean | not run | | open |
+| Cells | about 50,000 planned | 68,636 after synthesis | runs/rtl_freeze.rst | planned size corrected |
 
 Open items that are known now:
 
+- Global routing overflows between x = 200 and 350 um in the south band,
+  where the four LRU register files stand among the decide-stage and
+  line-staging logic: over the macros only M6 carries horizontal wires. The
+  next floorplan must open that column (runs/route_449111b.rst). Detailed
+  routing was stopped after its first pass, so the routed database is not
+  clean.
+- Setup after the tree is -121.9 ps on `u_pipe.alloc_addr`. The flow's own
+  mode timed the reset bypass behind `scan_mode` at the core period, and
+  repair spent itself there; the flow's mode should hold `scan_mode` low by
+  case analysis. No repair ran after global routing.
+- Core-domain skew is 223.8 ps against 80 ps. The tag macros' clock pins sit
+  at the far corner of each macro, about 100 um from the way registers, and
+  the flops themselves spread 178 ps. Two ways of tapping the macro buffers
+  higher up the tree were tried on the first tree and set aside.
+- The south port registers are not within 10 um of their pins: each wide
+  bus is spread over the whole south edge while its queue entries sit
+  beside the line buffers.
+- The whole sign-off run has not been made: it needs the routed GDS.
+  Parts ran on the tree's database (`-D stage=4_cts`): size, structure,
+  crossings, equiv and gatesim pass, and `--early` on the placed database
+  passes lock, placement, sdc, constrained and exceptions. Power, drop,
+  DRC, LVS, routed timing and the record in runs/signoff.csv are still to
+  come.
+- The rtl check (final netlist against the RTL) failed on the tree's
+  database: 296 RTL registers found no partner, such as
+  `u_castout.gen_entry[0].gen_used.request_q[1]`, although the register
+  exists by that name; equiv (RTL against the synthesized netlist) and
+  gatesim on both netlists pass. The cause has not been found.
 - The locked limits give a planned size of 100,000 cells where the
   requirements say about 50,000, so the size check allows 150,000 cells
   against the 75,000 that the requirements imply. The synthesized count
-  (67,114) is under both.
-- The floorplan check passes every item but the scan chains.
-- Scan flops and scan chains are not in the netlist yet; the scan shift
-  simulation, the four-state simulation after reset, the skew script and the
-  SLVT script do not exist yet.
-- The castout-in figure (799 against 800) has no margin: every inbound line
-  is written to and read from the single-port buffer once, which is 8 port
-  cycles a line.
-- Mutants run in CI from this landing and fall short: 21 of 30 over all
-  modules and 12 of 20 in control logic are caught (85% and 70% needed).
-  The survivors need directed tests (signoff/pending). Coverage does not
-  run in CI yet.
+  (68,636) is under both.
+- The castout-in figure (799 against 800) has no margin.
+- CI takes about 45 minutes, above its 20-minute aim: global placement alone
+  takes 14 to 26 minutes, and coverage and mutants run in it.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Tools
 
 The project needs the machine's `signoff` command (sign-off: only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with the asap7 platform
-(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, KLayout,
-Python 3 and Debian's `rumur` for the protocol models.
+(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, KLayout, Python 3 and Debian's `rumur` for the protocol models.
 
 ## Use
 
@@ -73,13 +106,26 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/l3_lco.toml --only lock,design,bench,mutants`,
-the flow through global placement with its stage checks, the floorplan check
-and its damaged cases, and `signoff run --early` on the placed database.
+It runs `signoff run signoff/l3_lco.toml --only lock,design,bench,coverage,mutants`,
+the four-state run in Icarus, the flow through global placement with its
+stage checks, the floorplan check and its damaged cases, the damaged cases
+of the own checks that a placed design serves, and `signoff run --early` on
+the placed database.
 
-Other targets: `make test` (lock, design and bench), `make lint`,
-`make model` (the two Murphi models, outside CI), `make synth`,
-`make floorplan`, `make place`.
+`make signoff` rebuilds every result from the RTL to GDS, writes the bump
+feed points and the pin files again beside their committed copies, runs the
+whole `signoff run signoff/l3_lco.toml` and then the project's own checks:
+the scan shift simulation (`make scan-shift`), the four-state run
+(`make four-state`), core-domain skew (`make clock-skew`), the SLVT share
+(`make slvt-share`), the outline (`make outline`) and the south port
+registers (`make south-ports`). An own check that fails passes the target
+only while `signoff/pending` lists it under its own name.
+
+Other targets: `make test` (lock, design and bench), `make coverage`,
+`make mutants`, `make lint`, `make model` (the two Murphi models, outside
+CI), and the flow stages `make synth`, `floorplan`, `place`, `cts`, `grt`,
+`route`, `final` and `gds`. Each stage reruns when the content of its own
+inputs or the stage before it changes.
 
 ## Layout
 
@@ -88,9 +134,9 @@ Other targets: `make test` (lock, design and bench), `make lint`,
 | rtl/ | SystemVerilog of the block, one module per file; rtl/models/ holds the macros' behavioural models |
 | tb/ | Self-checking testbench and its reference model |
 | model/ | Murphi models of the castout protocol and the directory pipeline |
-| flow/ | ORFS configuration, SDC, floorplan, pins, grid and hook scripts |
-| scripts/ | Floorplan check |
-| signoff/ | Sign-off configuration and the locked limits |
+| flow/ | ORFS configuration, SDC, floorplan, pins, grid, scan, clock and route scripts |
+| scripts/ | The project's own checks and their gates |
+| signoff/ | Sign-off configuration, the locked limits, bump feed points and the pending list |
 | doc/ | Specification, interface specification, design review |
-| runs/ | Run records and the placed picture |
-| tests/ | Damaged inputs for the project's own checks, and leaf-unit benches |
+| runs/ | Run records, layout pictures and runs/signoff.csv |
+| tests/ | Damaged inputs for the project's own checks, their benches, and leaf-unit benches |
