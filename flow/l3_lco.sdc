@@ -77,11 +77,15 @@ if {$mode eq "func"} {
   # scan_mode is high for the whole test
   set_case_analysis 1 [ports_of input scan_mode]
 } else {
-  # The flow leaves scan_en and scan_mode free so that hold repair sees the
-  # shift paths. Both are static in functional operation and switch at the
-  # 10 ns shift clock in test, which the shift mode times, so their setup is
-  # taken out of the flow's repair at the core clock.
-  set_false_path -setup -from [concat [ports_of input scan_en] [ports_of input scan_mode]]
+  # The flow leaves scan_en free so that hold repair sees the shift paths.
+  # It is static in functional operation and switches at the 10 ns shift
+  # clock in test, which the shift mode times, so its setup is taken out of
+  # the flow's repair at the core clock.
+  set_false_path -setup -from [ports_of input scan_en]
+  # scan_mode only routes the resets around their synchronizers for test.
+  # Left free, it made the flow time core_rst_n into every flop at the core
+  # clock (run route_449111b), so the flow holds it low as func does.
+  set_case_analysis 0 [ports_of input scan_mode]
 }
 
 # ============================================================================
