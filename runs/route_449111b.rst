@@ -135,3 +135,13 @@ sign-off early (placed database)            lock, placement, sdc, constrained an
 
 Nothing here was judged on a routed database: the whole sign-off run, the
 skew on extracted parasitics, drop, DRC and LVS are still to come.
+
+6. Changes for the next run
+---------------------------
+
+* The LRU register files out of the middle of the south band, so that
+  horizontal wires can cross the column between x = 200 and 350 um below
+  M6 (floorplan; the floorplan check's ``lru_banks`` item follows).
+* ``scan_mode`` held low in the flow's own mode (commit 10f8a09), so that
+  repair after the tree works on the func paths.
+* Setup repair after global routing again, once the overflow is gone.

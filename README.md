@@ -64,8 +64,9 @@ Open items that are known now:
   clean.
 - Setup after the tree is -121.9 ps on `u_pipe.alloc_addr`. The flow's own
   mode timed the reset bypass behind `scan_mode` at the core period, and
-  repair spent itself there; the flow's mode should hold `scan_mode` low by
-  case analysis. No repair ran after global routing.
+  repair spent itself there. From commit 10f8a09 the flow's mode holds
+  `scan_mode` low, which no run has used yet. No repair ran after global
+  routing.
 - Core-domain skew is 223.8 ps against 80 ps. The tag macros' clock pins sit
   at the far corner of each macro, about 100 um from the way registers, and
   the flops themselves spread 178 ps. Two ways of tapping the macro buffers
