@@ -118,6 +118,7 @@ export SKIP_REPORT_METRICS    = 1
 # The middle of the south band overflows in global routing (runs first_tree
 # and route_449111b), and extra router passes do not clear it. Rev A's first
 # pass routes globally with its own stage (flow/global_route.tcl) and leaves
-# the overflow to the detailed router, which stops after its first pass.
+# the overflow to the detailed router. The setting is the index of its last
+# pass, counted from 0, so 1 allows two passes.
 export DETAILED_ROUTE_END_ITERATION = 1
 

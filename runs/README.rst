@@ -50,12 +50,12 @@ overflow is the global router's, and area is the standard-cell area.
      - not run
      - not measured
    * - route_449111b (RTL 449111b, flow 0163a07)
-     - detailed route, stopped at 70% of its first pass
+     - detailed route, stopped in its second pass
      - -121.9 after tree
      - -1,634.6
      - +8.2
      - 60,939 (M2, M4, M6)
-     - 128,102 router markers at 70%
+     - 214,704 router markers after the first pass
      - 9,513 at synthesis
 
 Further records: ``rtl_timing_pass.rst`` (a timing change set aside

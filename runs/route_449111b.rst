@@ -97,22 +97,24 @@ timing repair runs after the tree's.
 4. Detailed route
 -----------------
 
-One pass of the detailed router started on the guides of section 3. Its
-progress lines show where the overflow lands:
+The detailed router started on the guides of section 3. Its progress lines
+in the first pass show where the overflow lands:
 
 ::
 
    Completing 20% with 20410 violations.
    Completing 40% with 75520 violations.
    Completing 60% with 110246 violations.
-   Completing 70% with 128102 violations.
+   Completing 80% with 159063 violations.
+   Completing 100% with 204356 violations.
+   [INFO DRT-0199]   Number of violations = 214704.
 
-The pass took about 45 minutes to reach 70%, against about 4 minutes for
-each tenth outside the congested column. It had not finished when the run
-was stopped, so this run produced no routed database, no GDS and no
-sign-off run of its own. The tree's database (``4_cts.odb``) and the
-global route (``5_1_grt.odb``) are kept, and the next run starts from the
-floorplan change of section 3.
+The first pass took 68 minutes at 14 threads, most of it in the congested
+column. The end-iteration setting counts passes from 0, so a second pass
+began, and it was stopped after four minutes. This run therefore produced
+no routed database, no GDS and no sign-off run of its own. The tree's
+database (``4_cts.odb``) and the global route (``5_1_grt.odb``) are kept,
+and the next run starts from the floorplan change of section 6.
 
 5. Checks on the tree's database
 --------------------------------

@@ -22,9 +22,10 @@ The block is **not signed off**. The RTL is frozen at commit 449111b
 (runs/rtl_freeze.rst), with the whole testbench, coverage, mutants and the
 four-state run passing. Rev A has been taken through scan insertion, the
 clock tree and global routing. Global routing overflows in the middle of the
-south band, and the first pass of detailed routing had reached 70% with
-128,102 router markers when the run was stopped, so there is no routed
-database, no GDS and no whole sign-off run yet. Rev B has not started.
+south band, and the first pass of detailed routing ended with 214,704
+router markers; the run was stopped in the second pass, so there is no
+routed database, no GDS and no whole sign-off run yet. Rev B has not
+started.
 
 Targets against measured results. Function figures come from `make test`,
 `make coverage` and `make mutants` on commit b823adc (the RTL of 449111b);
@@ -60,8 +61,8 @@ Open items that are known now:
   where the four LRU register files stand among the decide-stage and
   line-staging logic: over the macros only M6 carries horizontal wires. The
   next floorplan must open that column (runs/route_449111b.rst). Detailed
-  routing was stopped after its first pass, so the routed database is not
-  clean.
+  routing left 214,704 markers after its first pass and was stopped in the
+  second.
 - Setup after the tree is -121.9 ps on `u_pipe.alloc_addr`. The flow's own
   mode timed the reset bypass behind `scan_mode` at the core period, and
   repair spent itself there. From commit 10f8a09 the flow's mode holds
