@@ -9,7 +9,7 @@ Run: route_449111b (First Full Pass, Rev A)
 The frozen RTL of commit 449111b went through synthesis, scan flops, the
 floorplan, placement at a density of 0.45 and the clock tree with 8 threads
 (flow of commit 449111b), then global routing by the project's own stage and
-one pass of detailed routing at 14 threads (flow of commit 0163a07, stages
+detailed routing at 14 threads (flow of commit 0163a07, stages
 run by ORFS's make directly so that the earlier stages were kept).
 
 1. Placement
