@@ -14,7 +14,7 @@ At freeze the whole testbench passes (14 of 14 runs, snoop latency 7 cycles,
 castout lines out and in), coverage reaches 99.5% of lines and 98.1% of
 branches, and the RTL compiles and runs in Icarus without an unknown control
 output after reset. The last changes before freeze fixed the three faults
-that the directed tests of that week found, and recoded three constructs for
+that new directed tests found, and recoded three constructs for
 Icarus without a change of function.
 
 The figures below come from the synthesis and floorplan of run
