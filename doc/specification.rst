@@ -688,23 +688,26 @@ The core is divided into horizontal bands, listed from south to north.
      - Contents
    * - South port strip
      - 0 to 14
-     - All south port registers, in pin order, each within 10 um of its pin
+     - All south port registers, in pin order, each within 10 um of its pin.
+       An input bus writes its queue's entries directly, so the four entries
+       of each bit stand at its pin.
    * - South band
-     - 14 to 63
+     - 14 to 80
      - Outbound line buffer centred near x = 125 um (MY, pins facing east)
        and inbound line buffer near x = 375 um (R0, pins facing west). The
-       four LRU macros, the arbiter, the trackers, stage D and the line
-       staging between them. Ring node, synchronizers, reset synchronizers
-       and the clock entry at the west end.
+       arbiter, the trackers, stage D and the line staging between them. Two
+       LRU macros beyond the back of each line buffer, under the tag row,
+       each pair facing a shared channel. Ring node, synchronizers, reset
+       synchronizers and the clock entry at the west end.
    * - Tag row
-     - 65 to 231.6
+     - 82.1 to 248.7
      - 16 tag macros in 8 pairs, with ways 2p and 2p + 1 in pair p from west
        to east. The west macro of a pair is MY and the east one R0, so both
        face a shared pin channel 16 um wide (never under 15 um, so that its
        rows get taps). Pairs stand back to back with a 3 um gap that holds
        no cells.
    * - North band
-     - 231.6 to 249
+     - 248.7 to 255.7
      - North port registers and the core response registers
 
 The tag macros have their pins on M4 along one long edge, with the read data
@@ -717,8 +720,15 @@ hold buffers of the macro inputs. Only the per-way results go south to D.
 Each wide bus spans the whole south edge and converges on one line buffer,
 and both buffers face the middle. About 290 staging nets cross each buffer on
 M6, and 512 cross the middle of the south band (128 bits of each of the four
-wide buses). That is the main congestion of the block, and it is judged at
-global route.
+wide buses). Together with the per-way results and the logic of stage D,
+about 3,400 nets cross the band's centre line, while M2, M4 and M6 give the
+band about 2,900 horizontal tracks. That is the main congestion of the block,
+and it is judged at global route. Three measures relieve it. The LRU macros
+stand beyond the line buffers rather than in the middle, where they blocked
+M2 and M4. The north band keeps only the height that its registers need, and
+the rest goes to the south band. Global routing holds back a tenth of M4 to
+M7 instead of a quarter, so that horizontal wires can climb over the tag row
+on M6.
 
 13.3 Pins
 ~~~~~~~~~

@@ -55,6 +55,7 @@ export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 # FSM extraction took 19 of the 30 minutes of synthesis and is left out.
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = flow/canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # ============================================================================
@@ -69,7 +70,7 @@ export FOOTPRINT_TCL         = flow/pins_rev$(PIN_REVISION).tcl
 export POST_FLOORPLAN_TCL    = flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL   = flow/floorplan.tcl
 export POST_MACRO_PLACE_TCL  = flow/post_macro_place.tcl
-export POST_TAPCELL_TCL      = flow/way_cells.tcl
+export POST_TAPCELL_TCL      = flow/post_tapcell.tcl
 export PDN_TCL               = flow/pdn.tcl
 export POST_PDN_TCL          = flow/post_pdn.tcl
 
@@ -115,10 +116,5 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 
 export SKIP_REPORT_METRICS    = 1
 
-# The middle of the south band overflows in global routing (runs first_tree
-# and route_449111b), and extra router passes do not clear it. Rev A's first
-# pass routes globally with its own stage (flow/global_route.tcl) and leaves
-# the overflow to the detailed router. The setting is the index of its last
-# pass, counted from 0, so 1 allows two passes.
-export DETAILED_ROUTE_END_ITERATION = 1
-
+# Global routing holds back less of M4 to M7 than the platform does.
+export PRE_GLOBAL_ROUTE_TCL   = flow/route_layers.tcl

@@ -106,7 +106,10 @@ if {$channel_sites * $site_width < 15.0} {
   error "floorplan.tcl: tag pin channel of [expr {$channel_sites * $site_width}] um is under 15 um"
 }
 
-set north_band 16.0
+# The north band needs only a few rows for the north port registers. The
+# height that it gives up goes to the south band, whose horizontal routing
+# overflows.
+set north_band 6.0
 set tag_y [snap_down [expr {$core_uy - $north_band - $tag_height}] $grid]
 
 set pair_sites [expr {2 * $tag_sites + $channel_sites + $gap_sites}]
@@ -162,18 +165,63 @@ set inbound_x  [snap_down [expr {$core_lx + 3 * $core_width / 4 - $line_width / 
 place_at $outbound $outbound_x $band_ly MY
 place_at $inbound  $inbound_x  $band_ly R0
 
-# LRU banks in the middle of the band, each pair facing the decide stage
-# between them, with a channel behind the inner bank.
+# LRU banks. FLOORPLAN_LRU_PLACE chooses where the four banks stand, ends by
+# default, since the other two leave the middle of the band overflowing in
+# global routing (run route_ends):
+#   middle  in the middle of the band, each pair facing the decide stage
+#           between them, with a channel behind the inner bank;
+#   top     in one row flush under the two middle tag macros, the outer banks
+#           facing the middle pairs' channel mouths and the inner two a
+#           shared channel;
+#   ends    two beyond each line buffer's back, each pair facing a shared
+#           channel, flush under the tag row.
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 set bank_channel [expr {ceil(15.0 / $site_width) * $site_width}]
-set middle_gap   30.0
 set middle_x     [expr {$core_lx + $core_width / 2}]
-set bank_y       [snap_down [expr {($band_ly + $tag_y - $bank_height) / 2}] $grid]
-set bank_x [list \
-  [expr {$middle_x - $middle_gap / 2 - 2 * $bank_width - $bank_channel}] \
-  [expr {$middle_x - $middle_gap / 2 - $bank_width}] \
-  [expr {$middle_x + $middle_gap / 2}] \
-  [expr {$middle_x + $middle_gap / 2 + $bank_width + $bank_channel}]]
-foreach bank $banks x $bank_x orient {MY MY R0 R0} {
+set lru_place    ends
+if {[info exists ::env(FLOORPLAN_LRU_PLACE)] && $::env(FLOORPLAN_LRU_PLACE) ne ""} {
+  set lru_place $::env(FLOORPLAN_LRU_PLACE)
+}
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set halo_x $::env(MACRO_ROWS_HALO_X)
+switch -- $lru_place {
+  middle {
+    set middle_gap 30.0
+    set bank_y [snap_down [expr {($band_ly + $tag_y - $bank_height) / 2}] $grid]
+    set bank_x [list \
+      [expr {$middle_x - $middle_gap / 2 - 2 * $bank_width - $bank_channel}] \
+      [expr {$middle_x - $middle_gap / 2 - $bank_width}] \
+      [expr {$middle_x + $middle_gap / 2}] \
+      [expr {$middle_x + $middle_gap / 2 + $bank_width + $bank_channel}]]
+    set bank_orient {MY MY R0 R0}
+  }
+  top {
+    set inner_channel [expr {ceil(12.0 / $site_width) * $site_width}]
+    set bank_y [snap_down [expr {$tag_y - 2 * $halo_y - $bank_height}] $grid]
+    set bank_x [list \
+      [expr {$middle_x - $inner_channel / 2 - 2 * $bank_width}] \
+      [expr {$middle_x - $inner_channel / 2 - $bank_width}] \
+      [expr {$middle_x + $inner_channel / 2}] \
+      [expr {$middle_x + $inner_channel / 2 + $bank_width}]]
+    set bank_orient {R0 MY R0 MY}
+  }
+  ends {
+    set clearance 10.0
+    set bank_y [snap_down [expr {$tag_y - 2 * $halo_y - $bank_height}] $grid]
+    set west_ux [expr {$outbound_x - $clearance}]
+    set east_lx [expr {$inbound_x + $line_width + $clearance}]
+    set bank_x [list \
+      [expr {$west_ux - 2 * $bank_width - $bank_channel}] \
+      [expr {$west_ux - $bank_width}] \
+      [expr {$east_lx}] \
+      [expr {$east_lx + $bank_width + $bank_channel}]]
+    set bank_orient {MY R0 MY R0}
+  }
+  default {
+    error "floorplan.tcl: FLOORPLAN_LRU_PLACE is $lru_place, not middle, top or ends"
+  }
+}
+utl::report "LRU banks: $lru_place"
+foreach bank $banks x $bank_x orient $bank_orient {
   place_at $bank [snap_down $x $site_width] $bank_y $orient
 }

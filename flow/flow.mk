@@ -6,7 +6,7 @@ FLOW_ORFS      = /opt/orfs/flow
 FLOW_WORK      = build/flow
 FLOW_VARIANT  ?= base
 FLOW_REVISION ?= a
-FLOW_THREADS  ?= 8
+FLOW_THREADS  ?= 12
 FLOW_RTL      ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_INCLUDES  = $(wildcard rtl/*.svh)
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/l3_lco/$(FLOW_VARIANT)
@@ -53,14 +53,14 @@ endef
 
 FORCE:
 
-$(eval $(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_INCLUDES),Sources Floorplan))
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_INCLUDES) flow/canonicalize.tcl,Sources Floorplan))
 $(eval $(call flow_stamp,synth_sdc,flow/l3_lco.sdc,Sources Floorplan))
 $(eval $(call flow_stamp,floorplan,flow/parasitics.tcl flow/checks.tcl flow/scan.tcl \
   flow/pre_floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/pins_rev$(FLOW_REVISION).tcl \
-  flow/floorplan.tcl flow/post_macro_place.tcl flow/way_cells.tcl flow/pdn.tcl flow/post_pdn.tcl,Floorplan Placement))
+  flow/floorplan.tcl flow/post_macro_place.tcl flow/post_tapcell.tcl flow/way_cells.tcl flow/port_cells.tcl flow/pdn.tcl flow/post_pdn.tcl,Floorplan Placement))
 $(eval $(call flow_stamp,place,flow/scan.tcl flow/post_place_skip_io.tcl flow/post_global_place.tcl,Placement Clock))
 $(eval $(call flow_stamp,cts,flow/macro_clock.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/l3_lco.sdc,Clock Routing))
-$(eval $(call flow_stamp,route,flow/global_route.tcl,Routing Finishing))
+$(eval $(call flow_stamp,route,flow/route_layers.tcl,Routing Finishing))
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
@@ -95,9 +95,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) $(FLOW_RESULTS)/cts.stamp
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.stamp
-	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
-	  $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt.log; exit $${PIPESTATUS[0]}
+	$(FLOW_ORFS_MAKE) do-5_1_grt
 
 route: $(FLOW_RESULTS)/5_route.odb
 

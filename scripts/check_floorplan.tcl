@@ -262,15 +262,28 @@ foreach pattern {obuf ibuf} orient {MY R0} fraction {0.25 0.75} {
 }
 verdict [expr {![llength $faults]}] line_buffers [expr {[llength $faults] ? [join $faults "; "] : "outbound MY near 1/4, inbound R0 near 3/4"}]
 
-# LRU banks in the middle of the south band
+# LRU banks in pairs beyond the line buffers' backs, under the tag row
 set faults {}
+set outbound_box [box_of [$block findInst [lindex [lsearch -all -inline -regexp [lmap inst $lines {$inst getName}] obuf] 0]]]
+set inbound_box  [box_of [$block findInst [lindex [lsearch -all -inline -regexp [lmap inst $lines {$inst getName}] ibuf] 0]]]
+set west_banks 0
+set east_banks 0
 foreach bank $banks {
   lassign [box_of $bank] lx ly ux uy
-  if {$uy > $tag_y || $ly < $core_ly + 14.0 || abs(($lx + $ux) / 2 - $core_lx - $core_width / 2) > 0.15 * $core_width} {
-    lappend faults "[$bank getName] at ([format %.1f $lx], [format %.1f $ly])"
+  if {$uy > $tag_y || $ly < $core_ly + 14.0} {
+    lappend faults "[$bank getName] outside the south band at ([format %.1f $lx], [format %.1f $ly])"
+  } elseif {$ux <= [lindex $outbound_box 0]} {
+    incr west_banks
+  } elseif {$lx >= [lindex $inbound_box 2]} {
+    incr east_banks
+  } else {
+    lappend faults "[$bank getName] between the line buffers at ([format %.1f $lx], [format %.1f $ly])"
   }
 }
-verdict [expr {![llength $faults]}] lru_banks [expr {[llength $faults] ? [join $faults "; "] : "in the middle of the south band"}]
+if {$west_banks != 2 || $east_banks != 2} {
+  lappend faults "$west_banks banks west of the outbound buffer and $east_banks east of the inbound one"
+}
+verdict [expr {![llength $faults]}] lru_banks [expr {[llength $faults] ? [join $faults "; "] : "two beyond each line buffer"}]
 
 # Every macro fixed, upright, on the placement grid and clear of the port strip
 set faults {}
