@@ -92,7 +92,7 @@ ci:
 	$(MAKE) place
 	python3 scripts/pending_gate.py floorplan check_floorplan: -- $(MAKE) --no-print-directory flow-check
 	$(MAKE) flow-check-cases
-	$(MAKE) own-check-cases OWN_CASES="four_state slvt_share outline" OWN_CASE_ODB=$(FLOW_PLACED)
+	$(MAKE) own-check-cases OWN_CASES="four_state slvt_share outline south_ports" OWN_CASE_ODB=$(FLOW_PLACED)
 	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_PLACED) --out build/signoff/early
 
 clean:

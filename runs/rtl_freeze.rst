@@ -37,3 +37,22 @@ The core's height is set by 52% utilization and the 2:1 aspect, and stays
 above the 250.56 um that the tag row and the south band need. Its width is
 then rounded to the tag row's site grid, which leaves it 0.756 um short of
 twice the height.
+
+Commit 03c4647 changed synthesis but not the RTL. Register arrays are
+mapped to flops before Yosys's memory passes, so that every flop keeps its
+RTL name for the sign-off rtl check. Nine copies of queue read pointers that
+the memory passes had made are gone, and ABC maps the rest a little
+differently. The outline is computed from the synthesized area, so it moved
+with it. Run route_ends gives the figures below, and its outline replaces the
+one above.
+
+======================================  ======================
+Figure                                  Value
+======================================  ======================
+Instances after synthesis               68,187
+Standard-cell area                      9,457.1 um2
+Core area at 52% utilization            130,547.2 um2
+Core                                    510.192 x 255.690 um
+Die (2.16 um margin)                    514.512 x 260.010 um
+Starting utilization                    52.04%
+======================================  ======================

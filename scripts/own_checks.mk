@@ -78,4 +78,7 @@ own-check-cases:
 	for case in $(if $(filter clock_skew,$(OWN_CASES)),$(wildcard tests/cases/clock_skew/*.tcl)); do \
 	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_CTS_ODB) FLOW_DAMAGE=$$case CLOCK_SKEW_OUT=$(OWN_OUT)/cases $(OWN_OPENROAD) scripts/clock_skew.tcl,^clock_skew: max .* u_core_reset\.sync_stage_first); \
 	done; \
+	for case in $(if $(filter south_ports,$(OWN_CASES)),$(wildcard tests/cases/south_ports/*.tcl)); do \
+	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_ODB) FLOW_DAMAGE=$$case $(OWN_OPENROAD) scripts/south_ports.tcl,^  south_install_data\[0\] .* um); \
+	done; \
 	exit $$failed

@@ -36,6 +36,10 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(FLOW_ODB)
+if {[info exists ::env(FLOW_DAMAGE)]} {
+  puts "south_ports: damage $::env(FLOW_DAMAGE)"
+  source $::env(FLOW_DAMAGE)
+}
 
 set ::SIGNOFF_MODE func
 if {[info exists ::env(FLOW_CLOCK_BUILT)] && $::env(FLOW_CLOCK_BUILT)} {
@@ -63,7 +67,7 @@ proc registers_of {net direction} {
   set found {}
   set seen {}
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
     set next {}
     foreach net $front {
       foreach iterm [$net getITerms] {
