@@ -60,7 +60,7 @@ $(eval $(call flow_stamp,floorplan,flow/parasitics.tcl flow/checks.tcl flow/scan
   flow/floorplan.tcl flow/post_macro_place.tcl flow/post_tapcell.tcl flow/way_cells.tcl flow/port_cells.tcl flow/pdn.tcl flow/post_pdn.tcl,Floorplan Placement))
 $(eval $(call flow_stamp,place,flow/scan.tcl flow/post_place_skip_io.tcl flow/post_global_place.tcl,Placement Clock))
 $(eval $(call flow_stamp,cts,flow/macro_clock.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/l3_lco.sdc,Clock Routing))
-$(eval $(call flow_stamp,route,flow/route_layers.tcl,Routing Finishing))
+$(eval $(call flow_stamp,route,flow/route_layers.tcl flow/global_route.tcl,Routing Finishing))
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
@@ -95,7 +95,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_PLACED) $(FLOW_RESULTS)/cts.stamp
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.stamp
-	$(FLOW_ORFS_MAKE) do-5_1_grt
+	rm -f $@
+	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	@test -s $@ || { echo "grt: $@ was not written, see $(FLOW_LOGS)/5_1_grt.log"; exit 1; }
 
 route: $(FLOW_RESULTS)/5_route.odb
 
