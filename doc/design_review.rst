@@ -128,9 +128,9 @@ model checks by the name of the model.
      - The 46.8 um line buffer does not fit a 46 um band, and with its pins
        facing west about 510 nets cross it on M6.
      - Low
-     - South band from 14 to 63 um, tag row from 65 um, and both buffers face
-       the middle (section 13.2).
-     - ``run: trial_placement`` (floorplan check); the global-route congestion map is not run yet
+     - South band from 14 to 80 um, tag row from 82.1 um, and both buffers
+       face the middle (section 13.2).
+     - ``run: trial_placement`` (floorplan check); ``run: route_ends`` (global-route congestion maps of the floorplan probes)
    * - 11
      - Queued tag writes granted ahead of snoops delay about a quarter of the
        snoops to 8 cycles under castout traffic.

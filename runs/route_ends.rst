@@ -1,0 +1,207 @@
+.. ----------------------------------------------------------------------------
+.. route_ends.rst  Floorplan probes and second full pass of rev A
+.. ----------------------------------------------------------------------------
+
+==============================================
+Run: route_ends (Second Full Pass, Rev A)
+==============================================
+
+Run ``route_449111b`` overflowed in global routing by 60,939 in the middle
+of the south band. This run first tried floorplans on placed databases and
+judged each by a global route, then took the chosen one from synthesis
+onward with the flow of commit 03c4647 (RTL 449111b, 12 threads). Its
+global-route stage was replaced in commit b669471 (section 3), and the run
+went on from the tree's database.
+
+1. Floorplan probes
+-------------------
+
+Each probe ran the floorplan and global placement at 4 threads on the
+netlist that synthesis gave before commit 03c4647, then one global route
+of the placed database without negotiation passes
+(``flow/congestion_probe.tcl``). Every probe holds the south port registers
+at their pins (``flow/port_cells.tcl``). The layer reserve is the share of
+tracks that global routing keeps back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Probe
+     - Density
+     - Reserve M4 to M7
+     - Wirelength (um)
+     - Overflow
+     - M2 / M4 / M6
+   * - LRU banks in the middle (as before)
+     - 0.45
+     - 25%
+     - 1,415,678
+     - 69,273
+     - 20,631 / 43,951 / 4,679
+   * - LRU banks in one row under the middle tags
+     - 0.45
+     - 25%
+     - 1,416,785
+     - 62,037
+     - 13,397 / 41,228 / 7,402
+   * - LRU banks beyond the line buffers
+     - 0.45
+     - 25%
+     - 1,406,283
+     - 42,378
+     - 12,369 / 26,117 / 3,882
+   * - Same, density 0.35
+     - 0.35
+     - 25%
+     - 1,579,365
+     - 57,726
+     - 12,641 / 41,980 / 3,086
+   * - Same, density 0.30
+     - 0.30
+     - 25%
+     - 1,725,675
+     - 90,570
+     - 25,686 / 60,214 / 4,535
+   * - Same, density 0.25
+     - 0.25
+     - 25%
+     - 1,785,471
+     - 38,430
+     - 14,765 / 20,491 / 3,155
+   * - LRU banks beyond the line buffers
+     - 0.45
+     - 10% (M4, M6)
+     - 1,392,519
+     - 8,081
+     - 2,121 / 4,505 / 1,452
+   * - Same, with 15 negotiation passes
+     - 0.45
+     - 10% (M4, M6)
+     - 1,460,251
+     - 0
+     - 0 / 0 / 0
+   * - Same, north band 7 um (tag row 10.8 um higher)
+     - 0.45
+     - 10%
+     - 1,377,073
+     - 3,108
+     - 854 / 1,757 / 497
+
+A lower density spread the logic but lengthened the wires by up to 27%,
+and the overflow did not fall with it. Counting net boxes on the placed
+database of the third probe, 3,377 nets cross the band's centre line
+(x = 255 um), 1,766 of them with every pin in the band. M2, M4 and M6 give
+the band about 2,900 horizontal tracks there, so the wires must climb over
+the tag row on M6, and the platform's reserve of a quarter of each layer
+left too little room for that. The vertical layers stayed nearly empty in
+every probe (M5 under 8%, M7 under 0.4%).
+
+The last probe's overflow, summed over tiles of 50 x 25 um, sits at the
+bottom of the tag row around the middle channels:
+
+::
+
+     y\x    0   50  100  150  200  250  300  350
+   100     13   59  138  273  241   96  160    0
+    75      0    0    0  519  911  392   46    0
+    50      0   19   10    3   49  111   32    0
+    25      0    0    0    0    1   25    0    0
+
+The run therefore takes the LRU banks beyond the line buffers, the north
+band of 7 um, a 10% reserve on M4 to M7 (``flow/route_layers.tcl``) and
+ORFS's own global-route stage with its 30 negotiation passes and repair.
+
+2. Synthesis, placement and clock tree
+--------------------------------------
+
+Synthesis now maps register arrays to flops first (commit 03c4647), which
+gave 68,187 cells and 9,457.1 um2 and a core of 510.192 x 255.690 um at
+52.04%. Global placement took 9 minutes at 12 threads. The scan chains
+came out at 583 to 584 flops in the 16 core chains and 126 in the ring
+chain, and every item of the floorplan check passes.
+
+==========================================  =============================
+Figure                                      Value
+==========================================  =============================
+Setup, func, SS, global placement           -15.6 ps, TNS -58.1 ps
+Hold, func, SS, global placement            +12.3 ps
+South ports beyond 10 um, placement         5 of 1,285 (up to 49.9 um)
+Clock buffers (14 clock nets)               1,128
+Hold buffers after the tree                 3,794
+Flow's setup after the tree, SS / FF        +1.2 ps / +209.8 ps
+Flow's hold after the tree, SS / FF         +10.7 ps / +10.0 ps
+Core-domain skew, SS, placement estimate    196.8 ps
+==========================================  =============================
+
+The five ports whose registers stand apart are inputs that feed control
+logic of many registers: ``south_snoop_valid`` (194 registers),
+``south_lco_rx_valid`` (103), ``south_lco_rx_class[1:0]`` (104 each) and
+``south_victim_valid`` (34). They need a port register in the RTL. Every
+other register behind a south pin stands within 6.2 um of it.
+
+The skew comes from the channels and the clock gates. The sink report
+(``scripts/clock_skew.tcl``) places the flops between 481.2 and 635.9 ps
+and the macro clock pins between 547.1 and 678.0 ps. The earliest flops are
+the castout-in queue entries behind their clock gates, and the latest are the
+way registers and the tag macros' clock pins up the channels. The clock path
+to way 7 shows why:
+
+::
+
+   clkbuf_6_31_0_core_clk_regs/Y    (BUFx12, 15 loads, 61.7 fF)  42.7  1106.3
+   clkbuf_leaf_139_core_clk_regs/Y  (BUFx8, 7 loads)            148.7  1255.1
+   macro_clock_buffer_21/Y          (BUFx8, 1 load)             206.1  1312.4
+
+The leaf buffers and the macro clock buffers in the channels hang on long
+wires from one buffer in the band, and the wire makes up most of their 149
+and 206 ps. The clock gates form a tree of their own (TritonCTS clusters
+them as macro sinks), which is balanced against the register tree only
+coarsely, so the gated queue entries arrive about 50 ps early.
+
+Two trees were built beside the run from its own placed database (2
+threads each, not used further) to see whether the tree builder's settings
+move the skew:
+
+======================================================  ==========  =============  ============
+Tree builder setting                                    Skew (ps)   Flop spread    Hold buffers
+======================================================  ==========  =============  ============
+As run (automatic clustering)                           196.8       154.7          3,794
+Buffers every 40 um (``CTS_BUF_DISTANCE``)              188.6       145.8          4
+Clusters of 8 within 30 um, levels balanced             184.1       156.1          1,710
+======================================================  ==========  =============  ============
+
+Neither closes it, since the spread lies between the gated queue entries in
+the band and the registers up the channels. The tree needs its channel
+branches buffered where the leaves stand and the gated branches delayed,
+which is left for the next pass. The second setting needed half the hold
+buffers and is worth keeping in mind. In the first, hold repair stopped
+after 4 buffers with -7.4 ps at FF, which was not looked into.
+
+3. Global route
+---------------
+
+ORFS's global-route stage, with 10% held back on M4 to M7, reached zero
+overflow after 6 of its negotiation passes (4 minutes):
+
+::
+
+   Layer  Resource  Demand  Usage   Overflow
+   M2     2075319   481057  23.18%  0
+   M4     2246766   510212  22.71%  0
+   M6     2815891   584545  20.76%  0
+   M3, M5, M7 (vertical)    18.1%, 5.6%, 0.8%, 0
+   Total wirelength 1,454,574 um, 83,448 nets
+
+Its repair then found 82 setup endpoints (worst -42.2 ps on global-route
+parasitics) and 1,793 hold endpoints, nearly all on the line buffers' write
+data (worst -69.7 ps with the 10 ps margin). The hold pass fixed most of
+them in 700 iterations, then stalled: for over 400 more iterations it added
+buffers while the hold TNS stayed at -473.7 ps, worst -29.0 ps on
+``u_stage.u_obuf.u_macro/wd_in[128]``. The stage was stopped there, and
+``flow/global_route.tcl`` runs the same steps with the hold pass bounded at
+800 iterations.
+
+The line buffers' clocks arrive late once the clock nets have global-route
+parasitics, so their write data needs hold delay while the same paths, from
+queue entries spread along the whole south edge, have little setup slack.
