@@ -2,11 +2,11 @@
 # global_route.tcl  Global route and repair with a bounded hold pass
 # ----------------------------------------------------------------------------
 
-# ORFS's own stage, run through its 'run' target, with one change: the hold
-# repair stops after a bounded number of iterations. On the line buffers'
-# write data, where the macro clock arrives late, hold and setup pull against
-# each other, and the unbounded pass added buffers for over half an hour
-# without lowering the hold TNS (run route_ends).
+# ORFS's own stage, run through its 'run' target, without the hold pass. On
+# the line buffers' write data, where the macro clock arrives late, hold and
+# setup pull against each other, and the hold pass added buffers for over
+# half an hour without lowering the hold TNS, with or without a bound on its
+# iterations (run route_ends). Hold is left to an ECO on the routed design.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
@@ -38,7 +38,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-repair_timing_helper -hold -max_iterations 800
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

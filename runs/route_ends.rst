@@ -132,6 +132,7 @@ Hold buffers after the tree                 3,794
 Flow's setup after the tree, SS / FF        +1.2 ps / +209.8 ps
 Flow's hold after the tree, SS / FF         +10.7 ps / +10.0 ps
 Core-domain skew, SS, placement estimate    196.8 ps
+Scan shift simulation, tree's netlist       17 of 17 chains, 82,128 cells
 ==========================================  =============================
 
 The five ports whose registers stand apart are inputs that feed control
@@ -198,9 +199,12 @@ parasitics) and 1,793 hold endpoints, nearly all on the line buffers' write
 data (worst -69.7 ps with the 10 ps margin). The hold pass fixed most of
 them in 700 iterations, then stalled: for over 400 more iterations it added
 buffers while the hold TNS stayed at -473.7 ps, worst -29.0 ps on
-``u_stage.u_obuf.u_macro/wd_in[128]``. The stage was stopped there, and
-``flow/global_route.tcl`` runs the same steps with the hold pass bounded at
-800 iterations.
+``u_stage.u_obuf.u_macro/wd_in[128]``. The stage was stopped there.
+``flow/global_route.tcl`` then ran the same steps with ``-max_iterations
+800`` on the hold pass, but the bound did not stop it: at iteration 980 it
+had again stalled at -486.7 ps of hold TNS after 33 minutes, and it was
+stopped too. The stage now leaves hold out, and the run went on to
+detailed routing with the hold misses that global-route parasitics show.
 
 The line buffers' clocks arrive late once the clock nets have global-route
 parasitics, so their write data needs hold delay while the same paths, from
