@@ -209,3 +209,38 @@ detailed routing with the hold misses that global-route parasitics show.
 The line buffers' clocks arrive late once the clock nets have global-route
 parasitics, so their write data needs hold delay while the same paths, from
 queue entries spread along the whole south edge, have little setup slack.
+
+With setup repair only, the stage ended as follows (global-route
+parasitics, both corners loaded, 82,220 cells):
+
+::
+
+   worst slack max -40.74
+   worst slack min -69.56
+   tns max -139.22
+
+The global route itself was the same as before (zero overflow).
+
+4. Detailed route
+-----------------
+
+The detailed router started from that global route with ORFS's bound of 64
+passes, at 12 threads. Its first pass took 26 minutes and left 45,416
+markers, most of them on M2 in the middle of the south band:
+
+::
+
+   Viol/Layer      M2     M3     M4     M5     M6
+   EOL           3104    635    415     28      4
+   Metal Spacing 1481   2268   1017     37     79
+   Recheck       3993   2541    804    281    114
+   Short         5079   1022   1553    128    433
+   eolKeepOut   14163   2193   2270    174     18
+   Number of violations = 45416
+
+Its second pass had brought them to 28,193 at half way, after 15 minutes.
+At that pace the route would not have ended within the session, so it was
+stopped, and the route stage ran again from the same global route with
+``DETAILED_ROUTE_END_ITERATION=1`` given on make's command line (two passes),
+so that a GDS could be made for a first sign-off run, however dirty. The
+committed configuration keeps ORFS's bound.
