@@ -244,3 +244,28 @@ stopped, and the route stage ran again from the same global route with
 ``DETAILED_ROUTE_END_ITERATION=1`` given on make's command line (two passes),
 so that a GDS could be made for a first sign-off run, however dirty. The
 committed configuration keeps ORFS's bound.
+
+5. Sign-off checks on the global route's database
+-------------------------------------------------
+
+While the route ran, the netlist checks ran on ``5_1_grt.odb``
+(``-D stage=5_1_grt``, 2 cores), and gatesim after them in a run of its
+own. Detailed routing changes no cell, so they judge the netlist that the
+route carries.
+
+::
+
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  equiv        6 of 6 items passed, 62 s
+   PASS  crossings    6 of 6 items passed, 66 s
+   PASS  rtl          7 of 7 items passed, 338 s
+   PASS  gatesim      20 of 20 items passed, 567 s
+
+The rtl check, which failed in run route_449111b with 296 RTL registers
+without a partner, passes since synthesis maps the register arrays first
+(commit 03c4647). Of its 31,207 compare points, 35 rest on 20,000 random
+cycles rather than a proof.
+
+``signoff run --early`` on the same database passes lock, placement, sdc
+(21 of 21 items), constrained (19 of 19) and exceptions (3 of 3).
