@@ -57,13 +57,13 @@ overflow is the global router's, and area is the standard-cell area.
      - 60,939 (M2, M4, M6)
      - 214,704 router markers after the first pass
      - 9,513 at synthesis
-   * - route_ends (RTL 449111b, flow 03c4647 to b669471)
-     - detailed route (in progress)
-     - +1.2 after tree (flow); -15.6 placed
-     - 0 after tree (flow); -58.1 placed
-     - +10.7 after tree (flow)
+   * - route_ends (RTL 449111b, flow 03c4647 to 0457808)
+     - detailed route, two passes
+     - -40.7 at global route; -15.6 placed
+     - -139.2 at global route; -58.1 placed
+     - -69.6 at global route
      - 0 after 6 passes (probe without passes: 3,108)
-     - not yet
+     - 45,416 router markers after the first pass
      - 9,457 at synthesis
 
 Further records: ``rtl_timing_pass.rst`` (a timing change set aside

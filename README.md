@@ -21,9 +21,12 @@ strip along the south edge, at their pins.
 The block is **not signed off**. The RTL is frozen at commit 449111b
 (runs/rtl_freeze.rst), with the whole testbench, coverage, mutants and the
 four-state run passing. Rev A's run `route_ends` reached global routing
-without overflow after a floorplan change (runs/route_ends.rst). Detailed
-routing, the GDS and the whole sign-off run of this pass are not recorded
-yet. Rev B has not started.
+without overflow after a floorplan change (runs/route_ends.rst), and the
+netlist checks of sign-off (size, structure, equiv, crossings, rtl, gatesim)
+and `--early` pass on its global-routed database. Detailed routing left
+45,416 markers after its first pass; a two-pass route was started to give a
+GDS for a first sign-off run. The whole sign-off run has not been made, so
+there is no runs/signoff.csv yet. Rev B has not started.
 
 Targets against measured results. Function figures come from `make test`,
 `make coverage` and `make mutants` on commit b823adc (the RTL of 449111b);
@@ -34,7 +37,7 @@ layout figures from run `route_ends` (runs/route_ends.rst, flow commits
 |---|---|---|---|---|
 | Core clock setup at SS, placed | within 5% of 1,176 ps (-59 ps) | WNS -15.6 ps, TNS -58.1 ps (func, scan flops, ideal clock) | route_ends, global placement | met |
 | Core clock setup at SS, after the tree | 0 ps | flow: +1.2 ps SS, +209.8 ps FF (placement parasitics) | route_ends, tree | met before routing |
-| Core clock setup and hold, routed | 0 ps | not recorded yet | | open |
+| Core clock setup and hold, global route | 0 ps | setup -40.74 ps (TNS -139.2 ps), hold -69.56 ps, after setup repair only | route_ends, global route | open |
 | Hold after the tree, SS and FF | 0 ps | flow: +10.7 ps SS, +10.0 ps FF | route_ends, tree | met before routing |
 | Snoop response, uncontended | 7 cycles | 7 | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 999 | bench, workload | met |
@@ -49,7 +52,7 @@ layout figures from run `route_ends` (runs/route_ends.rst, flow commits
 | SLVT share | 35% of cells | 9.6% of 71,993 cells, placed | floorplan check | met |
 | Outline | 2:1, 52% utilization | core 510.192 x 255.690 um, 52.04% | route_ends, floorplan | met |
 | Global routing | no overflow | 0 after 6 negotiation passes | route_ends | met |
-| DRC, LVS, antennas | clean | not recorded yet | | open |
+| DRC, LVS, antennas | clean | 45,416 router markers after the first detailed-routing pass; DRC and LVS not run | route_ends | open |
 | Static IR drop | 3% per rail | not run | | open |
 | Cells | about 50,000 planned | 68,187 after synthesis | runs/rtl_freeze.rst | planned size corrected |
 
@@ -64,8 +67,13 @@ Open items that are known now:
   clock buffers up the tag channels hang on long wires from buffers in the
   band, and the gated queue entries arrive about 50 ps early. Two other
   settings of the tree builder gave 188.6 and 184.1 ps.
-- Hold repair on the line buffers' write data pulls against setup, since the
-  line buffers' clocks arrive late; the global-route stage bounds it.
+- Hold misses at the line buffers' write data (-69.6 ps at global route):
+  the line buffers' clocks arrive late, so hold and setup pull against each
+  other there, and the hold pass of repair stalled twice. The global-route
+  stage now leaves hold out, for an ECO on the routed design.
+- Detailed routing does not converge quickly: 45,416 markers after the first
+  pass, mostly M2 end-of-line keep-outs and shorts in the middle of the south
+  band, where the cells stand densest.
 - The locked limits give a planned size of 100,000 cells where the
   requirements say about 50,000, so the size check allows 150,000 cells
   against the 75,000 that the requirements imply. The synthesized count
