@@ -31,7 +31,7 @@ there is no runs/signoff.csv yet. Rev B has not started.
 Targets against measured results. Function figures come from `make test`,
 `make coverage` and `make mutants` on commit b823adc (the RTL of 449111b);
 layout figures from run `route_ends` (runs/route_ends.rst, flow commits
-03c4647 to b669471) on that RTL.
+03c4647 to 0457808) on that RTL.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
