@@ -58,12 +58,12 @@ overflow is the global router's, and area is the standard-cell area.
      - 214,704 router markers after the first pass
      - 9,513 at synthesis
    * - route_ends (RTL 449111b, flow 03c4647 to 0457808)
-     - detailed route, two passes
+     - GDS after a two-pass detailed route
      - -40.7 at global route; -15.6 placed
      - -139.2 at global route; -58.1 placed
      - -69.6 at global route
      - 0 after 6 passes (probe without passes: 3,108)
-     - 45,416 router markers after the first pass
+     - 12,408 router markers after two passes
      - 9,457 at synthesis
 
 Further records: ``rtl_timing_pass.rst`` (a timing change set aside

@@ -269,3 +269,41 @@ cycles rather than a proof.
 
 ``signoff run --early`` on the same database passes lock, placement, sdc
 (21 of 21 items), constrained (19 of 19) and exceptions (3 of 3).
+
+6. Two-pass route, fill and GDS
+-------------------------------
+
+The two-pass route took 55 minutes and left 12,408 markers, still mostly on
+M2 to M4 in the middle of the south band:
+
+::
+
+   Viol/Layer      M1     M2     M3     M4     M5     M6
+   EOL              0    895    209    262     16      8
+   Metal Spacing  191    300   1265    389     10      9
+   Short            0   1032    351    539     20     12
+   eolKeepOut       0   3666    713   1221     84     30
+   Number of violations = 12408
+
+Fill (234,032 filler cells), ORFS's final report and the GDS merge
+followed (``6_final.gds``). The final report's own drop analysis, which
+feeds the grid from all of its top straps rather than from the bumps, gave
+1.57% on VDD and 1.83% on VSS. Its timing reports were skipped
+(``SKIP_REPORT_METRICS``), so there is no routed timing figure yet.
+
+.. image:: route_ends_routed.png
+
+The picture (``flow/image_routed.py`` on ``6_final.gds``) shows M2 to M7,
+rails and straps included, with the macros' outlines.
+
+7. What was not done
+--------------------
+
+* The whole sign-off run on this GDS did not fit in the session, so there is
+  no runs/signoff.csv. Routed timing, DRC, LVS, drop from the bumps and
+  power are therefore not measured.
+* Hold at the line buffers' write data is not repaired after the tree
+  (-69.6 ps at global route).
+* Skew stays far above 80 ps, and five south inputs need port registers.
+* Detailed routing needs a lower cell density in the middle of the band,
+  or more passes, to converge.

@@ -23,10 +23,15 @@ The block is **not signed off**. The RTL is frozen at commit 449111b
 four-state run passing. Rev A's run `route_ends` reached global routing
 without overflow after a floorplan change (runs/route_ends.rst), and the
 netlist checks of sign-off (size, structure, equiv, crossings, rtl, gatesim)
-and `--early` pass on its global-routed database. Detailed routing left
-45,416 markers after its first pass; a two-pass route was started to give a
-GDS for a first sign-off run. The whole sign-off run has not been made, so
-there is no runs/signoff.csv yet. Rev B has not started.
+and `--early` pass on its global-routed database. A two-pass detailed
+route left 12,408 markers, and fill and the GDS followed, so a routed but
+dirty GDS exists. The whole sign-off run has not been made on it, so there
+is no runs/signoff.csv yet. Rev B has not started.
+
+![Routed design, run route_ends](runs/route_ends_routed.png)
+
+The second picture is the GDS of run `route_ends` after its two-pass route,
+M2 to M7 with rails and straps.
 
 Targets against measured results. Function figures come from `make test`,
 `make coverage` and `make mutants` on commit b823adc (the RTL of 449111b);
@@ -52,8 +57,8 @@ layout figures from run `route_ends` (runs/route_ends.rst, flow commits
 | SLVT share | 35% of cells | 9.6% of 71,993 cells, placed | floorplan check | met |
 | Outline | 2:1, 52% utilization | core 510.192 x 255.690 um, 52.04% | route_ends, floorplan | met |
 | Global routing | no overflow | 0 after 6 negotiation passes | route_ends | met |
-| DRC, LVS, antennas | clean | 45,416 router markers after the first detailed-routing pass; DRC and LVS not run | route_ends | open |
-| Static IR drop | 3% per rail | not run | | open |
+| DRC, LVS, antennas | clean | 12,408 router markers after two detailed-routing passes; sign-off DRC and LVS not run | route_ends | open |
+| Static IR drop | 3% per rail | flow's own analysis fed from all top straps: 1.57% VDD, 1.83% VSS; from the bumps not run | route_ends, final report | open |
 | Cells | about 50,000 planned | 68,187 after synthesis | runs/rtl_freeze.rst | planned size corrected |
 
 Open items that are known now:
@@ -72,8 +77,10 @@ Open items that are known now:
   other there, and the hold pass of repair stalled twice. The global-route
   stage now leaves hold out, for an ECO on the routed design.
 - Detailed routing does not converge quickly: 45,416 markers after the first
-  pass, mostly M2 end-of-line keep-outs and shorts in the middle of the south
-  band, where the cells stand densest.
+  pass and 12,408 after the second, mostly M2 end-of-line keep-outs and
+  shorts in the middle of the south band, where the cells stand densest. The
+  run's route was cut to two passes from make's command line to reach a GDS.
+- The whole sign-off run has not been made on the routed GDS.
 - The locked limits give a planned size of 100,000 cells where the
   requirements say about 50,000, so the size check allows 150,000 cells
   against the 75,000 that the requirements imply. The synthesized count
