@@ -291,6 +291,12 @@ feeds the grid from all of its top straps rather than from the bumps, gave
 1.57% on VDD and 1.83% on VSS. Its timing reports were skipped
 (``SKIP_REPORT_METRICS``), so there is no routed timing figure yet.
 
+``scripts/clock_skew.tcl`` on ``6_final.odb``, with parasitics extracted by
+the platform's rules, gives 248.6 ps of core-domain skew at SS: flops from
+466.3 to 668.4 ps (spread 202.1 ps) and the macro clock pins from 581.9 to
+714.9 ps. The extracted wires widen the spread that the placement estimate
+showed (196.8 ps). The fast corner was not run.
+
 .. image:: route_ends_routed.png
 
 The picture (``flow/image_routed.py`` on ``6_final.gds``) shows M2 to M7,

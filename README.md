@@ -53,7 +53,7 @@ layout figures from run `route_ends` (runs/route_ends.rst, flow commits
 | Four-state outputs after reset | none unknown | 2,638 samples of 14 control bits, 0 unknown | `make four-state` | met |
 | Scan chains | 16 core of nearly equal length, 1 ring | core 583 to 584 flops, ring 126 | floorplan check, route_ends | met; shift simulation not run on this netlist |
 | South port registers | within 10 um, 150 ps of setup slack | 5 of 1,285 ports beyond 10 um (up to 51.5 um) and under 150 ps (worst -66.7 ps), after the tree | `scripts/south_ports.tcl`, route_ends tree | open |
-| Core-domain skew | 80 ps | 196.8 ps at SS (placement parasitics); flops alone 154.7 ps | `scripts/clock_skew.tcl`, route_ends tree | open |
+| Core-domain skew | 80 ps | 248.6 ps at SS, routed and extracted; flops alone 202.1 ps (196.8 ps on the tree with placement parasitics) | `scripts/clock_skew.tcl`, route_ends | open |
 | SLVT share | 35% of cells | 9.6% of 71,993 cells, placed | floorplan check | met |
 | Outline | 2:1, 52% utilization | core 510.192 x 255.690 um, 52.04% | route_ends, floorplan | met |
 | Global routing | no overflow | 0 after 6 negotiation passes | route_ends | met |
@@ -68,9 +68,9 @@ Open items that are known now:
   `south_victim_valid`), so their registers cannot all stand at the pin. They
   need a port register in the RTL. Every other register behind a south pin
   stands within 6.2 um of it.
-- Core-domain skew is 196.8 ps against 80 ps. The leaf buffers and macro
-  clock buffers up the tag channels hang on long wires from buffers in the
-  band, and the gated queue entries arrive about 50 ps early. Two other
+- Core-domain skew is 248.6 ps against 80 ps (routed, extracted, SS). The
+  leaf buffers and macro clock buffers up the tag channels hang on long wires
+  from buffers in the band, and the gated queue entries arrive early. Two other
   settings of the tree builder gave 188.6 and 184.1 ps.
 - Hold misses at the line buffers' write data (-69.6 ps at global route):
   the line buffers' clocks arrive late, so hold and setup pull against each
