@@ -70,8 +70,9 @@ Open items that are known now:
   stands within 6.2 um of it.
 - Core-domain skew is 248.6 ps against 80 ps (routed, extracted, SS). The
   leaf buffers and macro clock buffers up the tag channels hang on long wires
-  from buffers in the band, and the gated queue entries arrive early. Two other
-  settings of the tree builder gave 188.6 and 184.1 ps.
+  from buffers in the band, and the gated queue entries arrive early. On the
+  tree's placement estimate, where the run gave 196.8 ps, two other settings
+  of the tree builder gave 188.6 and 184.1 ps.
 - Hold misses at the line buffers' write data (-69.6 ps at global route):
   the line buffers' clocks arrive late, so hold and setup pull against each
   other there, and the hold pass of repair stalled twice. The global-route
@@ -86,6 +87,7 @@ Open items that are known now:
   against the 75,000 that the requirements imply. The synthesized count
   (68,187) is under both.
 - The castout-in figure (799 against 800) has no margin.
+- CI took 25 minutes at the last landing, above its 20-minute aim.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Tools
