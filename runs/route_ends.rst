@@ -296,6 +296,32 @@ the platform's rules, gives 248.6 ps of core-domain skew at SS: flops from
 466.3 to 668.4 ps (spread 202.1 ps) and the macro clock pins from 581.9 to
 714.9 ps. The extracted wires widen the spread that the placement estimate
 showed (196.8 ps). The fast corner was not run.
+A timing-only sign-off run on ``6_final.odb`` (``--only
+corners,parasitics,slack,clocks,electrical``, 12 cores) ended its checks
+as below before the session closed; parasitics are extracted afresh, and
+paths through the macros rest on their typical-only views:
+
+::
+
+   PASS  corners      11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        33 of 42 items passed
+     setup/func/SS:  -99.5 ps, decide_same_set_prev to last_write_tag[26];
+                     139 of 20,876 endpoints miss, by 4,544 ps in all
+     hold/func/SS:   -22.3 ps, north_req_state[1] to u_core_queue.store;
+                     8 endpoints
+     hold/func/TT:   -29.0 ps, the same path; 90 endpoints
+     hold/func/FF:   -43.9 ps, victim queue to u_obuf wd_in[97];
+                     599 endpoints, by 7,887 ps in all
+     output_hold/func/FF: -7.3 ps, u_tx_data to south_lco_tx_data[139];
+                     31 of 725 endpoints
+     (shift: the same hold misses)
+   FAIL  electrical   1 of 13 items passed
+     slew/func/SS:   336 pins over 320 ps, worst 452.5 ps (place25168/A)
+     capacitance:    1 pin over, 24.35 fF against 23.04 fF (_106787_/Y)
+
+The clocks check had not ended when the session closed, and these figures
+are not recorded in runs/signoff.csv.
 
 .. image:: route_ends_routed.png
 
@@ -306,8 +332,8 @@ rails and straps included, with the macros' outlines.
 --------------------
 
 * The whole sign-off run on this GDS did not fit in the session, so there is
-  no runs/signoff.csv. Routed timing, DRC, LVS, drop from the bumps and
-  power are therefore not measured.
+  no runs/signoff.csv. DRC, LVS, drop from the bumps and power are not
+  measured, and routed timing only by the partial run above.
 * Hold at the line buffers' write data is not repaired after the tree
   (-69.6 ps at global route).
 * Skew stays far above 80 ps, and five south inputs need port registers.

@@ -26,7 +26,8 @@ netlist checks of sign-off (size, structure, equiv, crossings, rtl, gatesim)
 and `--early` pass on its global-routed database. A two-pass detailed
 route left 12,408 markers, and fill and the GDS followed, so a routed but
 dirty GDS exists. The whole sign-off run has not been made on it, so there
-is no runs/signoff.csv yet. Rev B has not started.
+is no runs/signoff.csv yet. A timing-only sign-off run on it fails setup
+(-99.5 ps at SS), hold (-43.9 ps at FF) and slew. Rev B has not started.
 
 ![Routed design, run route_ends](runs/route_ends_routed.png)
 
@@ -42,7 +43,7 @@ layout figures from run `route_ends` (runs/route_ends.rst, flow commits
 |---|---|---|---|---|
 | Core clock setup at SS, placed | within 5% of 1,176 ps (-59 ps) | WNS -15.6 ps, TNS -58.1 ps (func, scan flops, ideal clock) | route_ends, global placement | met |
 | Core clock setup at SS, after the tree | 0 ps | flow: +1.2 ps SS, +209.8 ps FF (placement parasitics) | route_ends, tree | met before routing |
-| Core clock setup and hold, global route | 0 ps | setup -40.74 ps (TNS -139.2 ps), hold -69.56 ps, after setup repair only | route_ends, global route | open |
+| Core clock setup and hold, routed | 0 ps | setup -99.5 ps at SS (139 endpoints); hold -22.3 ps SS, -43.9 ps FF (599 endpoints, line buffer write data); slew over 320 ps on 336 pins | partial sign-off run (timing checks) on route_ends' two-pass route | open |
 | Hold after the tree, SS and FF | 0 ps | flow: +10.7 ps SS, +10.0 ps FF | route_ends, tree | met before routing |
 | Snoop response, uncontended | 7 cycles | 7 | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 999 | bench, workload | met |
