@@ -87,3 +87,10 @@ max = 800
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 52% starting utilization with the south edge twice
+# the height gives a die of 515.808 x 260.280 um (134,255 um2)
+
+[[goal]]
+figure = "die_area_um2"
+max = 135000
