@@ -70,61 +70,135 @@ class lco_run_races;
   // Beat 0 against snoops and demands
   // ==========================================================================
 
-  // The snoop or demand comes offset cycles after the DATA credit for beat 0
-  // is handed out. Retry tells whether a snoop was answered RETRY.
-  task automatic first_beat_point(input bit demand, input int offset, output bit retry);
+  // Castout-out messages of one command for the line since a cycle
+  function int tx_count(input int cls, input int cmd, input logic [38:0] line, input int from);
+    int count;
+    count = 0;
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(cls) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(cmd) && env.fabric.tx_log[i].msg.addr == line) count++;
+    end
+    return count;
+  endfunction
+
+  function logic [3:0] first_beat_state(input logic [38:0] line, input int from);
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(CLS_DATA) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(DATA_CO_DATA) && env.fabric.tx_log[i].msg.addr == line &&
+          env.fabric.tx_log[i].msg.beat == 2'd0) begin
+        return env.fabric.tx_log[i].msg.state;
+      end
+    end
+    return 4'hF;
+  endfunction
+
+  // Both are queued before the credit goes out, so the earliest offset
+  // must stay above -LEAD.
+  localparam int LEAD         = 16;
+  localparam int FIRST_OFFSET = -12;
+  localparam int LAST_OFFSET  = 5;
+
+  localparam int SNOOP_OWNER  = 0;
+  localparam int SNOOP_RETRY  = 1;
+  localparam int CANCEL_WON   = 0;
+  localparam int CANCEL_LOST  = 1;
+  localparam int CANCEL_LATE  = 2;
+
+  // A snoop READ or a demand READ lands offset cycles after the one DATA
+  // credit for beat 0 is handed out.
+  task automatic first_beat_point(input bit demand, input int offset, output int outcome);
     logic [38:0] victim;
+    int          from;
     int          start;
-    int          result;
-    int          way;
-    logic [3:0]  state;
+    int          id;
     int          tag;
+    int          won;
+    int          lost;
     drain_data_credits();
     start_castout(4'(COH_M), victim);
     env.wait_cycles(60);
-    start = env.vif.cycle + 4;
-    env.wait_until(start);
-    env.fabric.tx_force[CLS_DATA] = 1;
+    from  = env.vif.cycle;
+    won   = env.model.cancels_won;
+    lost  = env.model.cancels_lost;
+    start = env.vif.cycle + LEAD;
+    id    = -1;
+    tag   = -1;
     if (demand) begin
-      void'(env.core.issue(CMD_READ, victim, 4'd0, 0, start + offset));
+      id = env.core.issue(CMD_READ, victim, 4'd0, 0, start + offset);
     end else begin
       tag = env.snoop.issue(SNP_READ, victim, start + offset, 0);
     end
+    env.wait_until(start);
+    env.fabric.tx_force[CLS_DATA] = 1;
     env.wait_cycles(60);
-    retry = !demand && env.snoop.result[tag] == SRES_RETRY;
-    release_all();
     if (demand) begin
-      env.core_op(CMD_PROBE, victim, 4'd0, result, way, state);
+      env.core.wait_done(id, 1000);
+      demand_outcome(victim, id, from, won, lost, outcome);
+    end else begin
+      env.snoop.wait_done(tag, 1000);
+      snoop_outcome(victim, tag, from, outcome);
     end
   endtask
 
-  // A snoop or demand lands some cycles around the grant of beat 0, which
-  // the bench times by handing out one DATA credit. Both outcomes are legal;
-  // the model checks that the pins tell one consistent story.
+  // Owner answer from the entry, or RETRY once beat 0 has left. Beat 0
+  // carries S after the owner answer.
+  task automatic snoop_outcome(input logic [38:0] victim, input int tag, input int from, output int outcome);
+    int         result;
+    logic [3:0] state;
+    result = env.snoop.result[tag];
+    release_all();
+    state   = first_beat_state(victim, from);
+    outcome = result == SRES_BUFFER_DATA ? SNOOP_OWNER : result == SRES_RETRY ? SNOOP_RETRY : -1;
+    env.expect_true(outcome >= 0, $sformatf("snoop READ on a modified castout around beat 0 answered %s",
+                                            snoop_result_name(result)));
+    env.expect_true(state == (outcome == SNOOP_OWNER ? 4'(COH_S) : 4'(COH_M)),
+                    $sformatf("snoop READ answered %s, beat 0 carried state %h", snoop_result_name(result), state));
+  endtask
+
+  // A cancel that wins sends RELEASE to the peer's slot and no data, and
+  // the line comes back with the lateral source mark. Otherwise the line
+  // leaves as CO_DATA with no RELEASE.
+  task automatic demand_outcome(input logic [38:0] victim, input int id, input int from, input int won,
+                                input int lost, output int outcome);
+    int         result;
+    int         way;
+    logic [3:0] state;
+    int         releases;
+    int         beats;
+    bit         kept;
+    string      names [3];
+    names = '{"won", "lost", "after beat 0"};
+    release_all();
+    env.core_op(CMD_PROBE, victim, 4'd0, result, way, state);
+    releases = tx_count(CLS_REQ, REQ_RELEASE, victim, from);
+    beats    = tx_count(CLS_DATA, DATA_CO_DATA, victim, from);
+    outcome  = env.model.cancels_won > won ? CANCEL_WON : env.model.cancels_lost > lost ? CANCEL_LOST : CANCEL_LATE;
+    kept     = result == RES_HIT && way == WAY && state == (4'(COH_M) | QUAL_SOURCE);
+    env.expect_true(env.core.result[id] == RES_RETRY,
+                    $sformatf("demand on a castout around beat 0 answered %s", core_result_name(env.core.result[id])));
+    env.expect_true(outcome == CANCEL_WON ? kept && releases == 1 && beats == 0 : result == RES_MISS && releases == 0 && beats == 4,
+                    $sformatf("cancel %s: PROBE %s way %0d state %h, %0d RELEASE and %0d CO_DATA beats of the line",
+                              names[outcome], core_result_name(result), way, state, releases, beats));
+  endtask
+
   task automatic first_beat_sweep(input bit demand);
-    int won;
-    int lost;
-    int retries;
-    int owners;
-    bit retry;
+    int counts [3];
+    int outcome;
     env.begin_case(demand ? "races.cancel_vs_first_beat" : "races.snoop_vs_first_beat");
-    won     = env.model.cancels_won;
-    lost    = env.model.cancels_lost;
-    retries = 0;
-    owners  = 0;
-    for (int k = -3; k <= 8; k++) begin
-      first_beat_point(demand, k, retry);
-      if (!demand) begin
-        if (retry) retries++;
-        else owners++;
-      end
+    counts = '{default: 0};
+    for (int k = FIRST_OFFSET; k <= LAST_OFFSET; k++) begin
+      first_beat_point(demand, k, outcome);
+      if (outcome >= 0) counts[outcome]++;
     end
     if (demand) begin
-      $display("cancel against beat 0: %0d won, %0d lost", env.model.cancels_won - won, env.model.cancels_lost - lost);
-      env.end_case("cancel in the cycle beat 0 is granted loses [finding 14]");
+      $display("cancel against beat 0: %0d won, %0d lost, %0d after beat 0", counts[CANCEL_WON], counts[CANCEL_LOST],
+               counts[CANCEL_LATE]);
+      env.expect_true(counts[CANCEL_WON] > 0 && counts[CANCEL_LOST] > 0, "bench: the cancel sweep did not reach both outcomes");
+      env.end_case("a cancel wins until beat 0 is granted, then loses [finding 14]");
     end else begin
-      $display("snoop against beat 0: %0d owner answers, %0d RETRY", owners, retries);
-      env.end_case("snoop races against a castout's first beat [finding 5]");
+      $display("snoop against beat 0: %0d owner answers, %0d RETRY", counts[SNOOP_OWNER], counts[SNOOP_RETRY]);
+      env.expect_true(counts[SNOOP_OWNER] > 0 && counts[SNOOP_RETRY] > 0, "bench: the snoop sweep did not reach both answers");
+      env.end_case("the entry answers as owner until beat 0 is granted [finding 5]");
     end
   endtask
 
@@ -247,17 +321,38 @@ class lco_run_races;
   // Snoops against installs
   // ==========================================================================
 
-  task automatic snoop_install_at(input int offset);
+  localparam int SLOT_IGNORED = 0;
+  localparam int SLOT_RETRY   = 1;
+  localparam int SLOT_INSTALL = 2;
+
+  // The model judges each answer. Outcome: 0 the slot was ignored (MISS),
+  // 1 the owner slot answered RETRY, 2 the directory answered.
+  task automatic snoop_install_at(input int offset, output int outcome);
     logic [38:0] line;
+    int          tag;
+    int          result;
     line = env.new_line(fresh_set());
     void'(env.fabric.inbound_send(8, line, 4'(COH_M), 4'(COH_M), env.new_seed(), 4, 1'b0));
-    void'(env.snoop.issue(offset % 2 != 0 ? SNP_READ : SNP_PROBE, line, env.vif.cycle + offset, 0));
+    tag = env.snoop.issue(offset % 2 != 0 ? SNP_READ : SNP_PROBE, line, env.vif.cycle + offset, 0);
     env.wait_quiet("snoop against an install", 3000);
+    result  = env.snoop.result[tag];
+    outcome = result == SRES_MISS ? SLOT_IGNORED : result == SRES_RETRY ? SLOT_RETRY :
+              result == SRES_HIT_DATA || result == SRES_HIT_CLEAN ? SLOT_INSTALL : -1;
   endtask
 
   task automatic install_sweep();
+    int counts [3];
+    int outcome;
     env.begin_case("races.snoop_vs_install");
-    for (int k = 0; k <= 60; k += 3) snoop_install_at(k);
+    counts = '{default: 0};
+    for (int k = 0; k <= 60; k += 3) begin
+      snoop_install_at(k, outcome);
+      if (outcome >= 0) counts[outcome]++;
+    end
+    $display("snoop against an install: %0d slot ignored, %0d RETRY, %0d from the directory", counts[SLOT_IGNORED],
+             counts[SLOT_RETRY], counts[SLOT_INSTALL]);
+    env.expect_true(counts[SLOT_IGNORED] > 0 && counts[SLOT_RETRY] > 0 && counts[SLOT_INSTALL] > 0,
+                    "bench: the install sweep did not reach all three answers");
     env.end_case("snoops before, during and after an inbound line's ownership [finding 5]");
   endtask
 
@@ -453,7 +548,8 @@ class lco_run_races;
 
   // Judged here with the model paused: 0 the entry answered and nothing
   // was installed, 1 RETRY while the reinstall was in flight, 2 the
-  // directory answered after the fourth install beat.
+  // directory answered after the fourth install beat. RETRY is taken up to
+  // 3 cycles after that beat, as for an inbound line's install.
   function int reinstall_outcome(input int tag, input int set, input int unsigned seed, input int from);
     int first;
     int last;
@@ -472,7 +568,9 @@ class lco_run_races;
     end
     answer = env.snoop.sent_cycle[tag] + env.snoop.latency[tag];
     if (env.snoop.result[tag] == SRES_RETRY) begin
-      env.expect_true(beats == 4, $sformatf("KILL answered RETRY, but the reinstall presented %0d beats", beats));
+      env.expect_true(beats == 4 && env.snoop.sent_cycle[tag] <= last + 3,
+                      $sformatf("KILL sent in cycle %0d answered RETRY, reinstall beats %0d from %0d to %0d",
+                                env.snoop.sent_cycle[tag], beats, first, last));
       return 1;
     end
     if (env.snoop.result[tag] == SRES_HIT_CLEAN && beats == 0) return 0;
@@ -566,13 +664,13 @@ class lco_run_races;
     int outcome;
     env.begin_case("races.snoop_vs_reinstall");
     counts = '{default: 0};
-    for (int k = -2; k <= 20; k++) begin
+    for (int k = -2; k <= 32; k++) begin
       reinstall_point(k, outcome);
       if (outcome >= 0) counts[outcome]++;
     end
     $display("KILL against a reinstall: %0d from the entry, %0d RETRY, %0d after the install", counts[0], counts[1], counts[2]);
-    env.expect_true(counts[0] > 0 && counts[1] > 0, "bench: the sweep did not span the reinstall's grant");
-    env.end_case("a snoop before the reinstall decides leaves nothing to install");
+    env.expect_true(counts[0] > 0 && counts[1] > 0 && counts[2] > 0, "bench: the sweep did not reach all three answers");
+    env.end_case("entry, then RETRY, then the directory answers for a reinstalled line");
   endtask
 
   // ==========================================================================
