@@ -124,3 +124,15 @@ export SKIP_REPORT_METRICS    = 1
 
 # Global routing holds back less of M4 to M7 than the platform does.
 export PRE_GLOBAL_ROUTE_TCL   = flow/route_layers.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Margins of the repair on the routed database. The router's wires for new
+# and resized cells differ from the global route's estimate that the repair
+# sees, by up to a few picoseconds on short nets.
+export LCO_ECO_SETUP_MARGIN   = 5
+export LCO_ECO_HOLD_MARGIN    = 5
+export LCO_ECO_SLEW_MARGIN    = 10
+export LCO_ECO_CAP_MARGIN     = 10

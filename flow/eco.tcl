@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_2_drt.odb 5_1_grt.sdc
+source flow/route_layers.tcl
 
 set ::clock_tree_built 1
 source $::env(LCO_SDC_FILE)
@@ -29,26 +30,42 @@ puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 # ============================================================================
-# Repair
+# State before the repair
 # ============================================================================
 
-# Each net's pins and their places, so that the nets the repair touches can
-# be found afterwards
-proc net_signature {net} {
+# Pins of each net with their cells' places, to find the nets that the
+# repair touches
+proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin]"
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin],[$box xMax]"
   }
   return [lsort $pins]
 }
 
-set signatures [dict create]
+# Every entry of a net's routed wire
+proc net_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set entries {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend entries [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $entries
+}
+
+set pins_before [dict create]
+set wires_before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  dict set signatures [$net getName] [net_signature $net]
+  dict set pins_before [$net getName] [net_pins $net]
+  dict set wires_before [$net getName] [net_wire $net]
 }
 
 set masters [dict create]
@@ -56,11 +73,17 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The repair's new and resized cells get wires from the global router, whose
+# estimates trail extraction, so each repair keeps a margin.
 remove_fillers
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -hold
-repair_timing_helper -setup
+repair_design -slew_margin $::env(LCO_ECO_SLEW_MARGIN) -cap_margin $::env(LCO_ECO_CAP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(LCO_ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(LCO_ECO_SETUP_MARGIN) -verbose
 
 # Only new and resized cells may move
 set locked {}
@@ -78,28 +101,90 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed
+  lappend changed $name
 }
-utl::report "eco: $changed nets changed, their wires removed"
 global_route -end_incremental
 
 # ============================================================================
 # Detailed route of the changed nets
 # ============================================================================
 
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+# The router routes every net that has guides, and the database keeps the
+# global route's guides for all of them, so it takes the whole block as new
+# (run v3: 1.9 million markers and 36 GB in its first pass). Only nets that
+# lost their wires keep their guides. The global router's callbacks also
+# remove the wires of nets whose cells were resized, which then count as
+# changed.
+set routed 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco: [$net getName] has neither wires nor guides"
+    }
+    incr routed
+  } else {
+    $net clearGuides
+    incr kept
+  }
+}
+utl::report "eco: [llength $changed] nets with changed pins, $routed nets to route, $kept keep their wires"
 
-puts "eco: after, on the repair's own estimates"
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ============================================================================
+# Wire check
+# ============================================================================
+
+# Every net whose pins the repair left alone must keep its wires entry for
+# entry, and every other net must be routed again.
+set moved 0
+set open 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getWire] eq "NULL"} {
+    if {$terms > 1} {
+      utl::warn FLW 1 "eco: $name has no wires"
+      incr open
+    }
+    continue
+  }
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
+      && [dict get $wires_before $name] ne "" && [dict get $wires_before $name] ne [net_wire $net]} {
+    incr moved
+  }
+}
+utl::report "eco: $moved nets with unchanged pins were rerouted, $open nets are open"
+if {$open > 0} {
+  error "eco: $open nets are open after the detailed route"
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set spef $::env(RESULTS_DIR)/5_2_eco.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+puts "eco: after, extracted"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

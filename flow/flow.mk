@@ -59,8 +59,8 @@ $(eval $(call flow_stamp,floorplan,flow/parasitics.tcl flow/checks.tcl flow/scan
   flow/pre_floorplan.tcl flow/outline.tcl flow/post_floorplan.tcl flow/pins_rev$(FLOW_REVISION).tcl \
   flow/floorplan.tcl flow/post_macro_place.tcl flow/post_tapcell.tcl flow/way_cells.tcl flow/port_cells.tcl flow/pdn.tcl flow/post_pdn.tcl,Floorplan Placement))
 $(eval $(call flow_stamp,place,flow/scan.tcl flow/post_place_skip_io.tcl flow/post_global_place.tcl,Placement Clock))
-$(eval $(call flow_stamp,cts,flow/macro_clock.tcl flow/clock_balance.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/l3_lco.sdc,Clock Routing))
-$(eval $(call flow_stamp,route,flow/route_layers.tcl flow/global_route.tcl,Routing Finishing))
+$(eval $(call flow_stamp,cts,flow/macro_clock.tcl flow/clock_balance.tcl flow/clock_gates.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/l3_lco.sdc,Clock Routing))
+$(eval $(call flow_stamp,route,flow/route_layers.tcl flow/global_route.tcl,Routing ECO))
 
 # ECO on the routed database: swap (threshold-voltage swaps only, no wire
 # changes), full (repair with new buffers and a detailed route of the
@@ -74,7 +74,7 @@ $(if $(filter-out swap full none,$(FLOW_ECO)),$(error FLOW_ECO is swap, full or 
 
 $(FLOW_RESULTS)/eco.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,Routing,Finishing); \
+	@{ sha256sum flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,ECO,Finishing); \
 	   echo "threads $(FLOW_THREADS) eco $(FLOW_ECO)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
