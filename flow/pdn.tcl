@@ -41,8 +41,19 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
-# Macro grid
+# Macro grids
 # ============================================================================
+
+# The LRU register files (8.36 um wide) sit under a single core M5 strap of
+# each supply, which carried their current to M6 alone and gave the worst
+# static drop of the block (run v3, 3.20% on VSS at LRU bank 1). Over them the
+# M5 straps repeat every 1.08 um, eight of each supply, with vias to every M4
+# bar and M6 strap that they cross.
+define_pdn_grid -name lru_macros -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid lru_macros -layer M5 -width 0.120 -spacing 0.168 -pitch 1.080 -offset 0.300
+add_pdn_connect -grid lru_macros -layers {M4 M5}
+add_pdn_connect -grid lru_macros -layers {M5 M6}
 
 # The macros' supply pins are M4 bars across their width; the core grid's
 # M5 straps pass over them and take vias down. The halo keeps the rails off
