@@ -100,11 +100,25 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/post_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
+# Slew and capacitance are repaired with a fifth in hand at every stage. The
+# routed design of run v3 had 301 pins over the slew limit at SS, on nets
+# whose extracted load exceeded the estimate.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ============================================================================
 # Clock tree and repair
 # ============================================================================
 
 export HOLD_SLACK_MARGIN      = 10
+
+# Setup margins of the repairs after the tree and at the global route. On
+# the 200 worst paths of run v3, with the fitted wire capacitance
+# (parasitics.tcl), extraction still read 55 ps less slack than the global
+# route's estimate on average (median 53 ps, at most 98 ps), nearly all of
+# it in data path wires.
+export LCO_CTS_SETUP_MARGIN   = 30
+export LCO_GRT_SETUP_MARGIN   = 50
 
 # Port budgets follow the built tree, so the SDC is read again after it and
 # repair runs from the hook.

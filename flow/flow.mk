@@ -29,7 +29,7 @@ FLOW_ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_ORFS)/Makefile \
                  VERILOG_FILES="$(FLOW_RTL)" \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final gds pins flow-check flow-check-cases flow-image FORCE
+.PHONY: synth floorplan place cts grt route final gds pins flow-check flow-check-cases flow-image rc-correlation FORCE
 
 # ============================================================================
 # Stages
@@ -148,6 +148,25 @@ gds: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS_MAKE) do-gds
+
+# ============================================================================
+# Estimates against extraction
+# ============================================================================
+
+# The worst paths of a routed run on its extracted parasitics and, pin for
+# pin, on the global route's estimates, then wire RC fitted per layer
+FLOW_RC_DIR  = $(FLOW_REPORTS)/rc
+FLOW_RC_RUN  = $(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/rc_correlation.tcl LCO_RC_DIR=$(FLOW_RC_DIR) \
+               LCO_RC_PATHS=200 LCO_RC_SETTINGS=flow/parasitics.tcl
+
+rc-correlation: $(FLOW_RESULTS)/5_route.odb
+	@mkdir -p $(FLOW_RC_DIR)
+	$(FLOW_RC_RUN) LCO_RC_MODE=extracted RUN_LOG_NAME_STEM=rc_extracted
+	python3 scripts/rc_correlation.py through --dir $(FLOW_RC_DIR)
+	$(FLOW_RC_RUN) LCO_RC_MODE=estimated RUN_LOG_NAME_STEM=rc_estimated
+	python3 scripts/rc_correlation.py compare --dir $(FLOW_RC_DIR)
+	python3 scripts/rc_fit.py --spef $(FLOW_RESULTS)/5_2_drt.spef --def $(FLOW_RC_DIR)/routed.def \
+	  --settings flow/parasitics.tcl
 
 # ============================================================================
 # Pin files

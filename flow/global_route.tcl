@@ -37,6 +37,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
+set ::env(SETUP_SLACK_MARGIN) $::env(LCO_GRT_SETUP_MARGIN)
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement

@@ -22,6 +22,7 @@ lco_clock_balance::run
 source $::env(LCO_SDC_FILE)
 estimate_parasitics -placement
 
+set ::env(SETUP_SLACK_MARGIN) $::env(LCO_CTS_SETUP_MARGIN)
 repair_timing_helper -setup
 
 # Hold. The line buffers' write data lost 30 ps of hold slack between this
