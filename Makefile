@@ -7,7 +7,7 @@ CONFIG     := signoff/l3_lco.toml
 THREADS    ?= 8
 CI_FUNCTION_THREADS ?= 4
 
-.PHONY: all test mutants coverage ci ci-function ci-layout model lint clean signoff bumps rebuilt-views own-signoff-checks south-ports
+.PHONY: all test mutants coverage inbound-count ci ci-function ci-layout model lint clean signoff bumps rebuilt-views own-signoff-checks south-ports
 
 all: place
 
@@ -23,6 +23,11 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage
+
+# Occupancy of the castout-in path, counted by a probe in a separate build of
+# the bench (Design Specification, section 11.1)
+inbound-count:
+	tests/probes/inbound_count.sh +test=workload +test=workload_reordered
 
 # The ICG cell's model serves the lint run alone: sign-off builds its own from
 # the Liberty.

@@ -79,6 +79,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload_reordered",
       "+test=core_reset +verilator+rand+reset+2",
       "+test=ring_reset",
       "+test=ecc",

@@ -77,8 +77,8 @@ first synthesis. The units are listed below.
        (Interface Specification, section 6.2)
    * - ``line_stage``
      - 1
-     - The two line buffers, beat sequencing, credits and pass-through
-       (section 11)
+     - The two line buffers, the four last-beat holds, beat sequencing,
+       credits and pass-through (section 11)
    * - ``ring_node``
      - 1
      - Register ring node (ring domain) and the register bank (core domain)
@@ -573,10 +573,83 @@ this way carry snoop data (SNOOP_DATA) and reinstalls. A refused line sent on
 to memory is read from the buffer and not from the data array.
 
 On the inbound side the install is decided only after the slot holds all four
-beats, because ownership and the beat-0 state are needed first. Each inbound
-beat is therefore written once and read once, and this buffer carries no other
-traffic. Both buffers are scheduled so that the port does not idle while a read
-or a write waits.
+beats, because ownership and the beat-0 state are needed first. Beats 0 to 2
+are therefore written to the buffer and read once, for the install or for the
+writeback of a modified line that no way can take. Beat 3 is kept in one of
+four hold registers beside the buffer when one is free, and its install or
+writeback beat is taken from there, so it uses no port cycle. When every hold
+is in use, beat 3 is written and read like the others. A hold is freed when its
+beat has been read, or when its slot is freed without a read (a beat-0 state
+of I, or a clean line that no way can take). Both buffers are scheduled so that
+the port does not idle while a read or a write waits.
+
+11.1 Castout-in bound
+~~~~~~~~~~~~~~~~~~~~~
+
+A castout-in line uses each resource on its path as listed below. The bound is
+the resource with the most cycles per line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Resource
+     - Per cycle
+     - Cycles per line, beat 3 in the buffer
+     - Cycles per line, beat 3 held
+   * - Castout-in bus (CO_REQ and four beats)
+     - 1 message
+     - 5
+     - 5
+   * - Directory issue slot (install lookup)
+     - 1 operation
+     - 1
+     - 1
+   * - ``south_install`` (four install beats)
+     - 1 beat
+     - 4
+     - 4
+   * - Inbound buffer port (a write and a read per stored beat)
+     - 1 access
+     - 8
+     - 6
+
+Without the holds the inbound port allows exactly one line every 8 cycles,
+which is the limit of 800 cycles per 100 lines with no margin. With beat 3 held
+the bound is 6 cycles per line, or 600 cycles per 100 lines. The victim
+pass-through serves only the outbound buffer and saves nothing on this side.
+
+The count below was taken cycle by cycle in simulation, over 100 lines of the
+castout-in phase of the bench's workload run after the first 20. The peers
+keep requests coming while every inbound slot is held, so the block refuses
+some of them, and each refused CO_REQ is sent again.
+
+=========================================== ============= ===============
+Event per 100 lines                         Without holds With four holds
+=========================================== ============= ===============
+REQ messages in (CO_REQ and RELEASE)        400           208
+ACCEPT sent                                 101           107
+REFUSE sent                                 298           94
+DATA beats in                               399           400
+REQ credits returned                        399           208
+DATA credits returned                       400           400
+Install lookups granted                     100           100
+Buffer writes                               399           300
+Buffer install reads                        400           300
+Beats held, and install beats from a hold   0, 0          100, 100
+Victim pass-throughs                        0             0
+Buffer port cycles                          799           600
+Cycles                                      799           621
+Cycles in which a second request waited     533           107
+=========================================== ============= ===============
+
+Without holds the port was busy in every cycle of the window, and in two of
+three cycles a second request waited for it. With four holds every line's
+beat 3 was held. A beat 3 stayed in its hold for 18 cycles on average, from
+its arrival through the slot's ownership, the install lookup from A to D and
+the reads of beats 0 to 2. At one line every 6 cycles three holds are in use
+at once, and the fourth covers the spread. With two holds only 38 lines of 100
+found one free (732 cycles), and with three 61 (700 cycles).
 
 12. Clocks, resets and test
 ---------------------------

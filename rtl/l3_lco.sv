@@ -1024,7 +1024,8 @@ module l3_lco
     .install_beat         (slot_copy_beat),
     .install_set          (slot_copy_set),
     .install_way          (slot_copy_way),
-    .install_grant        (slot_copy_grant)
+    .install_grant        (slot_copy_grant),
+    .slot_freed           (slot_freed)
   );
 
   // ==========================================================================

@@ -16,6 +16,7 @@ package l3_lco_pkg;
   localparam int WORD_BITS   = 39;
   localparam int BEAT_BITS   = 256;
   localparam int WRITE_DEPTH = 8;
+  localparam int HOLD_BEATS  = 4;
 
   // ==========================================================================
   // Line state

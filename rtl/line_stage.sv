@@ -143,7 +143,8 @@ module line_stage
   input  logic [1:0]             install_beat,
   input  logic [SET_BITS-1:0]    install_set,
   input  logic [3:0]             install_way,
-  output logic                   install_grant
+  output logic                   install_grant,
+  input  logic [SLOTS-1:0]       slot_freed
 );
 
   // Credit class positions as plain integers for indexing
@@ -362,6 +363,78 @@ module line_stage
   assign install_credit_base = install_credits + 8'(install_credit_port);
 
   // ==========================================================================
+  // Last-beat holds
+  // ==========================================================================
+
+  // Beat 3 of an inbound line is kept in a hold register when one is free,
+  // and its install or writeback read is served from there. The beat then
+  // takes no buffer cycle at all, which is where the port's margin comes
+  // from. A hold is freed in the cycle its beat is used, or when its slot is
+  // freed without using it (a beat-0 state of I, or no way to install into).
+  logic [HOLD_BEATS-1:0]                 hold_valid;
+  logic [HOLD_BEATS-1:0][3:0]            hold_slot;
+  logic [HOLD_BEATS-1:0][BEAT_BITS-1:0]  hold_data;
+  logic [HOLD_BEATS-1:0]                 hold_pick;
+  logic [HOLD_BEATS-1:0]                 hold_used;
+  logic [HOLD_BEATS-1:0]                 install_hold_match;
+  logic [HOLD_BEATS-1:0]                 wb_hold_match;
+  logic                                  hold_take;
+  logic                                  install_held;
+  logic                                  wb_held;
+  logic                                  install_held_grant;
+  logic                                  wb_held_grant;
+
+  always_comb begin
+    hold_pick = '0;
+    for (int hold = HOLD_BEATS - 1; hold >= 0; hold--) begin
+      if (!hold_valid[hold]) begin
+        hold_pick = HOLD_BEATS'(1) << hold;
+      end
+    end
+    for (int hold = 0; hold < HOLD_BEATS; hold++) begin
+      install_hold_match[hold] = hold_valid[hold] && hold_slot[hold] == install_slot;
+      wb_hold_match[hold]      = hold_valid[hold] && hold_slot[hold] == wb_slot;
+    end
+  end
+
+  assign hold_take    = data_head_keep && data_head_beat == 2'd3 && hold_pick != '0;
+  assign install_held = install_beat == 2'd3 && install_hold_match != '0;
+  assign wb_held      = wb_data_beat == 2'd3 && wb_hold_match != '0;
+
+  for (genvar h = 0; h < HOLD_BEATS; h++) begin : gen_hold
+    logic take_here;
+
+    assign take_here = hold_take && hold_pick[h];
+
+    gated_register #(
+      .WIDTH (BEAT_BITS)
+    ) u_hold_data (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (scan_en),
+      .enable      (take_here),
+      .d           (data_head_data),
+      .q           (hold_data[h])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_valid[h] <= 1'b0;
+      end else if (take_here) begin
+        hold_valid[h] <= 1'b1;
+      end else if (hold_used[h] || slot_freed[hold_slot[h]]) begin
+        hold_valid[h] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_here) begin
+        hold_slot[h] <= data_head_slot;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Buffer port schedule
   // ==========================================================================
 
@@ -381,20 +454,22 @@ module line_stage
   logic        inbuf_any;
   logic [1:0]  inbuf_index;
   logic        wb_data_ask;
+  logic        install_ask;
 
   assign send_rsp      = rsp_valid && tx_available[RSP];
   assign data_possible = !send_rsp && tx_available[DATA];
   assign wb_data_ask   = wb_data_valid && data_possible && !data_valid && !pass_ready;
 
   assign install_from_outbuf = reinstall_valid && (!install_valid || install_turn);
+  assign install_ask         = install_valid && !install_from_outbuf && install_available;
 
   assign outbuf_request[0] = victim_head_settled;
   assign outbuf_request[1] = data_valid && data_possible;
   assign outbuf_request[2] = install_from_outbuf && install_available;
 
-  assign inbuf_request[0] = data_head_keep;
-  assign inbuf_request[1] = install_valid && !install_from_outbuf && install_available;
-  assign inbuf_request[2] = wb_data_ask;
+  assign inbuf_request[0] = data_head_keep && !hold_take;
+  assign inbuf_request[1] = install_ask && !install_held;
+  assign inbuf_request[2] = wb_data_ask && !wb_held;
 
   // The first choice rotates every cycle, whoever was served, so that the
   // priority comes from a register and not from the last grant
@@ -428,11 +503,15 @@ module line_stage
   assign outbuf_index = {outbuf_pick[2], outbuf_pick[1]};
   assign inbuf_index  = {inbuf_pick[2], inbuf_pick[1]};
 
+  assign install_held_grant = install_ask && install_held;
+  assign wb_held_grant      = wb_data_ask && wb_held;
+
+  // A castout-in beat counts as taken whether it was written or held
   assign victim_write    = outbuf_pick[0];
-  assign data_write      = inbuf_pick[0];
+  assign data_write      = inbuf_pick[0] || hold_take;
   assign data_pop        = data_write || (data_head_settled && !data_head_keep);
   assign reinstall_grant = outbuf_pick[2];
-  assign install_grant   = inbuf_pick[1];
+  assign install_grant   = inbuf_pick[1] || install_held_grant;
   assign install_used    = reinstall_grant || install_grant;
 
   always_ff @(posedge clk) begin
@@ -452,7 +531,7 @@ module line_stage
 
   assign pass_grant    = victim_write && pass_ready && data_possible;
   assign data_grant    = outbuf_pick[1];
-  assign wb_data_grant = inbuf_pick[2];
+  assign wb_data_grant = inbuf_pick[2] || wb_held_grant;
   assign send_data     = pass_grant || data_grant || wb_data_grant;
   assign rsp_grant     = send_rsp;
   assign req_grant     = !send_rsp && !send_data && tx_available[REQ] && req_valid;
@@ -531,7 +610,9 @@ module line_stage
   logic [3:0]           stage_state;
   logic [1:0]           stage_beat;
   logic [1:0]           stage_source;
+  logic [HOLD_BEATS-1:0] stage_hold;
   logic [BEAT_BITS-1:0]         pass_data;
+  logic [BEAT_BITS-1:0]         stage_hold_data;
   logic [BEAT_BITS-1:0]         tx_data;
 
   always_ff @(posedge clk) begin
@@ -584,6 +665,21 @@ module line_stage
                   | (take_wb_data ? SOURCE_INBUF : SOURCE_NONE);
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_hold <= '0;
+    end else begin
+      stage_hold <= wb_held_grant ? wb_hold_match : '0;
+    end
+  end
+
+  always_comb begin
+    stage_hold_data = '0;
+    for (int hold = 0; hold < HOLD_BEATS; hold++) begin
+      stage_hold_data = stage_hold_data | (hold_data[hold] & {BEAT_BITS{stage_hold[hold]}});
+    end
+  end
+
   gated_register #(
     .WIDTH (BEAT_BITS)
   ) u_pass_data (
@@ -598,7 +694,7 @@ module line_stage
   always_comb begin
     case (stage_source)
       SOURCE_OUTBUF: tx_data = outbuf_read_data;
-      SOURCE_INBUF:  tx_data = inbuf_read_data;
+      SOURCE_INBUF:  tx_data = stage_hold != '0 ? stage_hold_data : inbuf_read_data;
       SOURCE_PASS:   tx_data = pass_data;
       default:       tx_data = '0;
     endcase
@@ -641,6 +737,8 @@ module line_stage
 
   logic                install_stage_valid;
   logic                install_stage_outbuf;
+  logic [HOLD_BEATS-1:0] install_stage_hold;
+  logic [BEAT_BITS-1:0]  install_hold_data;
   logic [SET_BITS-1:0] install_stage_set;
   logic [3:0]          install_stage_way;
   logic [1:0]          install_stage_beat;
@@ -654,6 +752,25 @@ module line_stage
       south_install_valid <= install_stage_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_stage_hold <= '0;
+    end else begin
+      install_stage_hold <= install_held_grant ? install_hold_match : '0;
+    end
+  end
+
+  always_comb begin
+    install_hold_data = '0;
+    for (int hold = 0; hold < HOLD_BEATS; hold++) begin
+      install_hold_data = install_hold_data | (hold_data[hold] & {BEAT_BITS{install_stage_hold[hold]}});
+    end
+  end
+
+  // A hold is used once its beat has passed to the install or castout
+  // stage register
+  assign hold_used = install_stage_hold | stage_hold;
 
   always_ff @(posedge clk) begin
     install_stage_outbuf <= reinstall_grant;
@@ -672,7 +789,8 @@ module line_stage
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .enable      (install_stage_valid),
-    .d           (install_stage_outbuf ? outbuf_read_data : inbuf_read_data),
+    .d           (install_stage_outbuf ? outbuf_read_data
+                  : install_stage_hold != '0 ? install_hold_data : inbuf_read_data),
     .q           (south_install_data)
   );
 

@@ -88,3 +88,42 @@ Core                                    511.488 x 255.960 um
 Die (2.16 um margin)                    515.808 x 260.280 um
 Starting utilization                    52.04%
 ======================================  ======================
+
+Change after freeze: last-beat holds on the castout-in path
+-----------------------------------------------------------
+
+Reason: a cycle-by-cycle count of the castout-in path
+(``tests/probes/inbound_count.sh``, a probe bound into a separate build of the
+bench) found the inbound line buffer's port busy in all 799 cycles that 100
+castout-in lines took in the workload run's castout-in phase, with 399 writes
+and 400 install reads. Every inbound beat was written once and read once, so
+the design sat at exactly 8 cycles per line, which is the limit itself. The
+bench's figure of 795 and the 801 of the reordered stream differ only in where
+their windows fall. The victim pass-through serves the outbound buffer alone
+and gave no cycle on this side.
+
+The line staging now keeps beat 3 of an inbound line in one of four hold
+registers (``HOLD_BEATS``) when one is free, and takes its install or
+writeback beat from there, so that a held line uses 6 port cycles instead of 8.
+A hold is freed when its beat has been read or its slot has been freed. The
+Design Specification, section 11.1, gives the bound and the count. The pins
+behave as before, except that install beats and castout-in credits can come
+sooner.
+
+The testbench gained the run ``workload_reordered``, the stream that gave 801,
+and checks in both workload runs that the castout-in figure stays within the
+800 cycles that the specification allows. Against the RTL before this change
+that check fails on the reordered stream (801 cycles per 100 lines).
+
+===========================================  ==============  ==============
+Figure                                       Before          After
+===========================================  ==============  ==============
+Castout in, workload (cycles per 100 lines)  795             621
+Castout in, reordered stream                 801             606
+Inbound buffer port cycles per line          8.0             6.0
+Castout out, workload                        672             672
+Added flops (four 256-bit holds, tags)       0               1,052
+===========================================  ==============  ==============
+
+The added flops are counted from the RTL. No synthesis or layout has been run
+on this change, so its cell count, area and timing are not known yet.

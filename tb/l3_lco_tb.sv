@@ -197,6 +197,7 @@ module l3_lco_tb;
     random_traffic = new(env);
     case (test_name)
       "workload":   workload.run();
+      "workload_reordered": workload.run_reordered();
       "core_reset": resets.run_core_reset();
       "ring_reset": resets.run_ring_reset();
       "ecc":        ecc.run();

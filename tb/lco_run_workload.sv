@@ -13,8 +13,18 @@ class lco_run_workload;
 
   lco_env env;
 
+  // Castout-in throughput limit of the Design Specification, section 11
+  localparam int RX_LIMIT_CYCLES_PER_100_LINES = 800;
+
+  // The reordered stream runs the victim pass-through case ahead of the
+  // throughput phases and prints its figures under their own names
+  bit    reordered;
+  string figure_prefix;
+
   function new(input lco_env environment);
-    env = environment;
+    env           = environment;
+    reordered     = 1'b0;
+    figure_prefix = "";
   endfunction
 
   // ==========================================================================
@@ -197,7 +207,7 @@ class lco_run_workload;
     env.expect_true(env.model.isolated_latency_max <= 7,
                     $sformatf("uncontended snoop latency %0d cycles (limit 7)", env.model.isolated_latency_max));
     env.end_case("uncontended snoops answer in cycle 7 or before");
-    $display("FIGURE snoop_latency_cycles %0d", env.model.isolated_latency_max);
+    $display("FIGURE %ssnoop_latency_cycles %0d", figure_prefix, env.model.isolated_latency_max);
   endtask
 
   // ==========================================================================
@@ -310,7 +320,7 @@ class lco_run_workload;
     env.wait_quiet("directory phase", 4000);
     env.expect_true(ops >= 1000, $sformatf("only %0d directory operations in the directory phase", ops));
     env.end_case("throughput, one operation a cycle");
-    $display("FIGURE dir_cycles_per_kop %0d", ops > 0 ? int'((longint'(cycles) * 1000) / ops) : 0);
+    $display("FIGURE %sdir_cycles_per_kop %0d", figure_prefix, ops > 0 ? int'((longint'(cycles) * 1000) / ops) : 0);
   endtask
 
   function bit castout_sets_full();
@@ -375,7 +385,7 @@ class lco_run_workload;
     $display("castout out: %0d lines in %0d cycles, %0d snoop data lines, %0d cancels won, %0d lost",
              lines, cycles, env.model.snoop_data_lines, env.model.cancels_won, env.model.cancels_lost);
     env.end_case("throughput with snoop data and cancels [finding 6]");
-    $display("FIGURE lco_tx_cycles_per_100_lines %0d", lines > 0 ? (cycles * 100) / lines : 0);
+    $display("FIGURE %slco_tx_cycles_per_100_lines %0d", figure_prefix, lines > 0 ? (cycles * 100) / lines : 0);
   endtask
 
   task automatic castout_in_phase();
@@ -383,6 +393,7 @@ class lco_run_workload;
     int start_cycle;
     int cycles;
     int lines;
+    int figure;
     env.begin_case("workload.castout_in_throughput");
     env.configure(1'b0, 1'b1, 16'hFFFF);
     start_lines = -1;
@@ -404,14 +415,24 @@ class lco_run_workload;
       end
     end
     env.wait_quiet("castout in phase", 6000);
+    figure = lines > 0 ? (cycles * 100) / lines : 0;
     env.expect_true(lines >= 100, $sformatf("only %0d lines installed in the castout-in phase", lines));
+    env.expect_true(figure <= RX_LIMIT_CYCLES_PER_100_LINES,
+                    $sformatf("castout in: %0d lines in %0d cycles, %0d cycles per 100 lines (limit %0d)",
+                              lines, cycles, figure, RX_LIMIT_CYCLES_PER_100_LINES));
     env.end_case("throughput with releases and snoops");
-    $display("FIGURE lco_rx_cycles_per_100_lines %0d", lines > 0 ? (cycles * 100) / lines : 0);
+    $display("FIGURE %slco_rx_cycles_per_100_lines %0d", figure_prefix, figure);
   endtask
 
   // ==========================================================================
-  // Run
+  // Runs
   // ==========================================================================
+
+  task automatic run_reordered();
+    reordered     = 1'b1;
+    figure_prefix = "reordered_";
+    run();
+  endtask
 
   task automatic run();
     env.watchdog_cycles = 60000;
@@ -421,10 +442,11 @@ class lco_run_workload;
     env.settle();
     prepare_own_lines();
     snoop_uncontended();
+    if (reordered) victim_pass();
     directory_phase();
     castout_out_phase();
     castout_in_phase();
-    victim_pass();
+    if (!reordered) victim_pass();
 
     env.begin_case("workload.final_audit");
     env.audit_directory(400);
@@ -435,7 +457,7 @@ class lco_run_workload;
     env.begin_case("workload.snoop_latency_loaded");
     env.expect_true(env.model.own_line_latency_max > 0, "bench: no snoop on an own line was answered");
     env.end_case("snoops on untouched lines under full load [finding 11]");
-    $display("FIGURE snoop_latency_loaded_cycles %0d", env.model.own_line_latency_max);
+    $display("FIGURE %ssnoop_latency_loaded_cycles %0d", figure_prefix, env.model.own_line_latency_max);
   endtask
 
 endclass
