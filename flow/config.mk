@@ -64,6 +64,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # Outline, pins, macros and grid
 export FLOORPLAN_UTILIZATION = 52
+
+# Outline frozen at RTL freeze: core 511.488 x 255.960 um, tag pin channels
+# of 381 sites (20.574 um), from 52% of the synthesized area of run v3. The
+# last-beat holds added after freeze raise the starting utilization to about
+# 52.6% in the same die.
+export LCO_CORE_HEIGHT       = 255.960
+export LCO_TAG_CHANNEL_SITES = 381
+
 export PIN_REVISION         ?= a
 export PRE_FLOORPLAN_TCL     = flow/pre_floorplan.tcl
 export FOOTPRINT_TCL         = flow/pins_rev$(PIN_REVISION).tcl

@@ -66,6 +66,12 @@ set min_height  [round_up [expr {$tag_bottom + $tag_height + $north_band}] $grid
 set height [expr {max(sqrt($core_target / 2.0), $min_height)}]
 set height [round_up $height [ord::dbu_to_microns [$site getHeight]]]
 
+# The outline frozen at RTL freeze overrides the derived one, so that later
+# RTL changes keep the die that the limits hold.
+if {[info exists ::env(LCO_CORE_HEIGHT)]} {
+  set height $::env(LCO_CORE_HEIGHT)
+}
+
 # ============================================================================
 # Width
 # ============================================================================
@@ -78,6 +84,9 @@ set fixed_sites   [expr {16 * $tag_sites + 7 * $gap_sites}]
 set channel_min   [expr {int(ceil(15.0 / $site_width - 1e-9))}]
 set channel_sites [expr {int(floor(($core_target / $height / $site_width - $fixed_sites) / 8.0))}]
 set channel_sites [expr {max($channel_sites, $channel_min)}]
+if {[info exists ::env(LCO_TAG_CHANNEL_SITES)]} {
+  set channel_sites $::env(LCO_TAG_CHANNEL_SITES)
+}
 
 # The south pins are fixed by the pin file, so the die must also carry them.
 set pin_extent 0.0
