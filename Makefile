@@ -7,7 +7,7 @@ CONFIG     := signoff/l3_lco.toml
 THREADS    ?= 8
 CI_FUNCTION_THREADS ?= 4
 
-.PHONY: all test mutants coverage inbound-count ci ci-function ci-layout model lint clean signoff bumps rebuilt-views own-signoff-checks south-ports
+.PHONY: all test mutants coverage formal inbound-count ci ci-function ci-layout model lint clean signoff bumps rebuilt-views own-signoff-checks south-ports
 
 all: place
 
@@ -23,6 +23,12 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage
+
+# Depth of the tag write queue against its credits (Design Specification,
+# section 3.2): a proof by induction and a cover of the last entry
+formal:
+	@mkdir -p build/formal
+	cd tests/formal && sby -f --prefix ../../build/formal/write_queue_bound write_queue_bound.sby
 
 # Occupancy of the castout-in path, counted by a probe in a separate build of
 # the bench (Design Specification, section 11.1)

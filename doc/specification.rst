@@ -55,8 +55,8 @@ first synthesis. The units are listed below.
      - Grants one directory operation per cycle (section 4)
    * - ``dir_pipeline``
      - 1
-     - Stages A to D, the tag write queue of eight writes, the forwarding
-       registers and the init walker (section 3)
+     - Stages A to D, the tag write queue of six writes with its eight
+       credits, the forwarding registers and the init walker (section 3)
    * - ``dir_way``
      - 16
      - Read register, forwarding select, correction, tag compare and
@@ -161,11 +161,13 @@ although an older operation decides in D after younger ones have read the
 macros. The rules below provide this, and they are the only stalls and
 bypasses of the pipeline.
 
-1. Reservations. Every grant reserves an entry of the tag write queue, and a
-   core request or install also reserves a castout entry for its victim. The
-   reservations are taken at A and returned at D when they are not used. The
-   arbiter grants only operations whose reservations can be taken
-   (section 4.2).
+1. Reservations. Every grant other than a queued write takes one of the
+   eight credits of the tag write queue, and a core request or install also
+   reserves a castout entry for its victim. The reservations are taken at A
+   and returned at D when they are not used, and a queued write returns its
+   credit when it is granted. The arbiter grants only operations whose
+   reservations can be taken (section 4.2). The queue holds six writes, as
+   derived below.
 
 2. Tag forwarding. A tag write decided at D is held in a forwarding register
    from the next cycle until every operation that read the macro before the
@@ -203,6 +205,27 @@ bypasses of the pipeline.
 
 7. Tag errors. Correction, write-back and the disabling of a way follow
    section 9.
+
+The tag write queue needs fewer entries than it has credits, because a credit
+is also held while its operation is in flight. A lookup's credit is taken at A
+and reaches the queue as a write six cycles later, at the end of the cycle
+after D, or is counted free again a cycle after that. When no credit is free,
+only the queue's head can be granted, so it issues, and the credit that it
+returns goes to the next waiting lookup. Lookups and queued writes then take
+turns, and at least two credits are always free or held in flight outside the
+queue. The free credits, the reservations in flight and the queued writes add
+up to eight in every cycle, so at most five writes are held at the start of a
+cycle. A sixth can land in a cycle in which the head issues, because a landing
+write takes an entry that was free at the start of the cycle. The queue
+therefore has six entries, every one of which is used, and a write never lands
+on a full queue.
+
+The bound was also proved on the RTL of the arbiter and the queue, with every
+other input free and the stages between them reduced to when a lookup decides
+and whether it writes. Induction over 20 cycles holds the count of eight, a
+queue of at most six writes including the one landing, and no write landing on
+a full queue. A cover trace fills the sixth entry 16 cycles after reset. A
+queue of five entries fails the same proof.
 
 3.3 Cancel and reinstall
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,19 +293,19 @@ sources are grouped in four classes, and a higher class is served first.
      - Eligible when it can reserve
    * - Snoop (snoop queue head)
      - 1, snoop
-     - A tag write queue entry
+     - A tag write queue credit
    * - Install (oldest owner slot)
      - 2, fabric
-     - A castout entry and a tag write queue entry
+     - A castout entry and a tag write queue credit
    * - Reinstall (castout tracker)
      - 2, fabric
-     - A castout entry and a tag write queue entry
+     - A castout entry and a tag write queue credit
    * - Tag write (write queue head)
      - 3, write
      - Always eligible
    * - Core request (oldest waiting)
      - 4, core
-     - A castout entry, a tag write queue entry and a place in the response
+     - A castout entry, a tag write queue credit and a place in the response
        queue
 
 The order follows the Rotary Rule of S. S. Mukherjee et al., "A Comparative

@@ -84,9 +84,11 @@ module dir_arbiter
   // count is registered before the grant of the cycle is applied, and the
   // grant is registered beside it and applied in the next cycle, so that
   // the late grant ends at a flop. The write queue's count is one-hot (bit
-  // n set for n places), so that its steps are shifts.
+  // n set for n credits), so that its steps are shifts. It has more credits
+  // than the queue has entries, because reservations in flight keep at
+  // least two credits away from the queue.
   logic [4:0] entry_credits;
-  logic [WRITE_DEPTH:0] write_credits;
+  logic [WRITE_CREDITS:0] write_credits;
   logic [3:0] response_credits;
   logic       entry_available;
   logic       write_available;
@@ -212,7 +214,7 @@ module dir_arbiter
 
   logic [4:0] freed_total;
   logic [4:0] entry_base;
-  logic [WRITE_DEPTH:0] write_base;
+  logic [WRITE_CREDITS:0] write_base;
   logic       entry_take;
   logic       write_take;
 
@@ -242,7 +244,7 @@ module dir_arbiter
   logic                 entry_taken;
   logic                 entry_left_one;
   logic                 entry_left_any;
-  logic [WRITE_DEPTH:0] write_before;
+  logic [WRITE_CREDITS:0] write_before;
   logic                 write_freed;
   logic                 write_taken;
   logic [3:0]           response_before;
@@ -257,7 +259,7 @@ module dir_arbiter
       entry_taken           <= 1'b0;
       entry_left_one        <= 1'b1;
       entry_left_any        <= 1'b1;
-      write_before          <= (WRITE_DEPTH + 1)'(1) << WRITE_DEPTH;
+      write_before          <= (WRITE_CREDITS + 1)'(1) << WRITE_CREDITS;
       write_freed           <= 1'b0;
       write_taken           <= 1'b0;
       response_before       <= 4'd8;

@@ -15,7 +15,8 @@ package l3_lco_pkg;
   localparam int TAG_BITS    = 28;
   localparam int WORD_BITS   = 39;
   localparam int BEAT_BITS   = 256;
-  localparam int WRITE_DEPTH = 8;
+  localparam int WRITE_DEPTH = 6;
+  localparam int WRITE_CREDITS = 8;
   localparam int HOLD_BEATS  = 4;
 
   // ==========================================================================

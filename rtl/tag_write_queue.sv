@@ -51,15 +51,19 @@ module tag_write_queue
   // Issue order
   // ==========================================================================
 
-  // Round robin from the entry after the last one issued. Writes to one set
-  // and way never coexist, so the order among entries is free.
+  // Round robin from the entry after the last one issued, counted modulo the
+  // depth. Writes to one set and way never coexist, so the order among
+  // entries is free.
   always_comb begin
     head_index = pointer;
     for (int step = WRITE_DEPTH - 1; step >= 0; step--) begin
-      logic [INDEX_BITS-1:0] candidate;
-      candidate = pointer + INDEX_BITS'(step);
+      int candidate;
+      candidate = int'(pointer) + step;
+      if (candidate >= WRITE_DEPTH) begin
+        candidate = candidate - WRITE_DEPTH;
+      end
       if (valid[candidate]) begin
-        head_index = candidate;
+        head_index = INDEX_BITS'(candidate);
       end
     end
   end
@@ -108,7 +112,7 @@ module tag_write_queue
         end
       end
       if (head_grant) begin
-        pointer <= head_index + INDEX_BITS'(1);
+        pointer <= head_index == INDEX_BITS'(WRITE_DEPTH - 1) ? '0 : head_index + INDEX_BITS'(1);
       end
     end
   end

@@ -127,3 +127,29 @@ Added flops (four 256-bit holds, tags)       0               1,052
 
 The added flops are counted from the RTL. No synthesis or layout has been run
 on this change, so its cell count, area and timing are not known yet.
+
+Change after freeze: tag write queue of six entries
+---------------------------------------------------
+
+Reason: the mutation check left the head compare of the tag write queue's
+eighth entry alive, because that entry is never valid. A proof by induction
+(``make formal``: the arbiter and queue RTL with free inputs, the stages
+between them reduced to their reservation timing) showed more than that. With
+eight credits the free credits, the reservations in flight and the queued
+writes add up to eight, the queue holds at most five writes at the start of a
+cycle, and a sixth lands only in a cycle in which the head issues. The seventh
+and eighth entries were never written.
+
+The queue now has six entries (``WRITE_DEPTH``) and keeps its eight credits
+(``WRITE_CREDITS``), so that every entry is used and the grants and the pins
+behave as before. Its round robin counts modulo the depth. The forwarding into
+the ways loses the two unused queue entries, which are on the tag write paths
+that remain open for setup. A first try with five entries lost an invalidation
+in ``tracker.write_queue_full``: the proof had bounded the writes held at the
+start of a cycle, and a write that lands while the head issues needs an entry
+of its own. The proof now bounds that sum and fails on a queue of five at step
+15. The Design Specification, section 3.2, gives the argument.
+
+The bench, coverage and mutants pass on it, with the castout figures unchanged
+(621 and 606 cycles per 100 lines in, 672 and 640 out). No synthesis or layout
+has been run on this change.
