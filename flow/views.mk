@@ -78,9 +78,14 @@ $(VIEWS_OUT)/l3_lco_%.spef: $(VIEWS_ODB) $(VIEWS_WORK)/platform.tcl flow/views_p
 	rm -f $@
 	$(call views_run,$(VIEWS_WORK)/parasitics_$*.log,VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views_parasitics.tcl)
 
+# A mode's session keeps its date while its content stays the same, so that
+# an edit elsewhere in the configuration rebuilds nothing.
+.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/mode_$(mode).tcl)
+
 $(VIEWS_WORK)/mode_%.tcl: $(VIEWS_CONFIG) flow/views_modes.py
 	@mkdir -p $(@D)
-	python3 flow/views_modes.py --config $(VIEWS_CONFIG) --mode $* --south-budget "$(VIEWS_SOUTH_BUDGET)" --output $@
+	@python3 flow/views_modes.py --config $(VIEWS_CONFIG) --mode $* --south-budget "$(VIEWS_SOUTH_BUDGET)" --output $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Each mode's constraints as sign-off reads them, with all three corners
 # loaded, so that the budgets' reference registers suit every corner
