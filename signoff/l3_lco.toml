@@ -122,3 +122,8 @@ built     = "build/pins/pins_reva.tcl"
 [[rebuilt]]
 committed = "flow/pins_revb.tcl"
 built     = "build/pins/pins_revb.tcl"
+
+# The pin file as the routed layout places its pins (make views)
+[[rebuilt]]
+committed = "flow/pins_reva.tcl"
+built     = "build/views/a/pins_reva.tcl"
