@@ -1,0 +1,552 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Hand-off views and integration notes of l3_lco
+.. ----------------------------------------------------------------------------
+
+=====================================
+L3 Directory and Lateral Castout Unit
+=====================================
+
+Integration Notes
+=================
+
+1. Design
+---------
+
+``l3_lco`` is the directory and lateral castout unit of one L3 region,
+hardened flat in ASAP7 for 850 MHz with 22 SRAM macros. The chip places
+sixteen copies, each abutting its region's data array and fabric stop on
+the south edge and the core's L2 on the north edge, with the register ring
+and the test and clock ports on the west edge. The east edge has no pins.
+
+The die is 515.808 x 260.280 um (134,255 um2), with the core at
+511.488 x 255.960 um inside it. Two revisions are delivered. Rev A is the
+routed database of run v3 after its threshold-voltage swap ECO, which the
+record of run v3 (section 8) describes. Rev B is an ECO on that database,
+which moves pins along the south edge and times the south ports against a
+larger budget (Design Specification, section 17). Both revisions have the
+same ports, function, clock tree and power grid.
+
+The figures in this document are those of run v3. Rev B's views have not
+been built yet, because its database does not exist yet.
+
+2. Views
+--------
+
+2.1 Contents
+~~~~~~~~~~~~
+
+``make views`` builds one revision's views from its routed database into
+``build/views/REV/``. The database folder and the revision are variables,
+so that rev B is built with the same rules:
+
+::
+
+   make views VIEWS_REVISION=a VIEWS_DB=<folder of 6_final.odb and 6_final.gds>
+   make views VIEWS_REVISION=b VIEWS_DB=<folder of rev B's database> VIEWS_STEM=<its file stem>
+
+Rev B's constraints take the 588 ps south budget. The views are built and
+never committed. The folder holds the files below.
+
+======================== ======================================================
+File                     Content
+======================== ======================================================
+l3_lco.gds               Layout as streamed by the flow
+l3_lco.lef               Abstract from ``write_abstract_lef``, pins and obstructions
+l3_lco.v                 Gate netlist without fill, decap and tap cells
+l3_lco_SS.spef,          Parasitics extracted from the routed database, one file
+l3_lco_TT.spef,          for each corner
+l3_lco_FF.spef
+l3_lco_func.sdc,         Constraints of each mode as sign-off reads them
+l3_lco_shift.sdc
+l3_lco_MODE_CORNER.lib   Timing models, for the modes func and shift at SS, TT
+                         and FF (six files)
+pins_reva.tcl,           Pin file of the revision as the layout places the pins
+pins_revb.tcl
+======================== ======================================================
+
+Times are in ps and capacitances in fF, as in the ASAP7 Liberty files. The
+macros' cells (``fakeram7_2048x39``, ``fakeram7_64x256`` and
+``fakeregfile_128x64``) are empty in the GDS, because the kit has no layout
+for them, and must be filled at the top from the macros' own views. The
+LEF's obstructions cover M1 to M9 and the threshold-voltage implant layers.
+
+2.2 How the views are made
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS is the flow's own, copied. The other views are written in OpenROAD
+sessions of their own, at three threads each. The platform has one extraction rules file with a single model, so the
+three SPEF files hold the same parasitics. Each mode's SDC is the project's
+SDC as sign-off reads it, with the clock tree built, written back by
+``write_sdc`` in a session with all three corners loaded. Its port budgets
+therefore name the register nearest the mean clock arrival at every corner
+(section 4.1).
+
+Each timing model is written by ``write_timing_model`` in a session with
+only its own corner's Liberty loaded, since a session with several corners
+gives every model the slow corner's clock-to-output. The model's SDC is the
+mode's SDC with every ``set_driving_cell`` removed by a script, because the
+model would otherwise count the clock port's driver into every arc. The
+models leave out the SDC's port delays, loads and derates, and carry the
+block's clock insertion delay as clock tree path arcs on ``core_clk`` and
+``ring_clk``. They list the supplies ``VDD`` and ``VSS`` as inputs without
+arcs.
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1, which in shift would leave every register behind the block's 11 clock
+gates untimed. The shift models therefore hold ``scan_en`` at 1 on the
+10,042 scan flops that it reaches instead of at the port, which leaves the
+clock gates open. An integrator who times shift in OpenSTA from
+``l3_lco_shift.sdc`` must do the same. Otherwise 3,328 endpoints are
+unconstrained.
+
+2.3 Checks
+~~~~~~~~~~
+
+``make views`` checks every view after it is built, and ``make views-cases``
+damages one view at a time in a copy of the folder and requires the check
+to reject it for the named reason. The checks are listed below.
+
+========== ======================================================================
+View       Check
+========== ======================================================================
+LEF        Macro of class BLOCK. Every netlist port is a pin of the same
+           direction on the die's edge, and the only other pins are the supplies.
+Pin file   Every port is placed once, exactly on its LEF pin and layer.
+GDS        One top cell ``l3_lco`` of the LEF's size, and a label on every pin.
+Netlist    Links in OpenSTA with the SS cells, without a warning.
+SPEF       Every net of the netlist with two or more connections is present with
+           its capacitance, the units are ns, pF and ohm, and the three corners
+           hold the same nets.
+SDC        Clocks on ``core_clk`` and ``ring_clk``, a driver, load and minimum and
+           maximum delay on every other port not held by case analysis, and a
+           clean ``check_setup`` in OpenSTA on the netlist and SS parasitics.
+Liberty    Parses in OpenSTA and in the check's own reader. Its pins are the
+           netlist's ports and the supplies, its nominal conditions are those of
+           its corner's cells, every input has setup and hold arcs to its clock
+           (setup only where the SDC removes hold), every output a
+           clock-to-output arc, and the clocks have insertion arcs. Ports held by
+           case analysis, unread inputs and constant outputs have none. Every
+           clock-to-output and insertion delay falls from SS to TT to FF.
+========== ======================================================================
+
+On rev A the check passed every item. The SDC check's OpenSTA run gave
+-45.1 ps of setup and -15.9 ps of hold at SS in func, against sign-off's
+-45.1 and -16.0 ps (section 8). The hold figure differs by 0.1 ps because
+the budgets' reference register differs (section 4.1). In shift it gave -16.0 ps of hold, as
+sign-off does. Its worst setup in shift, 924.0 ps, is the clock gating check
+from ``scan_en`` to the test enable of the castout-in queue's entry 3, which
+exists only with the clock gates left open. The worst of the other paths,
+4,018.7 ps, equals sign-off's. The eight damaged cases were each rejected:
+a model without one input's arcs, a fast model with the slow timing, an
+abstract without one pin, a pin file with one pin moved by a track, a GDS
+without one label, a netlist with an unknown cell, parasitics without one
+net, and an SDC without one output's budget. The committed pin file of each
+revision is compared with the one built from the layout by sign-off
+(``rebuilt``).
+
+3. Pins
+-------
+
+3.1 Edges
+~~~~~~~~~
+
+Pins stand on three edges. Each is 0.250 um deep from the die's edge, and
+0.024 um wide on M4 and M5 and 0.032 um wide on M7.
+Along the south and north edges the layers alternate by slot, M5 on even
+slots and M7 on odd ones. The edges are given below for both revisions.
+
+====== ======== ===== ==================== ======== ===================================
+Edge   Layers   Pins  Span (um)            Pitch    Order
+====== ======== ===== ==================== ======== ===================================
+South  M5, M7   1,292 x 19.980 to 484.752  0.36 um  Byte lanes and narrow group, 3.2
+North  M5, M7   79    x 223.932 to 280.092 0.72 um  Requests, then responses, 3.3
+West   M4       136   y 3.996 to 55.836    0.384 um Resets and clocks, test, ring, 3.3
+East   none     0
+====== ======== ===== ==================== ======== ===================================
+
+Positions are snapped to the layer's track (M4 and M5 every 0.048 um from
+0.012 um, M7 every 0.064 um from 0.016 um), so a pitch is kept only on
+average. The supplies have no edge pins. ``VDD`` and ``VSS`` are the M9
+straps over the whole core (section 7).
+
+3.2 South edge
+~~~~~~~~~~~~~~
+
+The south edge holds 1,292 slots from west to east. Slots 0 to 511 are
+byte lanes 0 to 15 (x 19.980 to 203.984 um), slots 512 to 779 are the narrow
+group (x 204.300 to 300.432 um), and slots 780 to 1,291 are lanes 16 to 31
+(x 300.780 to 484.752 um). Each lane has 32 slots and holds byte ``k`` of
+four data buses, bits ``8k`` to ``8k + 7`` from west to east for each bus.
+The order of the buses in each revision is given below.
+
+========= ===================================== =====================================
+Revision  Lane ``k``, west to east              Narrow group, west to east
+========= ===================================== =====================================
+Rev A     ``south_victim_data``,                victim (8), install (19),
+          ``south_install_data``,               castout-out (73), castout-in (73),
+          ``south_lco_tx_data``,                snoop (63), array (21), hint (10),
+          ``south_lco_rx_data``                 ``south_link_ready`` (1)
+Rev B     ``south_lco_rx_data``,                castout-in (73), install (19),
+          ``south_install_data``,               castout-out (73), victim (8),
+          ``south_lco_tx_data``,                snoop (63), array (21), hint (10),
+          ``south_victim_data``                 ``south_link_ready`` (1)
+========= ===================================== =====================================
+
+Within the narrow group each bus keeps the order of the Interface
+Specification's port table (section 3.4), with the bits of a field from 0
+upward. The castout-out and castout-in groups are valid, class, cmd, target,
+source, id, slot, addr, state, beat and credit. The snoop group is valid,
+type, id, addr, credit and the response's valid, id, result and way. The
+array group is valid, set, way, slot and credit, and the hint group is the
+input's valid, region and level and then the output's valid and level.
+
+In rev B the castout-in and victim buses trade places and each keeps its own
+order. The changes against rev A are listed below. The other 607 south
+pins, and every north and west pin, stay where they are.
+
+=================================== ====== ============= =====================
+Pins                                Count  Move          Layer
+=================================== ====== ============= =====================
+Castout-in and victim data bytes    512    8.64 um       kept
+Castout-in narrow group             73     36.0 um west  follows the new slot
+Victim narrow group                 8      59.4 um east  follows the new slot
+Install and castout-out narrow      92     23.4 um east  follows the new slot
+groups
+=================================== ====== ============= =====================
+
+The install and castout-out groups keep their order but move, because the
+two groups that trade places differ in size. In the narrow group a pin's
+layer follows its slot, so 100 of the 173 moved pins there change between
+M5 and M7.
+
+3.3 North and west edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north edge holds, from west to east, ``north_req_valid``,
+``north_req_ready``, ``north_req_cmd``, ``north_req_id``, ``north_req_addr``
+and ``north_req_state``, then ``north_resp_valid``, ``north_resp_ready``,
+``north_resp_id``, ``north_resp_result``, ``north_resp_way`` and
+``north_resp_state``, each field from bit 0 upward. The west edge holds,
+from south to north, ``core_rst_n``, ``core_clk``, ``ring_clk``,
+``ring_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0:16]`` (y 6.300 to
+12.444 um), ``scan_out[0:16]`` (y 12.828 to 18.972 um), the ``ring_in_*``
+fields (valid, response, write, error, hop, addr, data) and the
+``ring_out_*`` fields in the same order. The west pins lie inside the south
+band, next to the clock entry.
+
+4. Timing at the ports
+----------------------
+
+4.1 Budgets
+~~~~~~~~~~~
+
+Every port except ``north_resp_ready`` is registered beside its pin. Port
+budgets are the SDC's maximum input and output delays, counted from the mean
+clock arrival at the block's registers, and every minimum delay is 0. The
+SDC gives every input a ``BUFx4_ASAP7_75t_R`` driver and every output a
+10 fF load, 35 ps of setup and 8 ps of hold uncertainty, and derates of 5%
+(10% on the macros). The budgets of the func mode are given below.
+
+=========================== =========== ============ ============ =================
+Ports                       Clock       Rev A (ps)   Rev B (ps)   Counted from
+=========================== =========== ============ ============ =================
+``south_*``                 core_clk    470          588          mean arrival
+``north_*``                 core_clk    529          529          mean arrival
+``ring_in_*``,              ring_clk    5,000        5,000        mean arrival
+``ring_out_*``
+``scan_in[0:15]``,          core_clk    470          588          mean arrival
+``scan_out[0:15]``,
+``scan_en``, ``scan_mode``
+``scan_in[16]``,            ring_clk    470          588          mean arrival
+``scan_out[16]``
+``core_rst_n``              core_clk    470          588          clock edge
+``ring_rst_n``              ring_clk    470          588          clock edge
+=========================== =========== ============ ============ =================
+
+In func ``scan_en`` and ``scan_mode`` are held at 0. The resets also have a
+maximum delay of 1,176 ps to their synchronizers, which ignores clock
+latency, and no hold check. In shift both clocks run at 10 ns, ``scan_en``
+and ``scan_mode`` are held at 1, and every budget is 5,000 ps.
+
+The SDC views give each budget a reference pin, the register nearest the
+mean arrival at all three corners. In func the budgets of ``core_clk`` name
+``u_castout.gen_entry[6].gen_used.copy_way_q[1]$_DFFE_PP_/CLK`` and those
+of ``ring_clk`` name ``u_ring.request_addr[6]$_DFFE_PP_/CLK``. In shift
+``core_clk`` names ``u_stage.stage_addr[14]$_DFF_P_/CLK``. That choice
+leaves out the registers behind the clock gates, which have no clock
+arrival in OpenSTA when ``scan_en`` is held at its port (section 2.2).
+Sign-off chooses the register at each corner on its own, so its reference
+can differ from these by a few ps.
+
+4.2 Clock latency
+~~~~~~~~~~~~~~~~~
+
+The neighbours' budgets hold only if their registers are clocked at the
+block's mean arrival. The top's tree must therefore deliver the clock to
+``core_clk`` and ``ring_clk`` earlier than to the neighbours' registers by
+the block's mean arrival. The figures of run v3 are given below. The
+first column is the whole sign-off's, with the SDC's ``BUFx4_ASAP7_75t_R``
+at the clock port and the derates applied. The others come from the rev A
+views without a driver. The mean is midway between the early and late
+arrivals with the derates, as the budgets take it, and the insertion is the
+models' clock tree path from the clock pin to the earliest and the latest
+register, without derates.
+
+======== ====== ============= ============= =============== ===============
+Clock    Corner Mean,         Mean, no      Insertion min,  Insertion max,
+                sign-off (ps) driver (ps)   rise/fall (ps)  rise/fall (ps)
+======== ====== ============= ============= =============== ===============
+core_clk SS     647.4         636.5         583.1 / 636.8   724.6 / 784.1
+core_clk TT     508.5         501.7         466.2 / 503.0   571.1 / 619.3
+core_clk FF     429.3         424.5         389.4 / 413.3   486.9 / 528.8
+ring_clk SS     109.8         94.4          77.8 / 83.9     105.8 / 113.6
+ring_clk TT     85.1          76.0          59.7 / 63.1     86.5 / 92.8
+ring_clk FF     72.4          66.5          50.0 / 52.0     76.6 / 82.0
+======== ====== ============= ============= =============== ===============
+
+The spread of the core clock's arrival is the core-domain skew of section 8
+(133.3 ps at SS). The latest sinks are the output port registers of the
+install data along the south strip.
+
+4.3 Timing models
+~~~~~~~~~~~~~~~~~
+
+The worst arcs of the func models of rev A are given below, for each
+interface and corner. Setup and hold count from the clock edge at the
+block's clock pin and include the insertion delay, which makes the hold
+requirements large. Each stays below the earliest insertion at its corner
+(section 4.2). Clock-to-output is given at the
+models' load point of 11.52 fF.
+
+========== ====== ============ ============ ===================
+Interface  Corner Setup (ps)   Hold (ps)    Clock-to-output (ps)
+========== ====== ============ ============ ===================
+South      SS     -367.5       502.1        891.6
+South      TT     -326.0       416.5        679.8
+South      FF     -297.4       371.0        558.7
+North      SS     -174.7       568.5        988.0
+North      TT     -163.7       448.3        749.3
+North      FF     -156.1       381.8        619.0
+Ring       SS     470.9        54.3         243.6
+Ring       TT     311.6        51.2         176.6
+Ring       FF     222.7        50.7         138.8
+Scan       SS     -14.3        574.5        1,196.2
+Scan       TT     -20.1        453.7        944.5
+Scan       FF     -22.8        386.1        796.8
+========== ====== ============ ============ ===================
+
+The worst south setup is on ``south_lco_rx_class[1]`` at SS and TT and on
+``south_victim_data[203]`` at FF, the worst south hold on the castout-in
+data, and the worst south clock-to-output on ``south_link_ready``. The
+worst north setup is on ``north_resp_ready``, the one port that is not
+registered beside its pin, and the worst north clock-to-output on
+``north_req_ready``. The resets have setup arcs only, the worst being
+``ring_rst_n`` at -77.7 ps (SS), -60.4 ps (TT) and -50.5 ps (FF).
+
+5. Resets
+---------
+
+5.1 Sequence
+~~~~~~~~~~~~
+
+Each reset is asserted asynchronously at its pin and released through a
+two-stage synchronizer in its own domain. The flops behind the synchronizer
+reset synchronously, so each clock must run while its reset is asserted, and
+the assertion must span at least one rising edge of that clock. The block
+comes out of reset in the steps below.
+
+1. Both clocks run, ``scan_en`` and ``scan_mode`` are low, and
+   ``core_rst_n`` and ``ring_rst_n`` are low.
+2. ``ring_rst_n`` rises. The ring node leaves reset on the third
+   ``ring_clk`` cycle after the rise. A packet that reaches it earlier is
+   lost.
+3. ``core_rst_n`` rises. Its synchronizer releases the core domain two
+   ``core_clk`` cycles later. While the core is in reset, the ring node
+   answers every register access to it with ``error`` set.
+4. The block writes an invalid entry to every set of every way and clears
+   the pseudo-LRU, which takes 2,048 cycles.
+5. ``south_link_ready`` and ``north_req_ready`` rise. The block returns its
+   receive credits at most one a cycle on each bus: 4 snoop credits,
+   4 victim data credits and 4 castout-in credits in each class. The data
+   array and the fabric stop return their own credits for array requests,
+   install data and castout-out once ``south_link_ready`` is high, and
+   every sender counter starts at zero.
+6. The registers are at their reset values, with lateral send and receive
+   off, and are written over the ring.
+
+The release of each reset is timed as a synchronous input against its
+budget (section 4.1), with 695.8 ps of recovery slack at SS in run v3.
+
+5.2 One domain's reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain alone has the effects at the ports given below
+(Interface Specification, section 11).
+
+======================== ========================================= =========================================
+Ports                    ``core_rst_n`` alone                      ``ring_rst_n`` alone
+======================== ========================================= =========================================
+``south_link_ready``,    Fall at once and rise after the           No change
+``north_req_ready``      initialization walk
+Receive credits          Counts restart at zero on both sides, and No change
+                         the block returns its credits again
+``south_lco_tx_*``,      Every castout and install in flight is    No change
+``south_install_*``,     lost. Peers whose castouts were accepted
+``south_array_*``        see no COMPLETE, and peers sent a CO_REQ
+                         see no further message. The fabric must
+                         time them out.
+``north_resp_*``,        Requests and snoops in flight get no      No change
+``south_snoop_resp_*``   response
+``ring_out_*``           The ring node answers accesses to this    The node is cleared. While the reset is
+                         node with ``error`` set and forwards      low it drops incoming packets and sends
+                         other packets                             none, and an access in progress is lost.
+Registers                Back to their reset values                Kept, and the core runs on them
+======================== ========================================= =========================================
+
+The neighbour must drop its credit counts for the block to zero when
+``south_link_ready`` falls, and stop sending. A region is best reset after
+it has been quiesced through the ring, by clearing the lateral enables and
+waiting until STATUS shows no busy entry or slot.
+
+6. Scan
+-------
+
+The block has full scan with 17 chains, stitched after placement in
+placement order. No chain crosses a clock domain, no lockup latch is used,
+and every chain is non-inverting from ``scan_in`` to ``scan_out``. The
+synchronizer flops and the macros are not on the chains. The chains of run
+v3 are listed below.
+
+======== ========== ====================== =======================
+Chains   Clock      Ports                  Flops each
+======== ========== ====================== =======================
+0 to 15  core_clk   ``scan_in[0:15]``,     619 (chains 0, 4, 8 and
+                    ``scan_out[0:15]``     12) or 620
+16       ring_clk   ``scan_in[16]``,       126
+                    ``scan_out[16]``
+======== ========== ====================== =======================
+
+The order of each chain is written with the layout in ``scan_chains.json``
+beside the routed database. The two test ports set the modes below.
+
+====== ========= =========== =========================================================
+Mode   scan_en   scan_mode   Clocks and budgets
+====== ========= =========== =========================================================
+func   0         0           core_clk 1,176 ps, ring_clk 10 ns, budgets of section 4.1
+shift  1         1           Both clocks 10 ns, every port budget 5,000 ps
+====== ========= =========== =========================================================
+
+``scan_en`` is also the test enable of every clock gate, so shift opens all
+of them. ``scan_mode`` high passes each reset pin straight around its
+synchronizer, so that the tester drives the resets directly. The chains
+shift in simulation on the final netlist (17 of 17 chains in run v3).
+
+7. Power
+--------
+
+The block is fed from the chip's bumps, VDD and VSS alternating on a 50 um
+checkerboard. In block coordinates the bumps stand at x = 25 + 50i and
+y = 25 + 50j um, VDD where i + j is even, which gives 25 VDD and 25 VSS
+bumps over the core. Each bump lands on an M9 strap of its own net, the M9
+straps running in VDD and VSS pairs along the bump columns. The sign-off
+configuration's feed points sit on those straps, at x = 23.910 + 100k and
+73.910 + 100k um for VDD and x = 30.160 + 100k and 80.160 + 100k um for VSS.
+
+The grid has M1 and M2 rails under the cell rows, the platform's M5 and M6
+straps, added M7, M8 and M9 straps, and a macro grid that joins the macros'
+M4 power pins. Signals use M2 to M7, and M8 and M9 carry only power. The
+abstract's ``VDD`` and ``VSS`` pins are the 42 M9 straps of each net, each
+1.6 um wide and 256 um long.
+
+Static drop is at most 3% of the supply on each rail, 21 mV at the typical
+corner of 0.70 V. That limit is the block's own share, measured from ideal
+sources at the bumps, and the chip's package and bump resistance add their
+own drop on top of it. The whole sign-off of run v3 found the figures below,
+at 110.6 mW (TT, the bench workload's activity).
+
+===== ============ ========= ================================
+Rail  Drop         Limit     Worst point
+===== ============ ========= ================================
+VDD   2.16%        3%        LRU bank 1, 15.1 mV
+VSS   3.20%        3%        LRU bank 1 (99.2, 61.9 um), 22.4 mV
+===== ============ ========= ================================
+
+VSS misses its limit by 0.20%, because the macro grid over the LRU banks at
+the ends of the band is sparse (section 8).
+
+8. Open items
+-------------
+
+The block is not signed off. The items below were open when these views were
+built, each with its figure and the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Item
+     - Figure
+     - Run
+   * - Setup, routed
+     - -45.1 ps at SS, 25 of 22,024 endpoints, from
+       ``u_pipe.last_write_valid`` to ``u_pipe.last_write_tag[14]``
+       (-102.7 ps before 349 threshold-voltage swaps)
+     - v3, whole sign-off
+   * - Hold, routed
+     - -16.0 ps at SS (2 endpoints, scan input), -15.6 ps at TT (35) and
+       -19.4 ps at FF (326, castout-in queue to the inbound line buffer's
+       write data), both modes
+     - v3, whole sign-off
+   * - Routed-database ECO with buffers
+     - Its detailed route of 978 changed nets rose to 1.9 million markers
+       and 36 GB in its first pass and was stopped
+     - v3
+   * - Static drop on VSS
+     - 3.20% (22.4 mV) at LRU bank 1, limit 3%
+     - v3, whole sign-off
+   * - Port skew
+     - 79.7 ps at SS and 63.0 ps at TT between the port registers, 54 and 7
+       of 1,454 over the 58.8 ps limit
+     - v3, whole sign-off
+   * - Clock pin slew
+     - 63.3 ps at TT at the victim queue's entry 0, 5 of 10,052 clock pins
+       over 60 ps
+     - v3, whole sign-off
+   * - Signal slew and capacitance
+     - Slew over 320 ps on 301 pins at SS (worst 431 ps), 47 at TT and 54 at
+       FF, and two pins up to 3.9 fF over their capacitance limit
+     - v3, whole sign-off
+   * - Core-domain skew
+     - 133.3 ps at SS and 92.2 ps at FF, limit 80 ps
+     - v3, project check
+   * - Hold buffers at the south inputs
+     - 7,824 hold buffers after the tree (3,794 in route_ends), since the
+       port registers arrive at the mean and the minimum input delay is 0
+     - v3
+   * - Planned size
+     - The locked limits plan 100,000 cells where the requirements say
+       about 50,000, so the size check allows 150,000 against 75,000. The
+       synthesized 69,498 cells are under both.
+     - v3
+   * - Castout in
+     - 795 cycles per 100 lines against 800, little margin
+     - bench, RTL a6cca89
+   * - Function checks in CI
+     - The last landing's CI took 21.5 minutes
+     - CI
+   * - Rev B
+     - The ECO is being written, so rev B's database, views and sign-off do
+       not exist yet
+     - none
+   * - Reference register of the shift SDC
+     - Chosen without the registers behind the 11 clock gates, so it can
+       differ from sign-off's by a few ps against the 5,000 ps budgets
+     - views of v3
+   * - Parasitics by corner
+     - The platform's one rules file gives the same parasitics at SS, TT
+       and FF, without a maximum or minimum RC
+     - views of v3
+   * - Flat timing across a hierarchy
+     - Does not apply inside the block, which is flat. The chip's timing
+       with these views has not been run.
+     - none
