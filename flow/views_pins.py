@@ -53,6 +53,7 @@ def main():
     die, layout = read_layout(arguments.layout)
     lines = []
     written = set()
+    missing = 0
     for line in pins.generate(arguments.revision).splitlines():
         match = PLACE.match(line)
         if not match:
@@ -64,6 +65,7 @@ def main():
             written.add(name)
         else:
             lines.append(f"# {name} is not in the layout")
+            missing += 1
 
     extra = sorted(set(layout) - written)
     if extra:
@@ -71,8 +73,8 @@ def main():
         lines += [place(name, *layout[name], die[3]) for name in extra]
 
     Path(arguments.output).write_text("\n".join(lines) + "\n")
-    print(f"views_pins: {len(written)} pins placed as the table orders them, {len(extra)} more, "
-          f"{len(lines) - len(written) - len(extra)} other lines")
+    print(f"views_pins: {len(written)} pins of the table as the layout places them, {missing} missing "
+          f"from the layout, {len(extra)} in the layout only")
 
 
 if __name__ == "__main__":
