@@ -63,7 +63,8 @@ $(VIEWS_PINS): $(VIEWS_WORK)/pins.tsv flow/views_pins.py flow/pins.py
 # Parasitics, constraints and timing models
 # ============================================================================
 
-# Every corner reads the same rules, the platform's only ones.
+# Each corner's Liberty files and the extraction rules, as ORFS sets them
+# for the platform
 $(VIEWS_WORK)/platform.tcl: flow/config.mk
 	@mkdir -p $(@D)
 	@{ for corner in SS:WC TT:TC FF:BC; do \

@@ -54,10 +54,11 @@ class Report:
             self.ok(check, passed)
 
 
-def run(argv, log, minutes=TOOL_MINUTES):
+def run(argv, log, environment=None, minutes=TOOL_MINUTES):
+    """A tool's exit code (None on a time-out) and output, which the log keeps."""
     try:
-        done = subprocess.run(argv, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                              cwd=ROOT, timeout=minutes * 60)
+        done = subprocess.run(argv, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=ROOT,
+                              env=dict(os.environ, **(environment or {})), timeout=minutes * 60)
     except subprocess.TimeoutExpired:
         log.write_text(f"timed out after {minutes} minutes\n")
         return None, ""
@@ -479,15 +480,9 @@ def sta_session(views, mode):
     key = f"sta_{mode}"
     if key not in views._cache:
         log = views.path(f"work/check_sta_{mode}.log")
-        environment = dict(os.environ, VIEWS_CHECK_TASK="netlist", VIEWS_CHECK_FOLDER=str(views.folder.resolve()),
-                           VIEWS_CHECK_MODE=mode, VIEWS_CHECK_LIBS=" ".join(platform(views.folder)["SS"]))
-        try:
-            done = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(STA_SCRIPT)], cwd=ROOT, env=environment,
-                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=TOOL_MINUTES * 60)
-            code, output = done.returncode, done.stdout
-        except subprocess.TimeoutExpired:
-            code, output = None, f"timed out after {TOOL_MINUTES} minutes\n"
-        log.write_text(output)
+        environment = {"VIEWS_CHECK_TASK": "netlist", "VIEWS_CHECK_FOLDER": str(views.folder.resolve()),
+                       "VIEWS_CHECK_MODE": mode, "VIEWS_CHECK_LIBS": " ".join(platform(views.folder)["SS"])}
+        code, output = run(["sta", "-no_init", "-no_splash", "-exit", str(STA_SCRIPT)], log, environment)
         views._cache[key] = (code, output, log)
     return views._cache[key]
 
@@ -738,14 +733,8 @@ def check_liberty(views, report):
     libraries = platform(views.folder)
     names = [views.path(f"l3_lco_{mode}_{corner}.lib") for mode in views.modes for corner in CORNERS]
     log = views.path("work/check_sta_liberty.log")
-    environment = dict(os.environ, VIEWS_CHECK_TASK="liberty", VIEWS_CHECK_LIBS=" ".join(str(name) for name in names))
-    try:
-        done = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(STA_SCRIPT)], cwd=ROOT, env=environment,
-                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=TOOL_MINUTES * 60)
-        output = done.stdout
-    except subprocess.TimeoutExpired:
-        output = ""
-    log.write_text(output)
+    environment = {"VIEWS_CHECK_TASK": "liberty", "VIEWS_CHECK_LIBS": " ".join(str(name) for name in names)}
+    _, output = run(["sta", "-no_init", "-no_splash", "-exit", str(STA_SCRIPT)], log, environment)
     for mode in views.modes:
         by_corner = {}
         for corner in CORNERS:
