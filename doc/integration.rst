@@ -85,8 +85,10 @@ Each timing model is written by ``write_timing_model`` in a session with
 only its own corner's Liberty loaded, since a session with several corners
 gives every model the slow corner's clock-to-output. The model's SDC is the
 mode's SDC with every ``set_driving_cell`` removed by a script, because the
-model would otherwise count the clock port's driver into every arc. The
-models leave out the SDC's port delays, loads and derates, and carry the
+model would otherwise count the clock port's driver into every arc. A func
+model at SS written with the driver had every clock-to-output 18 to 46 ps
+longer (39 ps at the median), and the top would count its own driver once
+more. The models leave out the SDC's port delays, loads and derates, and carry the
 block's clock insertion delay as clock tree path arcs on ``core_clk`` and
 ``ring_clk``. They list the supplies ``VDD`` and ``VSS`` as inputs without
 arcs.
@@ -140,9 +142,12 @@ exists only with the clock gates left open. The worst of the other paths,
 a model without one input's arcs, a fast model with the slow timing, an
 abstract without one pin, a pin file with one pin moved by a track, a GDS
 without one label, a netlist with an unknown cell, parasitics without one
-net, and an SDC without one output's budget. The committed pin file of each
-revision is compared with the one built from the layout by sign-off
-(``rebuilt``).
+net, and an SDC without one output's budget. Sign-off compares the
+committed rev A pin file with the one built from the layout (``rebuilt``),
+and rev B's configuration needs the same entry for its own pin file. Built
+from rev A's layout under rev B's order, the pin file differs from the
+committed rev B file on exactly the 685 pins that the swap moves
+(section 3.2).
 
 3. Pins
 -------
