@@ -117,30 +117,29 @@ global_route -end_incremental
 # Detailed route of the changed nets
 # ============================================================================
 
-# The router routes every net that has guides, and the database keeps the
-# global route's guides for all of them, so it takes the whole block as new
-# (run v3: 1.9 million markers and 36 GB in its first pass). Only nets that
-# lost their wires keep their guides. The global router's callbacks also
-# remove the wires of nets whose cells were resized, which then count as
-# changed.
+# Every net keeps the global route's guides, the changed ones as the
+# incremental route left them, so that each net's wires lie inside its own
+# guides. Clearing the guides of the nets that keep their wires ran to
+# 852,376 markers at a fifth of the router's first pass on run v3's
+# database. The router still sweeps the whole block in that pass.
 set routed 0
-set kept 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "eco: [$net getName] has neither wires nor guides"
-    }
-    incr routed
-  } else {
-    $net clearGuides
-    incr kept
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "eco: [$net getName] has neither wires nor guides"
   }
+  incr routed
 }
-utl::report "eco: [llength $changed] nets with changed pins, $routed nets to route, $kept keep their wires"
+utl::report "eco: [llength $changed] nets with changed pins, $routed nets without wires"
 
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set markers [drt::detailed_route_num_drvs]
+utl::report "eco: $markers markers after the detailed route"
+if {$markers > 0} {
+  error "eco: the detailed route ended with $markers markers"
+}
 
 # ============================================================================
 # Wire check
