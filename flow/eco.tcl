@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing and slew ECO on the routed database
+# eco.tcl  Timing and slew repair on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -47,25 +47,14 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Every entry of a net's routed wire
-proc net_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set entries {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    lappend entries [$wire getOpcode $i] [$wire getData $i]
-  }
-  return $entries
-}
+source flow/eco_wires.tcl
 
 set pins_before [dict create]
 set wires_before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins_before [$net getName] [net_pins $net]
-  dict set wires_before [$net getName] [net_wire $net]
+  dict set wires_before [$net getName] [lco_eco::wire_digest $net]
 }
 
 set masters [dict create]
@@ -82,7 +71,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(LCO_ECO_SLEW_MARGIN) -cap_margin $::env(LCO_ECO_CAP_MARGIN) -verbose
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(LCO_ECO_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin $::env(LCO_ECO_SETUP_MARGIN) -verbose
 
 # Only new and resized cells may move
@@ -113,15 +105,19 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 
+puts "eco: after the repair, extracted and estimated"
+report_worst_slack -max
+report_worst_slack -min
+
 # ============================================================================
-# Detailed route of the changed nets
+# Results
 # ============================================================================
 
 # Every net keeps the global route's guides, the changed ones as the
 # incremental route left them, so that each net's wires lie inside its own
 # guides. Clearing the guides of the nets that keep their wires ran to
 # 852,376 markers at a fifth of the router's first pass on run v3's
-# database. The router still sweeps the whole block in that pass.
+# database.
 set routed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -132,58 +128,17 @@ foreach net [$block getNets] {
 }
 utl::report "eco: [llength $changed] nets with changed pins, $routed nets without wires"
 
+# The nets whose pins kept their places, with their wires before the repair,
+# for the wire check after the route
+set changed_set [dict create]
+foreach name $changed {
+  dict set changed_set $name 1
+}
+set handle [open $::env(RESULTS_DIR)/eco_wires.txt w]
+dict for {name pins} $pins_before {
+  if {[dict exists $changed_set $name]} continue
+  puts $handle [list $name [dict get $wires_before $name]]
+}
+close $handle
+
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set markers [drt::detailed_route_num_drvs]
-utl::report "eco: $markers markers after the detailed route"
-if {$markers > 0} {
-  error "eco: the detailed route ended with $markers markers"
-}
-
-# ============================================================================
-# Wire check
-# ============================================================================
-
-# Every net whose pins the repair left alone must keep its wires entry for
-# entry, and every other net must be routed again.
-set moved 0
-set open 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {[$net getWire] eq "NULL"} {
-    if {$terms > 1} {
-      utl::warn FLW 1 "eco: $name has no wires"
-      incr open
-    }
-    continue
-  }
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
-      && [dict get $wires_before $name] ne "" && [dict get $wires_before $name] ne [net_wire $net]} {
-    incr moved
-  }
-}
-utl::report "eco: $moved nets with unchanged pins were rerouted, $open nets are open"
-if {$open > 0} {
-  error "eco: $open nets are open after the detailed route"
-}
-
-# ============================================================================
-# Results
-# ============================================================================
-
-set spef $::env(RESULTS_DIR)/5_2_eco.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-puts "eco: after, extracted"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -74,7 +74,7 @@ $(if $(filter-out swap full none,$(FLOW_ECO)),$(error FLOW_ECO is swap, full or 
 
 $(FLOW_RESULTS)/eco.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,ECO,Finishing); \
+	@{ sha256sum flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,ECO,Finishing); \
 	   echo "threads $(FLOW_THREADS) eco $(FLOW_ECO)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -130,6 +130,7 @@ ifeq ($(FLOW_ECO),none)
 else
 ifeq ($(FLOW_ECO),full)
 	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 else
 	rm -f $(FLOW_RESULTS)/eco_swaps.txt
 	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco
