@@ -78,7 +78,7 @@ rebuilt-views: bumps
 	python3 flow/pins.py --revision b --output build/pins/pins_revb.tcl
 
 signoff: gds rebuilt-views
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/l3_lco
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/l3_lco
 	$(MAKE) --no-print-directory own-signoff-checks
 
 own-signoff-checks:

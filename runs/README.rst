@@ -73,8 +73,25 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - 0 router markers after ten passes; sign-off DRC and LVS clean
      - 9,703 at synthesis; 11,241 routed
+   * - exp_icg (run v3's placement, tree stage only)
+     - clock tree
+     - +0.8 after tree
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 3,807 hold cells of 387
+   * - v4 (RTL cbd1f84, flow f5872cd, swap ECO)
+     - GDS and whole sign-off
+     - met routed in every corner (-5.0 before the ECO); +50.1 at global route; -60.8 placed
+     - 0 routed
+     - -35.7 routed (FF)
+     - 0
+     - 0 router markers after eight passes; sign-off DRC and LVS clean
+     - 10,401 at synthesis; 11,685 routed
 
-Run v3's record is ``v3.rst``. Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``
+and run v4's record ``v4.rst``. Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst`` and
 ``route_449111b.rst``.
 

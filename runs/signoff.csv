@@ -1,19 +1,24 @@
 name,figure,value
 l3_lco,bench_dir_cycles_per_kop,999
-l3_lco,bench_lco_rx_cycles_per_100_lines,795
+l3_lco,bench_lco_rx_cycles_per_100_lines,621
 l3_lco,bench_lco_tx_cycles_per_100_lines,672
+l3_lco,bench_reordered_dir_cycles_per_kop,999
+l3_lco,bench_reordered_lco_rx_cycles_per_100_lines,606
+l3_lco,bench_reordered_lco_tx_cycles_per_100_lines,640
+l3_lco,bench_reordered_snoop_latency_cycles,7
+l3_lco,bench_reordered_snoop_latency_loaded_cycles,8
 l3_lco,bench_snoop_latency_cycles,7
 l3_lco,bench_snoop_latency_loaded_cycles,8
-l3_lco,cell_area_um2,11240.6
+l3_lco,cell_area_um2,11685.3
 l3_lco,core_area_um2,130920
 l3_lco,die_area_um2,134255
-l3_lco,excepted_endpoints,3226
+l3_lco,excepted_endpoints,3554
 l3_lco,exceptions,12
-l3_lco,hold_slack_ns,-0.0194
+l3_lco,hold_slack_ns,-0.035655
 l3_lco,max_delays_ns,11.176
 l3_lco,period_ns,1.176
-l3_lco,power_mw,110.644
-l3_lco,setup_slack_ns,-0.045108
-l3_lco,synth_cells,69498
-l3_lco,timed_endpoints,45504
-l3_lco,wire_length_um,1.34129e+06
+l3_lco,power_mw,110.972
+l3_lco,setup_slack_ns,0.008392
+l3_lco,synth_cells,72087
+l3_lco,timed_endpoints,49572
+l3_lco,wire_length_um,1.34119e+06

@@ -45,11 +45,12 @@ at 20% and 32 GB, so it was stopped:
        elapsed time = 00:11:58, memory = 32207.36 (MB).
 
 A net without guides but with wires is therefore not left alone by the
-router. With every guide kept, the first pass costs as much as a full route
-but its markers stay few, so ``flow/eco.tcl`` keeps them. Why run v3's own
-full ECO reached 1.9 million markers with every guide kept was not found.
-Both probes were stopped during the first pass to free memory for the
-closure run.
+router. With every guide kept and no cell changed, the first pass costs as
+much as a full route but its markers stay few, so ``flow/eco.tcl`` keeps
+the guides. Why run v3's own full ECO reached 1.9 million markers with every
+guide kept was not found here (runs/v4.rst, section 6, shows the same with
+the repair's cell changes). Both probes were stopped during the first pass
+to free memory for the closure run.
 
 2. Setup: estimates against extraction
 --------------------------------------

@@ -7,12 +7,11 @@ macros: sixteen 2048x39 tag macros, four 128x64 pseudo-LRU register files and
 two 64x256 line buffers. The chip carries sixteen copies. A rev B ECO on
 rev A's routed database takes new south-edge budgets and a changed bus order.
 
-![Placed design, run v3](runs/v3_place.png)
+![Placed design, run v4](runs/v4_place.png)
 
-The picture is the globally placed design of run `v3` (RTL commit a6cca89,
-flow commits 875fcbe to b6da84b, placement density 0.45 with one site of
-padding per cell): the tag macros stand as mirrored pairs in the tag row,
-the line buffers face the middle of the south band with two LRU macros
+The picture is the globally placed design of run `v4` (RTL commit cbd1f84,
+flow commit f5872cd): the tag macros stand as mirrored pairs in the tag
+row, the line buffers face the middle of the south band with two LRU macros
 beyond each of them, and each way's read registers sit in its pin channel.
 The south port registers stand in a thin strip along the south edge, at
 their pins.
@@ -20,85 +19,94 @@ their pins.
 ## Status
 
 The block is **not signed off**. The last whole sign-off ran on the GDS of
-run `v3` after its threshold-voltage swap ECO (runs/v3.rst, section 8),
-with the figures of `runs/signoff.csv`: SIGNOFF OPEN, every failing item
-listed in `signoff/pending`. Routing, DRC (on the deck's 281 sampled
-windows of 1,404) and LVS are clean. Setup (-45.1 ps at SS, 25 endpoints),
-hold (-19.4 ps at FF), static drop on VSS (3.20%), port skew, clock slew on
-5 pins and signal slew remain open.
-The project's own checks pass except core-domain skew (133.3 ps routed
-against 80 ps).
+run `v4` after its threshold-voltage swap ECO (runs/v4.rst), with the
+figures of `runs/signoff.csv`: SIGNOFF FAIL with 25 checks passing. Setup, static drop on both rails,
+port skew, clock pin slew, routing, DRC and LVS pass. The ir and clocks
+checks failed only on rows of `signoff/pending` that listed run v3's misses,
+which no longer occur, and those rows are now removed. Hold misses at every corner (-35.7 ps on
+227 endpoints at FF), 2 pins are over the slew limit at SS, and
+core-domain skew is 96.2 ps at SS and 106.1 ps at FF against 80 ps.
+Every remaining miss is listed in `signoff/pending`.
 
-Run `v3` carries the RTL of commit a6cca89, which gives every south input
-a port register of its own (a change after freeze, with its reason in
-runs/rtl_freeze.rst), a skew-balancing step after the tree
-(`flow/clock_balance.tcl`), one site of cell padding, and reset budgets that
-count from the clock edge. Its detailed route converged to zero markers in
-ten passes. The route stage ends with an ECO on the routed database
-(`FLOW_ECO`): the default makes threshold-voltage swaps for setup without
-touching a wire (349 swaps, setup -102.7 to -45.1 ps); the full form, which
-adds buffers, did not get through its incremental detailed route.
-Rev B has not started.
+Run `v4` carries the two RTL changes after freeze of runs/rtl_freeze.rst
+(four last-beat holds on the castout-in path, a tag write queue of six
+entries) and the flow fixes that the probes of run v3 justified
+(runs/v3_probes.rst): wire capacitance fitted to extraction with setup
+margins sized from the remaining gap, M5 straps over the LRU macros, clock
+gates split by span before the tree, HB delay cells in the hold repair, and
+the outline frozen at RTL freeze. Routed setup came out at -5.0 ps before
+any ECO (run v3: -102.7 ps). The full ECO, which adds hold cells, repaired
+hold on its estimates but its detailed route ran away again (runs/v4.rst,
+section 6), so the recorded GDS carries the swap ECO and the hold misses.
 
-![Routed design, run v3](runs/v3_routed.png)
+Rev B is in progress: its scripts are being written in eco/ and it has no
+database yet.
 
-The second picture is the GDS of run `v3`, M2 to M7 with rails and straps.
+![Routed design, run v4](runs/v4_routed.png)
+
+The second picture is the GDS of run `v4`, M2 to M7 with rails and straps.
 
 Targets against measured results. Function figures come from `make test`,
-`make coverage` and `make mutants` on commit 9f0bd5a (RTL a6cca89) and the
-whole sign-off of run v3; layout figures from run `v3` (flow commits 875fcbe
-to 2542f3a, FLOW_ECO swap) unless the row names route_ends.
+`make coverage` and `make mutants` on commit 9cd07bd (RTL cbd1f84) and from
+the whole sign-off of run v4; layout figures from run `v4` (flow commit
+f5872cd, FLOW_ECO swap).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock setup at SS, placed | within 5% of 1,176 ps (-59 ps) | WNS -34.0 ps, TNS -71.3 ps (func, scan flops, ideal clock) | v3, global placement | met |
-| Core clock setup, global route | 0 ps | +0.04 ps after repair on the router's estimates | v3, global route | met before routing |
-| Setup, routed | 0 ps | -45.1 ps at SS, 25 of 22,024 endpoints (-102.7 ps before the swap ECO) | whole sign-off, v3 | open |
-| Hold, routed | 0 ps | -16.0 ps SS, -15.6 ps TT, -19.4 ps FF (326 endpoints); output hold met | whole sign-off, v3 | open |
-| Electrical | Liberty and SDC limits | slew over 320 ps on 301 pins at SS, 2 pins over capacitance | whole sign-off, v3 | open |
+| Core clock setup at SS, placed | within 5% of 1,176 ps (-59 ps) | WNS -60.8 ps, TNS -734.2 ps (func, ideal clock, wire capacitance fitted to extraction; v3 read -34.0 ps on the platform's) | v4, global placement | 1.8 ps beyond |
+| Setup, routed | 0 ps | met at SS, TT and FF in both modes (-5.0 ps before the swap ECO) | whole sign-off, v4 | met |
+| Hold, routed | 0 ps | -5.1 ps SS (1 endpoint), -14.6 ps TT (25), -35.7 ps FF (227) | whole sign-off, v4 | open |
+| Electrical | Liberty and SDC limits | 2 pins over the slew limit at SS (334.5 and 326.3 ps against 320) | whole sign-off, v4 | open |
 | Snoop response, uncontended | 7 cycles | 7 | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 999 | bench, workload | met |
-| Castout out | 800 cycles per 100 lines | 672 | bench, workload | met |
-| Castout in | 800 cycles per 100 lines | 795 | bench, workload | met, little margin |
-| Mutants | 85% all, 70% control | 29 of 30, 20 of 20 | `make mutants` | met; one survivor shown equivalent (tb/README.rst section 8) |
-| Coverage | 90% of lines and branches | 99.4% lines (1,562 of 1,571), 98.3% branches (633 of 644), RTL a6cca89 before the new bench cases | `make coverage` | met |
-| Four-state outputs after reset | none unknown | 0 unknown | `make four-state`, v3 | met |
-| Scan chains | 16 core of nearly equal length, 1 ring | core 619 to 620 flops, ring 126; shift simulation 17 of 17 on the final netlist | floorplan check and `make scan-shift`, v3 | met |
-| South port registers | within 10 um, 150 ps of setup slack | 0 of 1,285 ports beyond; farthest 4.9 um, least slack 307.3 ps, routed | `scripts/south_ports.tcl`, v3 | met |
-| Core-domain skew | 80 ps | 133.3 ps at SS, 92.2 ps at FF, routed and extracted (67.3 ps on the tree's placement estimate; route_ends 248.6 ps) | `scripts/clock_skew.tcl`, v3 | open |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 63.3 ps on 5 pins; 79.7 ps at SS (54 of 1,454 port registers) | whole sign-off, v3 | open |
-| SLVT share | 35% of cells | 9.4% of 84,505 cells, routed | `make slvt-share`, v3 | met |
-| Outline | 2:1, 52% utilization | core 511.488 x 255.960 um, 52.04% | v3, floorplan | met |
-| Global routing | no overflow | 0 | v3 | met |
-| Detailed routing | no markers | 0 after ten passes | v3 | met |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 174,300 markers in 17 rules that the stock cells break too are not judged) | whole sign-off, v3 | met |
+| Castout out | 800 cycles per 100 lines | 672 (640 reordered) | bench, workload and workload_reordered | met |
+| Castout in | 800 cycles per 100 lines | 621 (606 reordered) | bench, workload and workload_reordered | met |
+| Mutants | 85% all, 70% control | 30 of 30, 20 of 20 | `make mutants` | met |
+| Coverage | 90% of lines and branches | 99.44% lines (1,601 of 1,610), 98.35% branches (655 of 666) | `make coverage` | met |
+| Four-state outputs after reset | none unknown | 0 unknown in 2,638 samples | `make four-state` | met |
+| Scan chains | 16 core of nearly equal length, 1 ring | core 678 to 679 flops, ring 126; shift simulation 17 of 17 on the final netlist | floorplan check and `make scan-shift`, v4 | met |
+| South port registers | within 10 um, 150 ps of setup slack | least slack 267.2 ps (south_lco_rx_class[0]), routed | `scripts/south_ports.tcl`, v4 | met |
+| Core-domain skew | 80 ps | 96.2 ps at SS, 106.1 ps at FF, routed and extracted (v3: 133.3 and 92.2 ps) | `scripts/clock_skew.tcl`, v4 | open |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | clock pin slew 52.5 ps at TT, port skew 33.2 ps (v3: 63.3 and 79.7 ps) | whole sign-off, v4 | met |
+| SLVT share | 35% of cells | 9.4% of 83,374 cells, routed | `make slvt-share`, v4 | met |
+| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um (frozen at RTL freeze), 52.42%; die 515.808 x 260.280 um | `make outline`, v4 | met |
+| Global routing | no overflow | 0 | v4 | met |
+| Detailed routing | no markers | 0 after eight passes | v4 | met |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 176,061 markers in 17 rules that the stock cells break too are not judged) | whole sign-off, v4 | met |
 | Antennas | clean | not applicable: the kit has no antenna rules | whole sign-off | not judged |
-| Static IR drop from the bumps | 3% per rail | VDD passes, VSS 3.20% at LRU bank 1 | whole sign-off, v3 | open |
-| Power | reported | 110.6 mW, with the bench workload's activity | whole sign-off, v3 | reported |
-| Cells | about 50,000 planned | 69,498 after synthesis | whole sign-off, v3 | planned size corrected |
+| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 2.90% (v3: VSS 3.20%) | whole sign-off, v4 | met, little margin on VSS |
+| Power | reported | 111.0 mW, with the bench workload's activity | whole sign-off, v4 | reported |
+| Cells | about 67,000 planned | 72,109 after synthesis | synthesis, v4 | reported |
+
+The requirements planned about 50,000 cells. The first synthesis counted
+67,114, and the specification's planned size was corrected to about 67,000
+then (runs/first_synthesis.rst). The locked limits set the size check's
+ceiling at 100,000 cells on purpose, since synthesis settings alone move the
+count by half.
 
 Open items that are known now:
 
-- Setup after routing: the global route's estimates showed it met, so
-  repair left weak cells on the paths from the tag write queue in the band
-  to the way registers up the channels (-102.7 ps routed). The swap ECO
-  brings it to -45.1 ps; the rest needs sizing and buffers after routing,
-  or margin at the global route.
-- Hold after routing, and a routed-database ECO that adds buffers: the full
-  ECO's repair works, its incremental detailed route does not.
-- Core-domain skew 133.3 ps and port skew 79.7 ps: the output port
-  registers along the south strip sit on long leaf wires.
-- Static drop on VSS is 3.20% at LRU bank 1 with the bumps as sources.
-- With the tree balanced, the south port registers arrive at the mean, so
-  each input bit needs hold delay against its zero minimum input delay:
-  7,824 hold buffers after the tree (3,794 in route_ends).
-- The locked limits give a planned size of 100,000 cells where the
-  requirements say about 50,000, so the size check allows 150,000 cells
-  against the 75,000 that the requirements imply. The synthesized count is
-  under both.
-- The castout-in figure (795 against 800) has little margin.
-- The function checks now run beside the flow in CI; the last landing's CI
-  took 21.5 minutes.
+- Hold after routing. The repair after the tree leaves 10 ps of margin, and
+  the route takes more on the south input port registers and on scan paths
+  from the split clock gates' registers, which the routed clock reaches
+  first (626 to 642 ps at SS against a mean of 664 ps). The full ECO repairs it
+  (396 hold cells on its estimates), but every detailed route tried on a
+  routed database after cell changes ran away in its first pass, with or
+  without the unchanged nets' guides (runs/v4.rst, section 6). Its cause
+  was not found. Routing the whole block again from its guides after the
+  repair was not tried.
+- Core-domain skew: the split gates' registers arrive 626 to 642 ps at SS
+  and the way registers up the channels up to 722 ps. The balancing step
+  works on placement estimates.
+- Static drop on VSS passes with 0.1% of margin. VSS sits about 6 mV above
+  VDD across the block, even under its bumps, and the cause was not found.
+- 2,579 of the 3,067 hold cells of the tree's repair stand in the south
+  strip, on the paths from the south inputs to their port registers, which
+  rev B's pin change crosses.
+- The bench takes the directory's answer for a reinstalled line one cycle
+  earlier than for an inbound line (tb/README.rst, section 8).
+- CI runs the function checks beside the flow through global placement;
+  with the larger RTL the placement takes about 12 minutes.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Tools
@@ -130,14 +138,19 @@ registers (`make south-ports`). An own check that fails passes the target
 only while `signoff/pending` lists it under its own name.
 
 The route stage ends with an ECO on the routed database chosen by
-`FLOW_ECO`: `swap` (the default, which made the recorded GDS of run v3:
+`FLOW_ECO`: `swap` (the default, which made the recorded GDS of run v4:
 threshold-voltage swaps for setup, chosen on the extracted route and made
-without touching a wire), `none`, or `full` (repair with new buffers and a
-detailed route of the changed nets, which did not converge in run v3).
+without touching a wire), `none`, or `full` (repair with new buffers and
+HB delay cells in one session, a detailed route in another, and a check of
+every net's wires; its route ran away after the repair's cell changes in
+run v4).
 
 Other targets: `make test` (lock, design and bench), `make coverage`,
 `make mutants`, `make lint`, `make model` (the two Murphi models, outside
-CI), and the flow stages `make synth`, `floorplan`, `place`, `cts`, `grt`,
+CI), `make formal` (the tag write queue's bound), `make inbound-count` (the
+castout-in path counted cycle by cycle), `make views` (hand-off views of a
+routed database, doc/integration.rst), `make rc-correlation` (estimates
+against extraction on a routed run), and the flow stages `make synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `final` and `gds`. Each stage reruns when the content of its own
 inputs or the stage before it changes.
 
