@@ -482,8 +482,10 @@ the ends of the band is sparse (section 8).
 8. Open items
 -------------
 
-The block is not signed off. The items below were open when these views were
-built, each with its figure and the run that gave it.
+The block is not signed off. The views above were built on run v3. The
+closure run v4 (same ports, pins and budgets) is the newer routed database,
+and its views have not been built yet. The items below were open after the
+whole sign-off of run v4, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -492,66 +494,24 @@ built, each with its figure and the run that gave it.
    * - Item
      - Figure
      - Run
-   * - Setup, routed
-     - -45.1 ps at SS, 25 of 22,024 endpoints, from
-       ``u_pipe.last_write_valid`` to ``u_pipe.last_write_tag[14]``
-       (-102.7 ps before 349 threshold-voltage swaps)
-     - v3, whole sign-off
    * - Hold, routed
-     - -16.0 ps at SS (2 endpoints, scan input), -15.6 ps at TT (35) and
-       -19.4 ps at FF (326, castout-in queue to the inbound line buffer's
-       write data), both modes
-     - v3, whole sign-off
-   * - Routed-database ECO with buffers
-     - Its detailed route of 978 changed nets rose to 1.9 million markers
-       and 36 GB in its first pass and was stopped
-     - v3
-   * - Static drop on VSS
-     - 3.20% (22.4 mV) at LRU bank 1, limit 3%
-     - v3, whole sign-off
-   * - Port skew
-     - 79.7 ps at SS and 63.0 ps at TT between the port registers, 54 and 7
-       of 1,454 over the 58.8 ps limit
-     - v3, whole sign-off
-   * - Clock pin slew
-     - 63.3 ps at TT at the victim queue's entry 0, 5 of 10,052 clock pins
-       over 60 ps
-     - v3, whole sign-off
-   * - Signal slew and capacitance
-     - Slew over 320 ps on 301 pins at SS (worst 431 ps), 47 at TT and 54 at
-       FF, and two pins up to 3.9 fF over their capacitance limit
-     - v3, whole sign-off
+     - -5.1 ps at SS (1 endpoint), -14.6 ps at TT (25) and -35.7 ps at FF
+       (227, south input port registers and scan paths), both modes
+     - v4, whole sign-off
+   * - Signal slew
+     - 2 pins over 320 ps at SS (334.5 and 326.3 ps)
+     - v4, whole sign-off
    * - Core-domain skew
-     - 133.3 ps at SS and 92.2 ps at FF, limit 80 ps
-     - v3, project check
-   * - Hold buffers at the south inputs
-     - 7,824 hold buffers after the tree (3,794 in route_ends), since the
-       port registers arrive at the mean and the minimum input delay is 0
-     - v3
-   * - Planned size
-     - The locked limits plan 100,000 cells where the requirements say
-       about 50,000, so the size check allows 150,000 against 75,000. The
-       synthesized 69,498 cells are under both.
-     - v3
-   * - Castout in
-     - 795 cycles per 100 lines against 800, little margin
-     - bench, RTL a6cca89
-   * - Function checks in CI
-     - The last landing's CI took 21.5 minutes
-     - CI
+     - 96.2 ps at SS and 106.1 ps at FF, limit 80 ps
+     - v4, project check
+   * - Routed-database ECO with buffers
+     - Its detailed route ran away after the repair's cell changes (834,116
+       markers at 20% of the first pass)
+     - v4
    * - Rev B
-     - The ECO is being written, so rev B's database, views and sign-off do
-       not exist yet
+     - No database yet
      - none
-   * - Reference register of the shift SDC
-     - Chosen without the registers behind the 11 clock gates, so it can
-       differ from sign-off's by a few ps against the 5,000 ps budgets
-     - views of v3
-   * - Parasitics by corner
-     - The platform's one rules file gives the same parasitics at SS, TT
-       and FF, without a maximum or minimum RC
-     - views of v3
-   * - Flat timing across a hierarchy
-     - Does not apply inside the block, which is flat. The chip's timing
-       with these views has not been run.
-     - none
+
+Setup, static drop (VDD 1.99%, VSS 2.90%), port skew (33.2 ps) and clock
+pin slew (52.5 ps at TT) pass in run v4. The block's share of the 3% static
+drop is therefore most of it, with 0.1% left on VSS.
