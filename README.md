@@ -39,8 +39,8 @@ any ECO (run v3: -102.7 ps). The full ECO, which adds hold cells, repaired
 hold on its estimates but its detailed route ran away again (runs/v4.rst,
 section 6), so the recorded GDS carries the swap ECO and the hold misses.
 
-Rev B is in progress: its scripts are being written in eco/ and it has no
-database yet.
+Rev B has no database yet, and its ECO scripts are not part of this
+commit.
 
 ![Routed design, run v4](runs/v4_routed.png)
 
