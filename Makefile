@@ -41,6 +41,7 @@ model:
 include flow/flow.mk
 include scripts/own_checks.mk
 include scripts/scan_shift.mk
+include eco/eco.mk
 
 # ============================================================================
 # Sign-off

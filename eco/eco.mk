@@ -1,0 +1,179 @@
+# ----------------------------------------------------------------------------
+# eco.mk  Rev B ECO on rev A's routed database
+# ----------------------------------------------------------------------------
+
+REVB_VARIANT        ?= revb
+REVA_RESULTS        ?= $(FLOW_WORK)/results/asap7/l3_lco/base
+REVB_RESULTS         = $(FLOW_WORK)/results/asap7/l3_lco/$(REVB_VARIANT)
+REVB_LOGS            = $(FLOW_WORK)/logs/asap7/l3_lco/$(REVB_VARIANT)
+REVB_THREADS        ?= 4
+REVB_DRT_ITERATIONS ?= 25
+REVB_BUDGET_PS       = 588
+
+REVB_ORFS_MAKE = SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) REVB_DRT_ITERATIONS=$(REVB_DRT_ITERATIONS) \
+                 $(MAKE) -j1 --no-print-directory -f $(FLOW_ORFS)/Makefile \
+                 DESIGN_CONFIG=flow/config.mk \
+                 WORK_HOME=$(FLOW_WORK) \
+                 FLOW_VARIANT=$(REVB_VARIANT) \
+                 NUM_CORES=$(REVB_THREADS) \
+                 PIN_REVISION=b \
+                 VERILOG_FILES="$(FLOW_RTL)" \
+                 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+REVB_OPENROAD = openroad -no_splash -exit -threads $(REVB_THREADS)
+
+.PHONY: revb revb-cost revb-pins revb-repair revb-final revb-gds revb-timing revb-own-checks \
+        revb-clock-diff revb-diff revb-check-cases
+
+revb: revb-gds
+
+# ============================================================================
+# Cost of the pin swap
+# ============================================================================
+
+revb-cost:
+	@mkdir -p $(REVB_LOGS)
+	FLOW_ODB=$(REVA_RESULTS)/6_final.odb $(REVB_OPENROAD) eco/revb_cost.tcl | tee $(REVB_LOGS)/revb_cost.log
+
+# ============================================================================
+# ECO steps
+# ============================================================================
+
+# Rev A's routed database, its constraints as written, its extracted
+# parasitics and its synthesized netlist, copied so that the ECO and the
+# frozen checks never write to rev A's results
+REVA_COPIES = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json
+
+$(REVB_RESULTS)/reva_6_final.odb: $(REVA_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	for file in $(REVA_COPIES); do cp $(REVA_RESULTS)/$$file $(REVB_RESULTS)/reva_$$file; done
+
+# Each step edits the database and lists the nets that it touched. Those are
+# routed alone in a cut of the layout, where every other net is a fixed
+# special net, and their wires are spliced back, so that no other wire moves.
+$(REVB_RESULTS)/%_route_in.def: $(REVB_RESULTS)/%_edit.odb eco/crop_def.py
+	python3 eco/crop_def.py --def $(REVB_RESULTS)/$*_edit.def --touched $(REVB_RESULTS)/$*_touched.txt \
+	  --windows $(REVB_RESULTS)/$*_windows.txt --lef $(FLOW_LEFS) --output $@
+
+# A fixed net that a touched net's route cannot pass (a wire over a moved
+# cell's pin, say) is released: it joins the touched nets in a second cut,
+# where the first pass's wires stay, and is routed anew.
+REVB_ROUTE = $(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_route.tcl
+
+$(REVB_RESULTS)/%_route_out.def: $(REVB_RESULTS)/%_route_in.def eco/revb_route.tcl eco/release_nets.py
+	rm -f $@ $(REVB_RESULTS)/$*_released.txt
+	REVB_ROUTE_IN=$< REVB_ROUTE_OUT=$(REVB_RESULTS)/$*_pass1.def $(REVB_ROUTE) RUN_LOG_NAME_STEM=$*_route_pass1
+	@test -s $(REVB_RESULTS)/$*_pass1.def || { echo "revb: the first route of $* failed, see $(REVB_LOGS)/$*_route_pass1.log"; exit 1; }
+	if grep -q 'violation type' $(REVB_RESULTS)/$*_pass1_drc.rpt; then \
+	  python3 eco/release_nets.py --drc $(REVB_RESULTS)/$*_pass1_drc.rpt --def $(REVB_RESULTS)/$*_edit.def \
+	    --touched $(REVB_RESULTS)/$*_touched.txt --windows $(REVB_RESULTS)/$*_windows.txt \
+	    --released $(REVB_RESULTS)/$*_released.txt --windows-out $(REVB_RESULTS)/$*_windows2.txt && \
+	  cat $(REVB_RESULTS)/$*_touched.txt $(REVB_RESULTS)/$*_released.txt > $(REVB_RESULTS)/$*_touched2.txt && \
+	  python3 eco/crop_def.py --def $(REVB_RESULTS)/$*_edit.def --touched $(REVB_RESULTS)/$*_touched2.txt \
+	    --windows $(REVB_RESULTS)/$*_windows2.txt --lef $(FLOW_LEFS) --routed $(REVB_RESULTS)/$*_pass1.def \
+	    --output $(REVB_RESULTS)/$*_route_in2.def && \
+	  REVB_ROUTE_IN=$(REVB_RESULTS)/$*_route_in2.def REVB_ROUTE_OUT=$(REVB_RESULTS)/$*_pass2.def \
+	    $(REVB_ROUTE) RUN_LOG_NAME_STEM=$*_route_pass2 && \
+	  ! grep -q 'violation type' $(REVB_RESULTS)/$*_pass2_drc.rpt && \
+	  cp $(REVB_RESULTS)/$*_pass2.def $@; \
+	else \
+	  cp $(REVB_RESULTS)/$*_pass1.def $@; \
+	fi
+	@test -s $@ || { echo "revb: markers are left in the route of $*, see $(REVB_RESULTS)/$*_pass2_drc.rpt"; exit 1; }
+
+$(REVB_RESULTS)/%.odb: $(REVB_RESULTS)/%_route_out.def eco/revb_splice.tcl
+	rm -f $@
+	REVB_STEP=$* $(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_splice.tcl RUN_LOG_NAME_STEM=$*_splice
+	@test -s $@ || { echo "revb: $@ was not written, see $(REVB_LOGS)/$*_splice.log"; exit 1; }
+
+# Pins and port registers
+revb-pins: $(REVB_RESULTS)/revb_1.odb
+
+$(REVB_RESULTS)/revb_1_edit.odb: $(REVB_RESULTS)/reva_6_final.odb eco/revb_pins.tcl eco/revb_common.tcl flow/pins_revb.tcl
+	rm -f $@
+	$(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_pins.tcl RUN_LOG_NAME_STEM=revb_1_edit
+	@test -s $@ || { echo "revb: $@ was not written, see $(REVB_LOGS)/revb_1_edit.log"; exit 1; }
+
+# Extracted parasitics and timing of a step, in a session of their own
+$(REVB_RESULTS)/%.spef: $(REVB_RESULTS)/%.odb eco/revb_timing.tcl
+	REVB_TIMING_ODB=$*.odb REVB_TIMING_LABEL=$* $(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_timing.tcl RUN_LOG_NAME_STEM=$*_timing
+
+# Repair with data-path cells
+revb-repair: $(REVB_RESULTS)/revb_2.odb
+
+$(REVB_RESULTS)/revb_2_edit.odb: $(REVB_RESULTS)/revb_1.odb $(REVB_RESULTS)/revb_1.spef eco/revb_repair.tcl eco/revb_common.tcl
+	rm -f $@
+	$(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_repair.tcl RUN_LOG_NAME_STEM=revb_2_edit
+	@test -s $@ || { echo "revb: $@ was not written, see $(REVB_LOGS)/revb_2_edit.log"; exit 1; }
+
+# Fill, then the flow's own final report and GDS on this variant. The final
+# report reads the constraints written with the fill.
+revb-final: $(REVB_RESULTS)/6_final.odb
+revb-gds: $(REVB_RESULTS)/6_final.gds
+
+$(REVB_RESULTS)/6_1_fill.odb: $(REVB_RESULTS)/revb_2.odb eco/revb_finish.tcl
+	rm -f $@
+	$(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_finish.tcl RUN_LOG_NAME_STEM=revb_finish
+	@test -s $@ || { echo "revb: $@ was not written, see $(REVB_LOGS)/revb_finish.log"; exit 1; }
+
+$(REVB_RESULTS)/6_final.odb: $(REVB_RESULTS)/6_1_fill.odb
+	rm -f $@
+	$(REVB_ORFS_MAKE) do-6_report
+	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
+	@test -s $@ || { echo "revb: $@ was not written, see $(REVB_LOGS)/6_report.log"; exit 1; }
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
+	$(REVB_ORFS_MAKE) do-gds
+
+# Timing of rev A at both budgets and of rev B, each on its own extraction
+revb-timing: $(REVB_RESULTS)/6_final.odb
+	SOUTH_BUDGET_PS=470 REVB_TIMING_ODB=reva_6_final.odb REVB_TIMING_LABEL=reva_470 \
+	  $(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_timing.tcl RUN_LOG_NAME_STEM=reva_470_timing
+	REVB_TIMING_ODB=reva_6_final.odb REVB_TIMING_LABEL=reva_588 \
+	  $(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_timing.tcl RUN_LOG_NAME_STEM=reva_588_timing
+	REVB_TIMING_ODB=6_final.odb REVB_TIMING_LABEL=revb_588 \
+	  $(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_timing.tcl RUN_LOG_NAME_STEM=revb_588_timing
+
+# The project's own checks on rev B. Core-domain skew passes only while
+# signoff/pending lists it, as for rev A.
+revb-own-checks: $(REVB_RESULTS)/6_final.odb
+	FLOW_ODB=$(REVB_RESULTS)/6_final.odb FLOW_SPEF=$(REVB_RESULTS)/6_final.spef FLOW_CLOCK_BUILT=1 \
+	  SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) $(FLOW_OPENROAD) scripts/south_ports.tcl
+	$(MAKE) --no-print-directory slvt-share outline OWN_ODB=$(REVB_RESULTS)/6_final.odb
+	python3 scripts/pending_gate.py --key clock_skew -- $(MAKE) --no-print-directory clock-skew \
+	  OWN_ODB=$(REVB_RESULTS)/6_final.odb OWN_SPEF=$(REVB_RESULTS)/6_final.spef OWN_OUT=build/own/revb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVB_RESULTS)/6_final.v \
+	  SCAN_CHAINS=$(REVB_RESULTS)/reva_scan_chains.json
+
+# ============================================================================
+# Checks of rev B against rev A
+# ============================================================================
+
+REVB_FINAL ?= $(REVB_RESULTS)/6_final.odb
+
+# Clock cells and the flops' clock drivers must equal rev A's
+revb-clock-diff:
+	@mkdir -p $(REVB_LOGS)
+	CLOCK_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb CLOCK_DIFF_AFTER=$(REVB_FINAL) \
+	  $(REVB_OPENROAD) scripts/clock_diff.tcl | tee $(REVB_LOGS)/revb_clock_diff.log
+
+# Cells changed against 3% of rev A's standard cells, and every untouched
+# net's wire unchanged
+revb-diff:
+	@mkdir -p $(REVB_LOGS)
+	REVB_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb REVB_DIFF_AFTER=$(REVB_FINAL) \
+	  $(REVB_OPENROAD) eco/revb_diff.tcl | tee $(REVB_LOGS)/revb_diff.log
+
+# Each case damages the second database as loaded, and the check must then
+# reject it with the expected line.
+revb-check-cases:
+	@mkdir -p $(OWN_OUT)/cases; failed=0; \
+	for case in $(wildcard tests/cases/clock_diff/*.tcl); do \
+	  $(call own_case,$$case,CLOCK_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb CLOCK_DIFF_AFTER=$(REVB_FINAL) FLOW_DAMAGE=$$case $(REVB_OPENROAD) scripts/clock_diff.tcl,^[<>] cell clkbuf); \
+	done; \
+	for case in $(wildcard tests/cases/revb_diff/*.tcl); do \
+	  $(call own_case,$$case,REVB_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb REVB_DIFF_AFTER=$(REVB_FINAL) FLOW_DAMAGE=$$case $(REVB_OPENROAD) eco/revb_diff.tcl,^revb_diff: FAIL 1 untouched nets); \
+	done; \
+	exit $$failed
+
+.SECONDARY:
