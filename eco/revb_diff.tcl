@@ -2,8 +2,9 @@
 # revb_diff.tcl  Cells and wires that rev B changed against rev A
 # ----------------------------------------------------------------------------
 # openroad -no_splash -exit eco/revb_diff.tcl, with REVB_DIFF_BEFORE and
-# REVB_DIFF_AFTER (databases) and, for a test case, FLOW_DAMAGE (a script run
-# on the second database once loaded).
+# REVB_DIFF_AFTER (databases), REVB_DIFF_RELEASED (files listing the fixed
+# nets that the ECO's route released, optional) and, for a test case,
+# FLOW_DAMAGE (a script run on the second database once loaded).
 
 set limit_pct 3.0
 
@@ -18,6 +19,17 @@ foreach name {REVB_DIFF_BEFORE REVB_DIFF_AFTER} {
   }
 }
 source [file join [file dirname [info script]] revb_common.tcl]
+
+set released [dict create]
+if {[info exists ::env(REVB_DIFF_RELEASED)]} {
+  foreach path $::env(REVB_DIFF_RELEASED) {
+    set handle [open $path]
+    foreach name [split [string trim [read $handle]] "\n"] {
+      dict set released $name 1
+    }
+    close $handle
+  }
+}
 
 # ============================================================================
 # Both databases
@@ -38,6 +50,15 @@ proc cell_kind {inst} {
   return other
 }
 
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getId] [revb::wire_signature $net]
+  }
+  return $signatures
+}
+
 proc cell_table {block} {
   set table [dict create]
   foreach inst [$block getInsts] {
@@ -52,7 +73,7 @@ odb::read_db $before_db $::env(REVB_DIFF_BEFORE)
 set before_block [[$before_db getChip] getBlock]
 set before_cells [cell_table $before_block]
 set before_pins  [revb::pin_signatures $before_block]
-set before_wires [revb::wire_signatures $before_block]
+set before_wires [wire_signatures $before_block]
 
 read_db $::env(REVB_DIFF_AFTER)
 if {[info exists ::env(FLOW_DAMAGE)]} {
@@ -118,6 +139,7 @@ set touched 0
 set rerouted 0
 set kept 0
 set renamed 0
+set released_rerouted 0
 set changed {}
 set before_names [dict create]
 foreach net [$before_block getNets] {
@@ -138,12 +160,16 @@ foreach net [$block getNets] {
   }
   if {[dict get $before_wires $id] eq [revb::wire_signature $net]} {
     incr kept
+  } elseif {[dict exists $released [$net getName]]} {
+    incr released_rerouted
   } else {
     lappend changed [$net getName]
   }
 }
 puts [format "revb_diff_nets_touched %d (%d with a new wire)" $touched $rerouted]
 puts [format "revb_diff_nets_kept %d" $kept]
+puts [format "revb_diff_nets_released %d of %d listed (rerouted because their wire blocked a touched net)" \
+  $released_rerouted [dict size $released]]
 puts [format "revb_diff_nets_renamed %d (ports that took a partner's net)" $renamed]
 puts [format "revb_diff_nets_changed_untouched %d" [llength $changed]]
 foreach name [lrange $changed 0 19] {
