@@ -372,8 +372,13 @@ def main():
     for statement in entries(sections["SPECIALNETS"]):
         name = statement.split()[1]
         head, _, wiring = statement.partition(" + ROUTED ")
+        # Supply connections name only the cells that stay in the cut
+        connections = [(component, pin) for component, pin in connections_of(head)
+                       if component in ("PIN", "*") or component in kept_components]
+        use = head.split(" + ", 1)[1] if " + " in head else ""
+        head = f"- {name} " + " ".join(f"( {component} {pin} )" for component, pin in connections) + (f" + {use}" if use else "")
         if not wiring:
-            supplies.append(statement)
+            supplies.append(head + " ;")
             continue
         kept = []
         for element in ("ROUTED " + wiring.rstrip(" ;")).split(" NEW "):

@@ -39,22 +39,48 @@ foreach inst [$block getInsts] {
 # Repair
 # ============================================================================
 
-# The clock tree is frozen, and the flops and macros keep their masters, so
-# every cell of the clock network and every sink is left alone.
+# The clock tree is frozen, so the clock nets are left alone. A dont_touch
+# cell would stop the repair when it buffers in front of one of its data
+# pins (RSZ-3006, a clock gate's enable), so clock cells, flops and macros
+# are checked after the repair instead.
 lassign [revb::clock_network $block] clock_cells clock_nets
-set_dont_touch [get_cells $clock_cells]
-set_dont_touch [get_nets $clock_nets]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
+foreach name $clock_nets {
+  [$block findNet $name] setDoNotTouch 1
 }
-utl::report "revb_repair: [llength $clock_cells] clock cells and [llength $clock_nets] clock nets left alone"
+utl::report "revb_repair: [llength $clock_nets] clock nets left alone"
 
 repair_design
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
+
+# The flow bars every cell with a fractional drive, the delay cells among
+# them, so rev A's hold buffers are BUFx2 cells. Hold alone may use the delay
+# cells here, which give the same hold delay with fewer cells against the
+# ECO's budget of changed cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# A clock cell, flop or macro that the repair resized gets its own master
+# back
+set frozen [dict create]
+foreach name $clock_cells {
+  dict set frozen $name 1
+}
+set restored 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {!([$master isSequential] || [$master isBlock] || [dict exists $frozen $name])} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [$master getName]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+    incr restored
+  }
+}
+utl::report "revb_repair: $restored clock cells and sinks resized by the repair got their own master back"
+
+foreach name $clock_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
 
 puts "revb_repair: after, on the repair's own estimates"
 report_worst_slack -max -digits 1
@@ -80,6 +106,7 @@ foreach inst [$block getInsts] {
 }
 utl::report "revb_repair: $added cells added, $resized resized"
 revb::legalize $block $movable
+global_connect
 
 # ============================================================================
 # Touched nets

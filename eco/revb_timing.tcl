@@ -16,6 +16,8 @@ proc report_timing_summary {label} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -max -digits 1
+  report_checks -path_delay max -group_path_count 8 -format end
+  report_checks -path_delay min -group_path_count 8 -format end
   set least ""
   set least_port ""
   foreach bterm [[ord::get_db_block] getBTerms] {
