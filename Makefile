@@ -53,6 +53,7 @@ include flow/flow.mk
 include scripts/own_checks.mk
 include scripts/scan_shift.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ============================================================================
 # Sign-off

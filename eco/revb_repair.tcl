@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# revb_repair.tcl  Timing repair of rev B with data-path cells
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_dir [file dirname [info script]]
+source $eco_dir/revb_common.tcl
+
+if {![info exists ::env(SOUTH_BUDGET_PS)] || $::env(SOUTH_BUDGET_PS) != 588} {
+  error "revb_repair.tcl: rev B is timed with SOUTH_BUDGET_PS=588"
+}
+
+load_design revb_1.odb reva_6_final.sdc
+set ::clock_tree_built 1
+source $::env(LCO_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Parasitics of the routed pins step, extracted in a session of their own
+# because extraction drops the router's patches from the database. Nets that
+# the repair changes fall back to the placement estimate.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/revb_1.spef
+}
+puts "revb_repair: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+set pins_before [revb::pin_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The clock tree is frozen, so the clock nets are left alone. A dont_touch
+# cell would stop the repair when it buffers in front of one of its data
+# pins (RSZ-3006, a clock gate's enable), so clock cells, flops and macros
+# are checked after the repair instead.
+lassign [revb::clock_network $block] clock_cells clock_nets
+foreach name $clock_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
+utl::report "revb_repair: [llength $clock_nets] clock nets left alone"
+
+repair_design
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
+
+# The flow bars every cell with a fractional drive, the delay cells among
+# them, so rev A's hold buffers are BUFx2 cells. Hold alone may use the delay
+# cells here, which give the same hold delay with fewer cells against the
+# ECO's budget of changed cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -skip_buffer_removal
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# A clock cell, flop or macro that the repair resized gets its own master
+# back
+set frozen [dict create]
+foreach name $clock_cells {
+  dict set frozen $name 1
+}
+set restored 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {!([$master isSequential] || [$master isBlock] || [dict exists $frozen $name])} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [$master getName]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+    incr restored
+  }
+}
+utl::report "revb_repair: $restored clock cells and sinks resized by the repair got their own master back"
+
+foreach name $clock_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+
+puts "revb_repair: after, on the repair's own estimates"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+# ============================================================================
+# Placement of the new and resized cells
+# ============================================================================
+
+set movable {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend movable $inst
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend movable $inst
+    incr resized
+  }
+}
+utl::report "revb_repair: $added cells added, $resized resized"
+revb::legalize $block $movable
+global_connect
+
+# ============================================================================
+# Touched nets
+# ============================================================================
+
+revb::export_touched $block [revb::touched_nets $block $pins_before] revb_2
