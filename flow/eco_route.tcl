@@ -14,6 +14,20 @@ set block [ord::get_db_block]
 # Detailed route
 # ============================================================================
 
+# With LCO_ECO_REROUTE=all every signal net loses its wires here and is routed
+# again from its guides, as in the first detailed route.
+if {$::env(LCO_ECO_REROUTE) eq "all"} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  utl::report "eco: wires of all $removed routed signal nets removed"
+} elseif {$::env(LCO_ECO_REROUTE) ne "changed"} {
+  error "eco: LCO_ECO_REROUTE is all or changed, not '$::env(LCO_ECO_REROUTE)'"
+}
+
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [drt::detailed_route_num_drvs]
@@ -58,4 +72,4 @@ if {$open > 0} {
   error "eco: $open nets are open after the detailed route"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb

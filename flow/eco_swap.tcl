@@ -4,7 +4,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_drt.odb 5_1_grt.sdc
+# The routed database that the swaps start from: the detailed route's
+# (5_2_drt) or the full ECO's (5_2_eco_routed), named by LCO_ECO_BASE
+load_design $::env(LCO_ECO_BASE).odb 5_1_grt.sdc
 
 set ::clock_tree_built 1
 source $::env(LCO_SDC_FILE)
@@ -17,7 +19,7 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # The platform's extraction rules hold one corner, read for both.
-set spef $::env(RESULTS_DIR)/5_2_drt.spef
+set spef $::env(RESULTS_DIR)/$::env(LCO_ECO_BASE).spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef

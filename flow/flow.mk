@@ -62,19 +62,28 @@ $(eval $(call flow_stamp,place,flow/scan.tcl flow/post_place_skip_io.tcl flow/po
 $(eval $(call flow_stamp,cts,flow/macro_clock.tcl flow/clock_balance.tcl flow/clock_gates.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/l3_lco.sdc,Clock Routing))
 $(eval $(call flow_stamp,route,flow/route_layers.tcl flow/global_route.tcl,Routing ECO))
 
-# ECO on the routed database: swap (threshold-voltage swaps only, no wire
-# changes), full (repair with new buffers and a detailed route of the
-# changed nets) or none. In run v3 the full ECO's detailed route of 978
-# changed nets rose to 1.9 million markers and 36 GB within its first pass
-# and was stopped. The swap ECO's first GDS lost 986 nets' wires; it now
-# chooses the swaps in one session and makes them in another, and made the
-# recorded GDS of run v3.
-FLOW_ECO      ?= swap
+# ECO on the routed database: full (repair with new buffers, a detailed
+# route as LCO_ECO_REROUTE in config.mk sets it, then the threshold-voltage
+# swaps), swap (the swaps alone, no wire changes) or none. Runs v3 and v4
+# carried the swap ECO, since every detailed route of only the changed nets
+# ran away; run v5 carries the full ECO with every net routed again.
+FLOW_ECO      ?= full
 $(if $(filter-out swap full none,$(FLOW_ECO)),$(error FLOW_ECO is swap, full or none, not '$(FLOW_ECO)'))
+# The full ECO's routed database then gets the swaps too.
+FLOW_ECO_BASE  = $(if $(filter full,$(FLOW_ECO)),5_2_eco_routed,5_2_drt)
+
+# The repair and its detailed route (eco_repair) and the swaps after it (eco)
+# are stamped apart, so that a change to the swaps reruns them alone.
+$(FLOW_RESULTS)/eco_repair.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,ECO,Finishing); \
+	   echo "threads $(FLOW_THREADS)"; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_RESULTS)/eco.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,ECO,Finishing); \
+	@{ sha256sum flow/eco_swap.tcl flow/eco_apply.tcl eco/revb_common.tcl eco/crop_def.py eco/release_nets.py \
+	     eco/revb_route.tcl eco/revb_splice.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,ECO,Finishing); \
 	   echo "threads $(FLOW_THREADS) eco $(FLOW_ECO)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -122,21 +131,27 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_MAKE) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-# ECO on the routed database (FLOW_ECO), then fill
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/eco.stamp
+# Repair on the routed database and the detailed route after it (full ECO)
+$(FLOW_RESULTS)/5_2_eco_routed.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/eco_repair.stamp
+	rm -f $@
+	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
+	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	@test -s $@ || { echo "eco: $@ was not written, see $(FLOW_LOGS)/5_2_eco_route.log"; exit 1; }
+
+# Swaps on the routed database (FLOW_ECO), then fill. A swap that changes pin
+# shapes sends its nets to the cut route of eco/eco.mk (step eco_fix).
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/$(FLOW_ECO_BASE).odb $(FLOW_RESULTS)/eco.stamp
 	rm -f $(FLOW_RESULTS)/5_2_route.odb
 ifeq ($(FLOW_ECO),none)
 	cp $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/5_2_route.odb
 else
-ifeq ($(FLOW_ECO),full)
-	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
-else
-	rm -f $(FLOW_RESULTS)/eco_swaps.txt
-	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
-endif
-	@test -s $(FLOW_RESULTS)/5_2_route.odb || { echo "eco: 5_2_route.odb was not written, see $(FLOW_LOGS)/5_2_eco.log"; exit 1; }
+	rm -f $(FLOW_RESULTS)/eco_swaps.txt $(FLOW_RESULTS)/eco_fix*
+	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco LCO_ECO_BASE=$(FLOW_ECO_BASE)
+	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply LCO_ECO_BASE=$(FLOW_ECO_BASE)
+	if [ -s $(FLOW_RESULTS)/eco_fix_touched.txt ]; then \
+	  $(MAKE) --no-print-directory $(FLOW_RESULTS)/eco_fix.odb && cp $(FLOW_RESULTS)/eco_fix.odb $(FLOW_RESULTS)/5_2_route.odb; \
+	fi
+	@test -s $(FLOW_RESULTS)/5_2_route.odb || { echo "eco: 5_2_route.odb was not written, see $(FLOW_LOGS)/5_2_eco_apply.log"; exit 1; }
 endif
 	$(FLOW_ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
