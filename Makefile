@@ -4,6 +4,7 @@
 
 SHELL      := /bin/bash
 CONFIG     := signoff/l3_lco.toml
+REVB_CONFIG := signoff/l3_lco_revb.toml
 THREADS    ?= 8
 CI_FUNCTION_THREADS ?= 4
 
@@ -78,9 +79,14 @@ rebuilt-views: bumps
 	python3 flow/pins.py --revision a --output build/pins/pins_reva.tcl
 	python3 flow/pins.py --revision b --output build/pins/pins_revb.tcl
 
-signoff: gds rebuilt-views
+# Rev B is the ECO on a copy of rev A's routed database (eco/eco.mk); it is
+# judged by its own configuration, its own checks, the clock diff and the
+# count of changed cells against rev A.
+signoff: gds rebuilt-views revb-gds
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/l3_lco
+	signoff run $(REVB_CONFIG) -j $(THREADS) --record --out build/signoff/l3_lco_revb
 	$(MAKE) --no-print-directory own-signoff-checks
+	$(MAKE) --no-print-directory revb-own-checks revb-clock-diff revb-diff
 
 own-signoff-checks:
 	@failed=0; \

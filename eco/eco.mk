@@ -10,7 +10,7 @@ REVB_THREADS        ?= 4
 REVB_DRT_ITERATIONS ?= 25
 REVB_BUDGET_PS       = 588
 
-REVB_ORFS_MAKE = SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) REVB_DRT_ITERATIONS=$(REVB_DRT_ITERATIONS) \
+REVB_ORFS_MAKE = SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) \
                  $(MAKE) -j1 --no-print-directory -f $(FLOW_ORFS)/Makefile \
                  DESIGN_CONFIG=flow/config.mk \
                  WORK_HOME=$(FLOW_WORK) \
@@ -33,7 +33,7 @@ revb: revb-gds
 
 revb-cost:
 	@mkdir -p $(REVB_LOGS)
-	FLOW_ODB=$(REVA_RESULTS)/6_final.odb $(REVB_OPENROAD) eco/revb_cost.tcl | tee $(REVB_LOGS)/revb_cost.log
+	set -o pipefail; FLOW_ODB=$(REVA_RESULTS)/6_final.odb $(REVB_OPENROAD) eco/revb_cost.tcl | tee $(REVB_LOGS)/revb_cost.log
 
 # ============================================================================
 # ECO steps
@@ -51,40 +51,47 @@ $(REVB_RESULTS)/reva_6_final.odb: $(REVA_RESULTS)/6_final.odb
 # Each step edits the database and lists the nets that it touched. Those are
 # routed alone in a cut of the layout, where every other net is a fixed
 # special net, and their wires are spliced back, so that no other wire moves.
-$(REVB_RESULTS)/%_route_in.def: $(REVB_RESULTS)/%_edit.odb eco/crop_def.py
-	python3 eco/crop_def.py --def $(REVB_RESULTS)/$*_edit.def --touched $(REVB_RESULTS)/$*_touched.txt \
-	  --windows $(REVB_RESULTS)/$*_windows.txt --lef $(FLOW_LEFS) --output $@
-
 # A fixed net that a touched net's route cannot pass (a wire over a moved
 # cell's pin, say) is released: it joins the touched nets in a second cut,
-# where the first pass's wires stay, and is routed anew.
-REVB_ROUTE = $(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_route.tcl
+# where the first pass's wires stay, and is routed anew. Rev A's full ECO
+# uses the same rules for its step eco_fix (flow/eco_apply.tcl).
+#
+# $(1) results folder, $(2) steps, $(3) logs folder, $(4) ORFS make command
+define eco_cut_rules
+$(foreach step,$(2),$(1)/$(step)_route_in.def): $(1)/%_route_in.def: $(1)/%_edit.odb eco/crop_def.py
+	python3 eco/crop_def.py --def $(1)/$$*_edit.def --touched $(1)/$$*_touched.txt \
+	  --windows $(1)/$$*_windows.txt --lef $$(FLOW_LEFS) --output $$@
 
-$(REVB_RESULTS)/%_route_out.def: $(REVB_RESULTS)/%_route_in.def eco/revb_route.tcl eco/release_nets.py
-	rm -f $@ $(REVB_RESULTS)/$*_released.txt
-	REVB_ROUTE_IN=$< REVB_ROUTE_OUT=$(REVB_RESULTS)/$*_pass1.def $(REVB_ROUTE) RUN_LOG_NAME_STEM=$*_route_pass1
-	@test -s $(REVB_RESULTS)/$*_pass1.def || { echo "revb: the first route of $* failed, see $(REVB_LOGS)/$*_route_pass1.log"; exit 1; }
-	if grep -q 'violation type' $(REVB_RESULTS)/$*_pass1_drc.rpt; then \
-	  python3 eco/release_nets.py --drc $(REVB_RESULTS)/$*_pass1_drc.rpt --def $(REVB_RESULTS)/$*_edit.def \
-	    --touched $(REVB_RESULTS)/$*_touched.txt --windows $(REVB_RESULTS)/$*_windows.txt \
-	    --released $(REVB_RESULTS)/$*_released.txt --windows-out $(REVB_RESULTS)/$*_windows2.txt && \
-	  cat $(REVB_RESULTS)/$*_touched.txt $(REVB_RESULTS)/$*_released.txt > $(REVB_RESULTS)/$*_touched2.txt && \
-	  python3 eco/crop_def.py --def $(REVB_RESULTS)/$*_edit.def --touched $(REVB_RESULTS)/$*_touched2.txt \
-	    --windows $(REVB_RESULTS)/$*_windows2.txt --lef $(FLOW_LEFS) --routed $(REVB_RESULTS)/$*_pass1.def \
-	    --output $(REVB_RESULTS)/$*_route_in2.def && \
-	  REVB_ROUTE_IN=$(REVB_RESULTS)/$*_route_in2.def REVB_ROUTE_OUT=$(REVB_RESULTS)/$*_pass2.def \
-	    $(REVB_ROUTE) RUN_LOG_NAME_STEM=$*_route_pass2 && \
-	  ! grep -q 'violation type' $(REVB_RESULTS)/$*_pass2_drc.rpt && \
-	  cp $(REVB_RESULTS)/$*_pass2.def $@; \
+$(foreach step,$(2),$(1)/$(step)_route_out.def): $(1)/%_route_out.def: $(1)/%_route_in.def eco/revb_route.tcl eco/release_nets.py
+	rm -f $$@ $(1)/$$*_released.txt
+	REVB_ROUTE_IN=$$< REVB_ROUTE_OUT=$(1)/$$*_pass1.def REVB_DRT_ITERATIONS=$$(REVB_DRT_ITERATIONS) \
+	  $(4) run RUN_SCRIPT=eco/revb_route.tcl RUN_LOG_NAME_STEM=$$*_route_pass1
+	@test -s $(1)/$$*_pass1.def || { echo "eco: the first route of $$* failed, see $(3)/$$*_route_pass1.log"; exit 1; }
+	if grep -q 'violation type' $(1)/$$*_pass1_drc.rpt; then \
+	  python3 eco/release_nets.py --drc $(1)/$$*_pass1_drc.rpt --def $(1)/$$*_edit.def \
+	    --touched $(1)/$$*_touched.txt --windows $(1)/$$*_windows.txt \
+	    --released $(1)/$$*_released.txt --windows-out $(1)/$$*_windows2.txt && \
+	  cat $(1)/$$*_touched.txt $(1)/$$*_released.txt > $(1)/$$*_touched2.txt && \
+	  python3 eco/crop_def.py --def $(1)/$$*_edit.def --touched $(1)/$$*_touched2.txt \
+	    --windows $(1)/$$*_windows2.txt --lef $$(FLOW_LEFS) --routed $(1)/$$*_pass1.def \
+	    --output $(1)/$$*_route_in2.def && \
+	  REVB_ROUTE_IN=$(1)/$$*_route_in2.def REVB_ROUTE_OUT=$(1)/$$*_pass2.def REVB_DRT_ITERATIONS=$$(REVB_DRT_ITERATIONS) \
+	    $(4) run RUN_SCRIPT=eco/revb_route.tcl RUN_LOG_NAME_STEM=$$*_route_pass2 && \
+	  ! grep -q 'violation type' $(1)/$$*_pass2_drc.rpt && \
+	  cp $(1)/$$*_pass2.def $$@; \
 	else \
-	  cp $(REVB_RESULTS)/$*_pass1.def $@; \
+	  cp $(1)/$$*_pass1.def $$@; \
 	fi
-	@test -s $@ || { echo "revb: markers are left in the route of $*, see $(REVB_RESULTS)/$*_pass2_drc.rpt"; exit 1; }
+	@test -s $$@ || { echo "eco: markers are left in the route of $$*, see $(1)/$$*_pass2_drc.rpt"; exit 1; }
 
-$(REVB_RESULTS)/%.odb: $(REVB_RESULTS)/%_route_out.def eco/revb_splice.tcl
-	rm -f $@
-	REVB_STEP=$* $(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_splice.tcl RUN_LOG_NAME_STEM=$*_splice
-	@test -s $@ || { echo "revb: $@ was not written, see $(REVB_LOGS)/$*_splice.log"; exit 1; }
+$(foreach step,$(2),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_route_out.def eco/revb_splice.tcl
+	rm -f $$@
+	REVB_STEP=$$* $(4) run RUN_SCRIPT=eco/revb_splice.tcl RUN_LOG_NAME_STEM=$$*_splice
+	@test -s $$@ || { echo "eco: $$@ was not written, see $(3)/$$*_splice.log"; exit 1; }
+endef
+
+$(eval $(call eco_cut_rules,$(REVB_RESULTS),revb_1 revb_2,$(REVB_LOGS),$(REVB_ORFS_MAKE)))
+$(eval $(call eco_cut_rules,$(FLOW_RESULTS),eco_fix,$(FLOW_LOGS),$(FLOW_ORFS_MAKE)))
 
 # Pins and port registers
 revb-pins: $(REVB_RESULTS)/revb_1.odb
@@ -154,14 +161,14 @@ REVB_FINAL ?= $(REVB_RESULTS)/6_final.odb
 # Clock cells and the flops' clock drivers must equal rev A's
 revb-clock-diff:
 	@mkdir -p $(REVB_LOGS)
-	CLOCK_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb CLOCK_DIFF_AFTER=$(REVB_FINAL) \
+	set -o pipefail; CLOCK_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb CLOCK_DIFF_AFTER=$(REVB_FINAL) \
 	  $(REVB_OPENROAD) scripts/clock_diff.tcl | tee $(REVB_LOGS)/revb_clock_diff.log
 
 # Cells changed against 3% of rev A's standard cells, and every untouched
 # net's wire unchanged
 revb-diff:
 	@mkdir -p $(REVB_LOGS)
-	REVB_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb REVB_DIFF_AFTER=$(REVB_FINAL) \
+	set -o pipefail; REVB_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb REVB_DIFF_AFTER=$(REVB_FINAL) \
 	  $(REVB_OPENROAD) eco/revb_diff.tcl | tee $(REVB_LOGS)/revb_diff.log
 
 # Each case damages the second database as loaded, and the check must then
