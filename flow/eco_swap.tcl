@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_swap.tcl  Threshold-voltage swaps on the routed database
+# eco_swap.tcl  Swaps within each cell's outline on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -57,6 +57,62 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down \
   -skip_last_gasp -verbose
+
+# ============================================================================
+# Slew: drivers over their limit sized within their outline
+# ============================================================================
+
+# A driver whose net is over its slew limit (run v5: two HB4xp67 delay
+# cells that the hold repair added after the slew repair) takes another
+# master of the same function (the timer's equivalent cells) and outline, the smallest that clears the
+# limit while setup and hold stay met. Its pins may differ, so
+# eco_apply.tcl sends its nets to the cut route.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set drivers [dict create]
+foreach pin [slew_violators] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction==output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+utl::report "eco: [sta::max_slew_violation_count] pins over their slew limit, [dict size $drivers] drivers"
+set db [ord::get_db]
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set own [$inst getMaster]
+  set candidates {}
+  set own_cell [lindex [get_lib_cells */[$own getName]] 0]
+  sta::make_equiv_cells [$own_cell liberty_library]
+  foreach cell [sta::find_equiv_cells $own_cell] {
+    set master [$db findMaster [get_name $cell]]
+    if {$master eq "NULL" || $master eq $own || [$master getWidth] != [$own getWidth]
+        || [$master getHeight] != [$own getHeight]} continue
+    lappend candidates $master
+  }
+  set best ""
+  set best_count [sta::max_slew_violation_count]
+  foreach master $candidates {
+    replace_cell $name [$master getName]
+    set count [sta::max_slew_violation_count]
+    if {$count < $best_count && [sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0} {
+      set best $master
+      set best_count $count
+    }
+  }
+  replace_cell $name [expr {$best eq "" ? [$own getName] : [$best getName]}]
+  utl::report "eco: $name [$own getName] -> [expr {$best eq "" ? "kept" : [$best getName]}], [sta::max_slew_violation_count] pins over"
+}
 
 # A cell that the repair sized up all the same gets its own master back
 set restored 0
