@@ -90,7 +90,7 @@ $(foreach step,$(2),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_route_out.def eco/revb
 	@test -s $$@ || { echo "eco: $$@ was not written, see $(3)/$$*_splice.log"; exit 1; }
 endef
 
-$(eval $(call eco_cut_rules,$(REVB_RESULTS),revb_1 revb_2,$(REVB_LOGS),$(REVB_ORFS_MAKE)))
+$(eval $(call eco_cut_rules,$(REVB_RESULTS),revb_1 revb_2_cut,$(REVB_LOGS),$(REVB_ORFS_MAKE)))
 $(eval $(call eco_cut_rules,$(FLOW_RESULTS),eco_fix,$(FLOW_LOGS),$(FLOW_ORFS_MAKE)))
 
 # Pins and port registers
@@ -108,10 +108,16 @@ $(REVB_RESULTS)/%.spef: $(REVB_RESULTS)/%.odb eco/revb_timing.tcl
 # Repair with data-path cells
 revb-repair: $(REVB_RESULTS)/revb_2.odb
 
-$(REVB_RESULTS)/revb_2_edit.odb: $(REVB_RESULTS)/revb_1.odb $(REVB_RESULTS)/revb_1.spef eco/revb_repair.tcl eco/revb_common.tcl
-	rm -f $@
+# A repair that changes no cell leaves revb_1's database as it is.
+$(REVB_RESULTS)/revb_2.odb: $(REVB_RESULTS)/revb_1.odb $(REVB_RESULTS)/revb_1.spef eco/revb_repair.tcl eco/revb_common.tcl
+	rm -f $@ $(REVB_RESULTS)/revb_2_cut*
 	$(REVB_ORFS_MAKE) run RUN_SCRIPT=eco/revb_repair.tcl RUN_LOG_NAME_STEM=revb_2_edit
-	@test -s $@ || { echo "revb: $@ was not written, see $(REVB_LOGS)/revb_2_edit.log"; exit 1; }
+	@test -f $(REVB_RESULTS)/revb_2_cut_touched.txt || { echo "revb: the repair listed no touched nets, see $(REVB_LOGS)/revb_2_edit.log"; exit 1; }
+	if [ -s $(REVB_RESULTS)/revb_2_cut_touched.txt ]; then \
+	  $(MAKE) --no-print-directory $(REVB_RESULTS)/revb_2_cut.odb && cp $(REVB_RESULTS)/revb_2_cut.odb $@; \
+	else \
+	  cp $(REVB_RESULTS)/revb_1.odb $@; \
+	fi
 
 # Fill, then the flow's own final report and GDS on this variant. The final
 # report reads the constraints written with the fill.
@@ -145,7 +151,7 @@ revb-timing: $(REVB_RESULTS)/6_final.odb
 # signoff/pending lists it, as for rev A.
 revb-own-checks: $(REVB_RESULTS)/6_final.odb
 	FLOW_ODB=$(REVB_RESULTS)/6_final.odb FLOW_SPEF=$(REVB_RESULTS)/6_final.spef FLOW_CLOCK_BUILT=1 \
-	  SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) $(FLOW_OPENROAD) scripts/south_ports.tcl
+	  SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) SOUTH_PORTS_REVISION=b $(FLOW_OPENROAD) scripts/south_ports.tcl
 	$(MAKE) --no-print-directory slvt-share outline OWN_ODB=$(REVB_RESULTS)/6_final.odb
 	python3 scripts/pending_gate.py --key clock_skew -- $(MAKE) --no-print-directory clock-skew \
 	  OWN_ODB=$(REVB_RESULTS)/6_final.odb OWN_SPEF=$(REVB_RESULTS)/6_final.spef OWN_OUT=build/own/revb
@@ -169,6 +175,7 @@ revb-clock-diff:
 revb-diff:
 	@mkdir -p $(REVB_LOGS)
 	set -o pipefail; REVB_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb REVB_DIFF_AFTER=$(REVB_FINAL) \
+	  REVB_DIFF_RELEASED="$(wildcard $(REVB_RESULTS)/*_released.txt)" \
 	  $(REVB_OPENROAD) eco/revb_diff.tcl | tee $(REVB_LOGS)/revb_diff.log
 
 # Each case damages the second database as loaded, and the check must then

@@ -112,4 +112,10 @@ global_connect
 # Touched nets
 # ============================================================================
 
-revb::export_touched $block [revb::touched_nets $block $pins_before] revb_2
+set touched [revb::touched_nets $block $pins_before]
+if {[llength $touched]} {
+  revb::export_touched $block $touched revb_2_cut
+} else {
+  utl::report "revb_2: the repair changed no cell"
+  close [open $::env(RESULTS_DIR)/revb_2_cut_touched.txt w]
+}
