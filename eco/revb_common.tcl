@@ -144,9 +144,6 @@ proc revb::legalize {block movable} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  # Rev A's own ECO cells stand without the padding, so legality is checked
-  # without it.
-  set_placement_padding -global -left 0 -right 0
   check_placement -verbose
 }
 
