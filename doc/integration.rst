@@ -20,14 +20,18 @@ and the test and clock ports on the west edge. The east edge has no pins.
 
 The die is 515.808 x 260.280 um (134,255 um2), with the core at
 511.488 x 255.960 um inside it. Two revisions are delivered. Rev A is the
-routed database of run v3 after its threshold-voltage swap ECO, which the
-record of run v3 (section 8) describes. Rev B is an ECO on that database,
-which moves pins along the south edge and times the south ports against a
-larger budget (Design Specification, section 17). Both revisions have the
-same ports, function, clock tree and power grid.
+routed database of run v5 (runs/v5.rst), which passes the whole sign-off.
+Rev B is an ECO on a copy of that database, which moves 685 pins along the
+south edge, routes their nets again and times the south ports against a
+larger budget (Design Specification, section 17; runs/revb.rst). Both
+revisions have the same ports, function, cells, clock tree and power grid;
+they differ in the south pins' places and the wires of the port nets.
 
-The figures in this document are those of run v3. Rev B's views have not
-been built yet, because its database does not exist yet.
+The views of both revisions were built from run v5 and its rev B ECO. The
+tables of sections 4.2, 4.3, 5.1, 6 and 7 still give the figures of run v3,
+from which they were first written; run v5 has the same ports, budgets,
+scan chains and power grid, and its own figures for skew, drop and slack
+stand in section 8 and in runs/v5.rst.
 
 2. Views
 --------
@@ -131,7 +135,13 @@ Liberty    Parses in OpenSTA and in the check's own reader. Its pins are the
            clock-to-output and insertion delay falls from SS to TT to FF.
 ========== ======================================================================
 
-On rev A the check passed every item. The SDC check's OpenSTA run gave
+On run v5 (rev A) and on rev B the check passed all 18 items. Their SDC
+checks' OpenSTA runs gave +15.1 ps of setup and +9.1 ps of hold at SS in
+func for both revisions (sign-off: +15.1 ps, and +3.8 ps of hold at its
+worst corner), and +17.0 ps of hold in shift. The paragraph below is run
+v3's, where the check first ran.
+
+On run v3 the check passed every item. The SDC check's OpenSTA run gave
 -45.1 ps of setup and -15.9 ps of hold at SS in func, against sign-off's
 -45.1 and -16.0 ps (section 8). The hold figure differs by 0.1 ps because
 the budgets' reference register differs (section 4.1). In shift it gave -16.0 ps of hold, as
@@ -466,26 +476,30 @@ abstract's ``VDD`` and ``VSS`` pins are the 42 M9 straps of each net, each
 Static drop is at most 3% of the supply on each rail, 21 mV at the typical
 corner of 0.70 V. That limit is the block's own share, measured from ideal
 sources at the bumps, and the chip's package and bump resistance add their
-own drop on top of it. The whole sign-off of run v3 found the figures below,
-at 110.6 mW (TT, the bench workload's activity).
+own drop on top of it. The whole sign-off of run v5 (rev A; rev B has the
+same grid and cells) found the figures below, at 111.0 mW (TT, the bench
+workload's activity).
 
-===== ============ ========= ================================
+===== ============ ========= ===============================================
 Rail  Drop         Limit     Worst point
-===== ============ ========= ================================
-VDD   2.16%        3%        LRU bank 1, 15.1 mV
-VSS   3.20%        3%        LRU bank 1 (99.2, 61.9 um), 22.4 mV
-===== ============ ========= ================================
+===== ============ ========= ===============================================
+VDD   1.99%        3%        ``macro_clock_buffer_6`` (433.1, 77.0 um), 13.9 mV
+VSS   2.90%        3%        ``macro_clock_buffer_2`` (92.4, 77.2 um), 20.3 mV
+===== ============ ========= ===============================================
 
-VSS misses its limit by 0.20%, because the macro grid over the LRU banks at
-the ends of the band is sparse (section 8).
+Both worst points lie beside the LRU banks at the ends of the band, where
+run v4 added M5 straps over the register files (run v3 read 3.20% on VSS
+there). VSS sits about 6 mV above VDD across the block, even under its
+bumps, with equal via counts on both rails at every layer; the cause was not
+found, and VSS keeps 0.1% of margin.
 
 8. Open items
 -------------
 
-The block is not signed off. The views above were built on run v3. The
-closure run v4 (same ports, pins and budgets) is the newer routed database,
-and its views have not been built yet. The items below were open after the
-whole sign-off of run v4, each with its figure.
+Rev A passes the whole sign-off on run v5 (SIGNOFF PASS, 29 checks), and
+its own checks pass except core-domain skew. Rev B passes every check of
+its whole sign-off but routing, and its clock diff is empty with no cell
+changed (runs/revb.rst). The items below are open, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -494,24 +508,24 @@ whole sign-off of run v4, each with its figure.
    * - Item
      - Figure
      - Run
-   * - Hold, routed
-     - -5.1 ps at SS (1 endpoint), -14.6 ps at TT (25) and -35.7 ps at FF
-       (227, south input port registers and scan paths), both modes
-     - v4, whole sign-off
-   * - Signal slew
-     - 2 pins over 320 ps at SS (334.5 and 326.3 ps)
-     - v4, whole sign-off
    * - Core-domain skew
-     - 96.2 ps at SS and 106.1 ps at FF, limit 80 ps
-     - v4, project check
-   * - Routed-database ECO with buffers
-     - Its detailed route ran away after the repair's cell changes (834,116
-       markers at 20% of the first pass)
-     - v4
-   * - Rev B
-     - No database yet
-     - none
+     - 94.7 ps at SS and 100.4 ps at FF, limit 80 ps; rev B carries the
+       same tree
+     - v5, project check
+   * - Hold margin
+     - +3.8 ps at the worst corner; flat timing at the top may read hold
+       inside a block a few ps worse than the block alone
+     - v5, whole sign-off
+   * - Rev B south ports
+     - 48.8 ps of setup slack at 588 ps at the least, with the registers
+       up to 63.7 um from their moved pins
+     - rev B, project check
+   * - Rev B routing
+     - 43 corner-spacing violations between rerouted port nets and their
+       neighbours in the port strip; rev B is not signed off
+     - rev B, whole sign-off
 
-Setup, static drop (VDD 1.99%, VSS 2.90%), port skew (33.2 ps) and clock
-pin slew (52.5 ps at TT) pass in run v4. The block's share of the 3% static
-drop is therefore most of it, with 0.1% left on VSS.
+Setup (+15.1 ps), slew, static drop (VDD 1.99%, VSS 2.90%), port skew
+(30.5 ps at SS) and clock pin slew (51.9 ps at TT) pass in run v5. The
+block's share of the 3% static drop is therefore most of it, with 0.1%
+left on VSS.

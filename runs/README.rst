@@ -89,9 +89,26 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - 0 router markers after eight passes; sign-off DRC and LVS clean
      - 10,401 at synthesis; 11,685 routed
+   * - v5 (run v4's route, full ECO; flow 3dd1aba)
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +15.1 routed (sign-off); -61.0 after the full reroute, before the swap stage
+     - 0 routed
+     - +3.8 routed (sign-off)
+     - 0
+     - 0 router markers after nine passes of the full reroute, 0 in the cut routes; sign-off DRC and LVS clean
+     - 11,780 routed
+   * - revb (ECO on run v5's database; 3dd1aba)
+     - GDS and whole sign-off
+     - +15.1 on the ECO's own timing
+     - 0
+     - +5.8 on the ECO's own timing
+     - not run (cut route only)
+     - 0 router markers in the cut route of 685 nets
+     - 11,780 (no cell changed)
 
-Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``
-and run v4's record ``v4.rst``. Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
+run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
+lines in ``v5_signoff.txt``) and rev B's ``revb.rst``. Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst`` and
 ``route_449111b.rst``.
 

@@ -7,76 +7,73 @@ macros: sixteen 2048x39 tag macros, four 128x64 pseudo-LRU register files and
 two 64x256 line buffers. The chip carries sixteen copies. A rev B ECO on
 rev A's routed database takes new south-edge budgets and a changed bus order.
 
-![Placed design, run v4](runs/v4_place.png)
+![Routed design, run v5](runs/v5_routed.png)
 
-The picture is the globally placed design of run `v4` (RTL commit cbd1f84,
-flow commit f5872cd): the tag macros stand as mirrored pairs in the tag
-row, the line buffers face the middle of the south band with two LRU macros
-beyond each of them, and each way's read registers sit in its pin channel.
-The south port registers stand in a thin strip along the south edge, at
-their pins.
+The picture is the GDS of run `v5` (rev A; RTL commit cbd1f84, flow commits
+f5872cd to the swap stage of 3dd1aba), M2 to M7 with rails and straps: the
+sixteen tag macros stand as mirrored pairs in the tag row, the line buffers
+and LRU register files in the south band, and the south port registers in a
+thin strip along the south edge, at their pins.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off ran on the GDS of
-run `v4` after its threshold-voltage swap ECO (runs/v4.rst), with the
-figures of `runs/signoff.csv`: SIGNOFF FAIL with 25 checks passing. Setup, static drop on both rails,
-port skew, clock pin slew, routing, DRC and LVS pass. The ir and clocks
-checks failed only on rows of `signoff/pending` that listed run v3's misses,
-which no longer occur, and those rows are now removed. Hold misses at every corner (-35.7 ps on
-227 endpoints at FF), 2 pins are over the slew limit at SS, and
-core-domain skew is 96.2 ps at SS and 106.1 ps at FF against 80 ps.
-Every remaining miss is listed in `signoff/pending`.
+**Rev A: SIGNOFF PASS** on the GDS of run `v5` (runs/v5.rst), with 29
+checks passing and the figures of `runs/signoff.csv`; setup, hold, slew and
+capacitance, port skew, clock slew, static drop, routing, DRC and LVS all
+pass. The project's own core-domain skew check fails (94.7 ps at SS and
+100.4 ps at FF against 80 ps) and stands in `signoff/pending`; the other own
+checks pass. The block therefore meets every target but core-domain skew,
+and is not complete against the requirements until that is closed.
 
-Run `v4` carries the two RTL changes after freeze of runs/rtl_freeze.rst
-(four last-beat holds on the castout-in path, a tag write queue of six
-entries) and the flow fixes that the probes of run v3 justified
-(runs/v3_probes.rst): wire capacitance fitted to extraction with setup
-margins sized from the remaining gap, M5 straps over the LRU macros, clock
-gates split by span before the tree, HB delay cells in the hold repair, and
-the outline frozen at RTL freeze. Routed setup came out at -5.0 ps before
-any ECO (run v3: -102.7 ps). The full ECO, which adds hold cells, repaired
-hold on its estimates but its detailed route ran away again (runs/v4.rst,
-section 6), so the recorded GDS carries the swap ECO and the hold misses.
+**Rev B** (runs/revb.rst) is the ECO on a copy of run v5's database: 685
+south pins moved, their 680 routed nets routed again in a cut of the layout
+and spliced back, no cell added, resized or moved, the clock diff against
+rev A empty and every other net's wire unchanged. Its whole sign-off
+passes every check but routing: 43 corner-spacing violations between the
+rerouted port nets and their neighbours in the port strip, which the router
+of the cut did not see (runs/revb.rst, section 4). **Rev B is not signed
+off**; the miss stands in `signoff/pending`. It carries rev A's clock tree,
+so its own skew check fails in the same way; its other own checks pass.
 
-Rev B has no database yet, and its ECO scripts are not part of this
-commit.
-
-![Routed design, run v4](runs/v4_routed.png)
-
-The second picture is the GDS of run `v4`, M2 to M7 with rails and straps.
+Run `v5` is run v4's route (runs/v4.rst) with the full ECO: a repair of
+hold, slew and setup on the extracted route (920 HB delay cells, 11 slew
+buffers), every net routed again from its guides (0 markers after nine
+passes), and a swap stage that fixed the last setup path and two slew
+misses by sizing three cells within their outlines, whose six nets were
+routed alone in a cut. Why routing only the changed nets had run away in
+runs v3 and v4 is in runs/v5.rst, section 1.
 
 Targets against measured results. Function figures come from `make test`,
-`make coverage` and `make mutants` on commit 9cd07bd (RTL cbd1f84) and from
-the whole sign-off of run v4; layout figures from run `v4` (flow commit
-f5872cd, FLOW_ECO swap).
+`make coverage` and `make mutants` and the whole sign-off of run v5
+(RTL cbd1f84); layout figures from run `v5` (rev A) and the rev B ECO on it,
+both at commit 3dd1aba.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Core clock setup at SS, placed | within 5% of 1,176 ps (-59 ps) | WNS -60.8 ps, TNS -734.2 ps (func, ideal clock, wire capacitance fitted to extraction; v3 read -34.0 ps on the platform's) | v4, global placement | 1.8 ps beyond |
-| Setup, routed | 0 ps | met at SS, TT and FF in both modes (-5.0 ps before the swap ECO) | whole sign-off, v4 | met |
-| Hold, routed | 0 ps | -5.1 ps SS (1 endpoint), -14.6 ps TT (25), -35.7 ps FF (227) | whole sign-off, v4 | open |
-| Electrical | Liberty and SDC limits | 2 pins over the slew limit at SS (334.5 and 326.3 ps against 320) | whole sign-off, v4 | open |
-| Snoop response, uncontended | 7 cycles | 7 | bench, workload | met |
-| Directory throughput | 1,000 cycles per 1,000 ops | 999 | bench, workload | met |
-| Castout out | 800 cycles per 100 lines | 672 (640 reordered) | bench, workload and workload_reordered | met |
-| Castout in | 800 cycles per 100 lines | 621 (606 reordered) | bench, workload and workload_reordered | met |
-| Mutants | 85% all, 70% control | 30 of 30, 20 of 20 | `make mutants` | met |
-| Coverage | 90% of lines and branches | 99.44% lines (1,601 of 1,610), 98.35% branches (655 of 666) | `make coverage` | met |
-| Four-state outputs after reset | none unknown | 0 unknown in 2,638 samples | `make four-state` | met |
-| Scan chains | 16 core of nearly equal length, 1 ring | core 678 to 679 flops, ring 126; shift simulation 17 of 17 on the final netlist | floorplan check and `make scan-shift`, v4 | met |
-| South port registers | within 10 um, 150 ps of setup slack | least slack 267.2 ps (south_lco_rx_class[0]), routed | `scripts/south_ports.tcl`, v4 | met |
-| Core-domain skew | 80 ps | 96.2 ps at SS, 106.1 ps at FF, routed and extracted (v3: 133.3 and 92.2 ps) | `scripts/clock_skew.tcl`, v4 | open |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | clock pin slew 52.5 ps at TT, port skew 33.2 ps (v3: 63.3 and 79.7 ps) | whole sign-off, v4 | met |
-| SLVT share | 35% of cells | 9.4% of 83,374 cells, routed | `make slvt-share`, v4 | met |
-| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um (frozen at RTL freeze), 52.42%; die 515.808 x 260.280 um | `make outline`, v4 | met |
-| Global routing | no overflow | 0 | v4 | met |
-| Detailed routing | no markers | 0 after eight passes | v4 | met |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 176,061 markers in 17 rules that the stock cells break too are not judged) | whole sign-off, v4 | met |
-| Antennas | clean | not applicable: the kit has no antenna rules | whole sign-off | not judged |
-| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 2.90% (v3: VSS 3.20%) | whole sign-off, v4 | met, little margin on VSS |
-| Power | reported | 111.0 mW, with the bench workload's activity | whole sign-off, v4 | reported |
-| Cells | about 67,000 planned | 72,109 after synthesis | synthesis, v4 | reported |
+| Target | Limit | Rev A (run v5) | Rev B | Source | State |
+|---|---|---|---|---|---|
+| Setup, routed, every corner and mode | 0 ps | +15.1 ps | met (slack, 42 of 42) | whole sign-off | met |
+| Hold, routed, every corner and mode | 0 ps | +3.8 ps | met (slack, 42 of 42) | whole sign-off | met |
+| Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | met |
+| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 182.5 ps at 470 ps (150 ps asked) | met; least slack 48.8 ps at 588 ps, registers up to 63.7 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
+| Core-domain skew | 80 ps | 94.7 ps SS, 100.4 ps FF | same tree | `scripts/clock_skew.tcl` | open |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.9 ps at TT; port skew 30.5 ps SS, 31.9 ps FF | met (clocks, 16 of 16) | whole sign-off, clocks | met |
+| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 2.90% | same grid | whole sign-off, ir | met, little margin on VSS |
+| Rev B changed cells | 3% of 84,305 | not applicable | 0 added, resized or moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen | met |
+| Rev B clock diff | empty | not applicable | empty (3,109 clock cells, 11,018 sink pins) | `make revb-clock-diff` | met |
+| Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
+| Directory throughput | 1,000 cycles per 1,000 ops | 999 | same RTL | bench, workload | met |
+| Castout out | 800 cycles per 100 lines | 672 (640 reordered) | same RTL | bench | met |
+| Castout in | 800 cycles per 100 lines | 621 (606 reordered) | same RTL | bench | met |
+| Mutants | 85% all, 70% control | 30 of 30, 20 of 20 | same RTL | `make mutants` | met |
+| Coverage | 90% of lines and branches | 99.44% lines, 98.35% branches | same RTL | `make coverage` | met |
+| Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
+| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | same netlist | `make scan-shift` | met |
+| SLVT share | 35% of cells | 9.3% of 84,305 cells | same cells | `make slvt-share` | met |
+| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline` | met |
+| Routing | no markers, no rule broken | 0 markers after nine passes (full reroute), cut routes 0; sign-off routing passes | cut route 0 markers, but sign-off finds 43 corner-spacing violations | run records, whole sign-off | A met, B open |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 175,897 markers in 16 rules that stock blocks break too are not judged) | LVS clean; DRC in runs/revb.rst | whole sign-off | met (A) |
+| Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
+| Power | reported | 111.0 mW with the bench workload's activity | same | whole sign-off | reported |
+| Cells | about 67,000 planned | 72,087 after synthesis, 84,305 routed | 84,305 | sign-off | reported |
 
 The requirements planned about 50,000 cells. The first synthesis counted
 67,114, and the specification's planned size was corrected to about 67,000
@@ -86,27 +83,36 @@ count by half.
 
 Open items that are known now:
 
-- Hold after routing. The repair after the tree leaves 10 ps of margin, and
-  the route takes more on the south input port registers and on scan paths
-  from the split clock gates' registers, which the routed clock reaches
-  first (626 to 642 ps at SS against a mean of 664 ps). The full ECO repairs it
-  (396 hold cells on its estimates), but every detailed route tried on a
-  routed database after cell changes ran away in its first pass, with or
-  without the unchanged nets' guides (runs/v4.rst, section 6). Its cause
-  was not found. Routing the whole block again from its guides after the
-  repair was not tried.
-- Core-domain skew: the split gates' registers arrive 626 to 642 ps at SS
-  and the way registers up the channels up to 722 ps. The balancing step
-  works on placement estimates.
+- Core-domain skew, 94.7 ps at SS and 100.4 ps at FF (run v5, the tree of
+  run v4). The line stage's gated data registers along the south strip
+  arrive first (629 ps at SS) and the way registers up the channels last
+  (724 ps); without the line stage's registers the rest still spread
+  86.5 ps at SS on run v4. Two trees were built (runs v3 and v4); the
+  balancing step works on placement estimates, and the tree has to be
+  built again with its balance calibrated on the routed clock. Rev B
+  cannot change it (its clock tree is frozen).
+- Rev B's routing: 43 corner-spacing violations between the port nets
+  that its cut route rerouted and held nets beside them. The router in the
+  cut, where held nets are special nets, did not see them, so its release
+  pass released nothing (runs/revb.rst, section 4).
+- Hold holds with 3.8 ps to spare in sign-off; the ECO's 10 ps hold margin
+  lost about 6 ps to the full reroute.
+- Rev B's south ports keep 48.8 ps at 588 ps (29.6 ps on the ECO's own
+  two-corner timing), since the registers stay at rev A's places and rev
+  A's hold cells sit on those paths.
+- In `flow/eco.tcl` the slew repair runs before the hold repair, so hold
+  cells can end over their slew limit (two in run v5, fixed in the swap
+  stage). The order is to be changed with the next full run.
+- `eco/revb_common.tcl` still holds a `revb::legalize` that nothing calls
+  since rev B's repair got its own copy; it is kept so that run v5's ECO
+  stamp holds, and goes with the next rerun of rev A's ECO.
+- Two `make` runs at once in one build folder race on the stages' stamps
+  (seen once, with no damage); run one at a time.
 - Static drop on VSS passes with 0.1% of margin. VSS sits about 6 mV above
-  VDD across the block, even under its bumps, and the cause was not found.
-- 2,579 of the 3,067 hold cells of the tree's repair stand in the south
-  strip, on the paths from the south inputs to their port registers, which
-  rev B's pin change crosses.
+  VDD across the block, even under its bumps; the via counts of the two
+  rails are equal at every layer, and the cause was not found.
 - The bench takes the directory's answer for a reinstalled line one cycle
   earlier than for an inbound line (tb/README.rst, section 8).
-- CI runs the function checks beside the flow through global placement;
-  with the larger RTL the placement takes about 12 minutes.
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Tools
@@ -128,22 +134,28 @@ stage checks, the floorplan check and its damaged cases, the damaged cases
 of the own checks that a placed design serves, and `signoff run --early` on
 the placed database.
 
-`make signoff` rebuilds every result from the RTL to GDS, writes the bump
-feed points and the pin files again beside their committed copies, runs the
-whole `signoff run signoff/l3_lco.toml` and then the project's own checks:
-the scan shift simulation (`make scan-shift`), the four-state run
-(`make four-state`), core-domain skew (`make clock-skew`), the SLVT share
-(`make slvt-share`), the outline (`make outline`) and the south port
-registers (`make south-ports`). An own check that fails passes the target
-only while `signoff/pending` lists it under its own name.
+`make signoff` rebuilds every result from the RTL to GDS, builds rev B on a
+copy of rev A's database (`make revb-gds`, eco/eco.mk), writes the bump feed
+points and the pin files again beside their committed copies, runs the whole
+`signoff run signoff/l3_lco.toml` and `signoff run signoff/l3_lco_revb.toml`,
+and then the project's own checks: the scan shift simulation
+(`make scan-shift`), the four-state run (`make four-state`), core-domain
+skew (`make clock-skew`), the SLVT share (`make slvt-share`), the outline
+(`make outline`) and the south port registers (`make south-ports`) for
+rev A, the same for rev B (`make revb-own-checks`, south ports judged at
+588 ps), the clock diff (`make revb-clock-diff`) and the count of changed
+cells with the wire check (`make revb-diff`). An own check that fails passes
+the target only while `signoff/pending` lists it under its own name.
+`make revb-check-cases` shows the clock diff and the wire check failing on
+damaged copies.
 
 The route stage ends with an ECO on the routed database chosen by
-`FLOW_ECO`: `swap` (the default, which made the recorded GDS of run v4:
-threshold-voltage swaps for setup, chosen on the extracted route and made
-without touching a wire), `none`, or `full` (repair with new buffers and
-HB delay cells in one session, a detailed route in another, and a check of
-every net's wires; its route ran away after the repair's cell changes in
-run v4).
+`FLOW_ECO`: `full` (the default, which made run v5: a repair of slew, hold
+and setup on the extracted route, every net routed again from its guides
+as `LCO_ECO_REROUTE` in flow/config.mk sets it, then the swap stage),
+`swap` (the swap stage alone: cells swapped within their outlines for setup
+and slew; a swap that changes pin shapes sends its nets to a cut route of
+eco/eco.mk, and every other wire is checked unchanged), or `none`.
 
 Other targets: `make test` (lock, design and bench), `make coverage`,
 `make mutants`, `make lint`, `make model` (the two Murphi models, outside
@@ -162,6 +174,7 @@ inputs or the stage before it changes.
 | tb/ | Self-checking testbench and its reference model |
 | model/ | Murphi models of the castout protocol and the directory pipeline |
 | flow/ | ORFS configuration, SDC, floorplan, pins, grid, scan, clock and route scripts |
+| eco/ | Rev B ECO on a copy of rev A's routed database, and the cut route that rev A's swap stage shares |
 | scripts/ | The project's own checks and their gates |
 | signoff/ | Sign-off configuration, the locked limits, bump feed points and the pending list |
 | doc/ | Specification, interface specification, design review |
