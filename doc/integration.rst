@@ -498,8 +498,9 @@ found, and VSS keeps 0.1% of margin.
 
 Rev A passes the whole sign-off on run v5 (SIGNOFF PASS, 29 checks), and
 its own checks pass except core-domain skew. Rev B passes every check of
-its whole sign-off but routing, and its clock diff is empty with no cell
-changed (runs/revb.rst). The items below are open, each with its figure.
+its whole sign-off but routing and drc, which fail on the same
+corner-spacing misses, and its clock diff is empty with no cell changed
+(runs/revb.rst). The items below are open, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +522,9 @@ changed (runs/revb.rst). The items below are open, each with its figure.
        up to 63.7 um from their moved pins
      - rev B, project check
    * - Rev B routing
-     - 43 corner-spacing violations between rerouted port nets and their
-       neighbours in the port strip; rev B is not signed off
+     - 43 corner-spacing violations (routing check) and 33 deck markers
+       (M2.S.6, M3.S.6) between rerouted port nets and their neighbours in
+       the port strip; rev B is not signed off
      - rev B, whole sign-off
 
 Setup (+15.1 ps), slew, static drop (VDD 1.99%, VSS 2.90%), port skew

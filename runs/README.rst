@@ -98,17 +98,17 @@ overflow is the global router's, and area is the standard-cell area.
      - 0 router markers after nine passes of the full reroute, 0 in the cut routes; sign-off DRC and LVS clean
      - 11,780 routed
    * - revb (ECO on run v5's database; 3dd1aba)
-     - GDS and whole sign-off
-     - +15.1 on the ECO's own timing
+     - GDS and whole sign-off: SIGNOFF FAIL (routing, drc)
+     - +15.1 routed (sign-off)
      - 0
-     - +5.8 on the ECO's own timing
+     - +3.8 routed (sign-off)
      - not run (cut route only)
-     - 0 router markers in the cut route of 685 nets
+     - 0 router markers in the cut route of 685 nets; sign-off: 43 corner-spacing violations, 33 deck markers
      - 11,780 (no cell changed)
 
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
-lines in ``v5_signoff.txt``) and rev B's ``revb.rst``. Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst`` and
 ``route_449111b.rst``.
 

@@ -117,7 +117,9 @@ reported and not judged for rev B, since its registers may not move.
 configuration includes the locked limits, times the south ports at 588 ps
 in func, holds rev A's copied database as the start of its ``[frozen]``
 table (ports, logic, clock tree and outline kept; V7 to M9 unchanged) and
-caps the changed cells at 2,529 (3% of 84,305). Every check passed but one:
+caps the changed cells at 2,529 (3% of 84,305). It ended SIGNOFF FAIL with
+27 checks passing; routing and drc failed on the same misses
+(runs/revb_signoff.txt has every check line):
 
 ::
 
@@ -131,13 +133,32 @@ caps the changed cells at 2,529 (3% of 84,305). Every check passed but one:
            fail rules/Corner_Spacing/M2: 3 ... _007765_ and south_lco_rx_addr[12] at 252.462 2.493 um, ...
            fail rules/Corner_Spacing/M3: 39 ... _003293_ and south_lco_tx_id[3] at 240.759 2.861 um, ...
            fail rules/Corner_Spacing/M4: 1 ... net28249 and south_lco_tx_addr[31] at 240.827 3.828 um
+   FAIL  drc          3 of 5 items passed
+           fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+           fail rule/M3.S.6: 30 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+   SIGNOFF FAIL l3_lco_revb (not signed off): 27 passed; failed: routing, drc
 
-Each of the 43 violations pairs a rerouted port net with a net that kept
+Its figures (runs/signoff.csv, rows l3_lco_revb): setup +15.1 ps, hold
++3.8 ps, eco_cell_changes 0, power 111.0 mW, cell area 11,780 um2.
+
+Each of the 43 routing violations pairs a rerouted port net with a net that kept
 its wire, in the port strip 2.5 to 4.9 um above the south edge. In the cut
 the kept nets are special nets, and the router there reported no marker,
 so the release pass (``eco/release_nets.py``), which reads the router's own
 report, released nothing. Rev A's cut route of six nets (runs/v5.rst,
-section 5) met the same rules in its whole sign-off. The miss stands in
+section 5) met the same rules in its whole sign-off. The deck's M2.S.6
+and M3.S.6 misses lie at the same places. Both stand in
 ``signoff/pending``; rev B is not signed off. Next: give the release pass
 sign-off's violations, or hold the neighbours in the cut as regular nets
 with fixed wires, so that the router checks corner spacing against them.
+
+5. Own checks
+-------------
+
+``make revb-own-checks`` on rev B's final database: scan shift 17 of 17 on
+its netlist, SLVT 9.3% of 84,305 cells, the outline as rev A's, the south
+ports at 588 ps as in section 3 (pass), and core-domain skew 94.3 ps at SS
+and 100.4 ps at FF (fail, the pending row of rev A's tree, which rev B may
+not change). ``make revb-check-cases`` rejected both damaged copies: the
+moved clock buffer (section 3) and a net rerouted outside the touched list
+(``revb_diff: FAIL 1 untouched nets changed their wires``).

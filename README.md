@@ -29,10 +29,11 @@ and is not complete against the requirements until that is closed.
 south pins moved, their 680 routed nets routed again in a cut of the layout
 and spliced back, no cell added, resized or moved, the clock diff against
 rev A empty and every other net's wire unchanged. Its whole sign-off
-passes every check but routing: 43 corner-spacing violations between the
-rerouted port nets and their neighbours in the port strip, which the router
-of the cut did not see (runs/revb.rst, section 4). **Rev B is not signed
-off**; the miss stands in `signoff/pending`. It carries rev A's clock tree,
+ends SIGNOFF FAIL with 27 checks passing: routing and drc fail on the same
+corner-spacing misses (43 in the routing check, 33 in the deck's sampled
+windows) between the rerouted port nets and their neighbours in the port
+strip, which the router of the cut did not see (runs/revb.rst, section 4). **Rev B is not signed
+off**; both misses stand in `signoff/pending`. It carries rev A's clock tree,
 so its own skew check fails in the same way; its other own checks pass.
 
 Run `v5` is run v4's route (runs/v4.rst) with the full ECO: a repair of
@@ -50,11 +51,11 @@ both at commit 3dd1aba.
 
 | Target | Limit | Rev A (run v5) | Rev B | Source | State |
 |---|---|---|---|---|---|
-| Setup, routed, every corner and mode | 0 ps | +15.1 ps | met (slack, 42 of 42) | whole sign-off | met |
-| Hold, routed, every corner and mode | 0 ps | +3.8 ps | met (slack, 42 of 42) | whole sign-off | met |
+| Setup, routed, every corner and mode | 0 ps | +15.1 ps | +15.1 ps | whole sign-off | met |
+| Hold, routed, every corner and mode | 0 ps | +3.8 ps | +3.8 ps | whole sign-off | met |
 | Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | met |
 | South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 182.5 ps at 470 ps (150 ps asked) | met; least slack 48.8 ps at 588 ps, registers up to 63.7 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
-| Core-domain skew | 80 ps | 94.7 ps SS, 100.4 ps FF | same tree | `scripts/clock_skew.tcl` | open |
+| Core-domain skew | 80 ps | 94.7 ps SS, 100.4 ps FF | 94.3 ps SS, 100.4 ps FF (same tree) | `scripts/clock_skew.tcl` | open |
 | Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.9 ps at TT; port skew 30.5 ps SS, 31.9 ps FF | met (clocks, 16 of 16) | whole sign-off, clocks | met |
 | Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 2.90% | same grid | whole sign-off, ir | met, little margin on VSS |
 | Rev B changed cells | 3% of 84,305 | not applicable | 0 added, resized or moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen | met |
@@ -66,11 +67,11 @@ both at commit 3dd1aba.
 | Mutants | 85% all, 70% control | 30 of 30, 20 of 20 | same RTL | `make mutants` | met |
 | Coverage | 90% of lines and branches | 99.44% lines, 98.35% branches | same RTL | `make coverage` | met |
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
-| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | same netlist | `make scan-shift` | met |
+| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | met |
 | SLVT share | 35% of cells | 9.3% of 84,305 cells | same cells | `make slvt-share` | met |
 | Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline` | met |
 | Routing | no markers, no rule broken | 0 markers after nine passes (full reroute), cut routes 0; sign-off routing passes | cut route 0 markers, but sign-off finds 43 corner-spacing violations | run records, whole sign-off | A met, B open |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 175,897 markers in 16 rules that stock blocks break too are not judged) | LVS clean; DRC in runs/revb.rst | whole sign-off | met (A) |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 175,897 markers in 16 rules that stock blocks break too are not judged) | LVS clean; DRC fails M2.S.6 (3) and M3.S.6 (30) | whole sign-off | A met, B open |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
 | Power | reported | 111.0 mW with the bench workload's activity | same | whole sign-off | reported |
 | Cells | about 67,000 planned | 72,087 after synthesis, 84,305 routed | 84,305 | sign-off | reported |
