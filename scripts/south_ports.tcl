@@ -4,7 +4,7 @@
 
 # Rev B moves the south budget from 470 to 588 ps, so in rev A each south
 # port's registers must sit within 10 um of its pin with 150 ps of setup
-# slack (Architecture, floorplan and timing budget). Rev B itself, with
+# slack (Design Specification, sections 13.2 and 16.2). Rev B itself, with
 # SOUTH_PORTS_REVISION=b, must close at its 588 ps budget: slack 0 or more.
 # Its pins moved while every register stayed where rev A placed it (no
 # cell may move for the clock tree's sake), so its distances are reported
