@@ -119,7 +119,7 @@ $(foreach step,$(call eco_rounds,$(2)),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_rou
 endef
 
 $(eval $(call eco_cut_rules,$(REVB_RESULTS),revb_1 revb_2_cut,$(REVB_LOGS),$(REVB_ORFS_MAKE)))
-$(eval $(call eco_cut_rules,$(FLOW_RESULTS),eco_cut eco_fix clock_1 clock_2_cut,$(FLOW_LOGS),$(FLOW_ORFS_MAKE)))
+$(eval $(call eco_cut_rules,$(FLOW_RESULTS),eco_cut eco_fix,$(FLOW_LOGS),$(FLOW_ORFS_MAKE)))
 
 # Pins and port registers
 revb-pins: $(REVB_RESULTS)/revb_1.odb

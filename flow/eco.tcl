@@ -17,11 +17,12 @@ set block [ord::get_db_block]
 # Parasitics of the routed wires
 # ============================================================================
 
-# The platform's extraction rules hold one corner, read for both.
+# The route's extraction (eco/revb_timing.tcl in flow/flow.mk, with the
+# platform's rules of one corner), read for both corners.
 set spef $::env(RESULTS_DIR)/5_2_drt.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+if {![file exists $spef]} {
+  error "eco: no parasitics $spef"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -70,6 +71,20 @@ foreach inst [$block getInsts] {
 # estimates trail extraction, so each repair keeps a margin.
 remove_fillers
 global_route -start_incremental
+
+# The skew ECO's edits of the tree (flow/clock_plan.py, planned on this
+# route's extracted arrivals) go in first, so that the repair sees the
+# clock as it will be routed. Their nets are routed with the repair's.
+set clock_plan [expr {[info exists ::env(LCO_CLOCK_PLAN)] ? $::env(LCO_CLOCK_PLAN) : ""}]
+if {$clock_plan ne ""} {
+  source flow/clock_edits.tcl
+  set clock_added [lco_clock::apply_plan $block $clock_plan]
+  puts "eco: after the clock edits, edited nets estimated"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 repair_design -slew_margin $::env(LCO_ECO_SLEW_MARGIN) -cap_margin $::env(LCO_ECO_CAP_MARGIN) -verbose
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
@@ -138,11 +153,19 @@ foreach name $changed {
   dict set changed_set $name 1
 }
 set handle [open $::env(RESULTS_DIR)/eco_wires.txt w]
+set gone 0
 dict for {name pins} $pins_before {
   if {[dict exists $changed_set $name]} continue
+  # A net that an edit destroyed (a removed buffer's output) has no wires
+  # to keep.
+  if {[$block findNet $name] eq "NULL"} {
+    incr gone
+    continue
+  }
   puts $handle [list $name [dict get $wires_before $name]]
 }
 close $handle
+utl::report "eco: $gone nets removed by the edits"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
 

@@ -76,9 +76,9 @@ FLOW_ECO_BASE  = $(if $(filter full,$(FLOW_ECO)),5_2_eco_routed,5_2_drt)
 # are stamped apart, so that a change to the swaps reruns them alone.
 $(FLOW_RESULTS)/eco_repair.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/l3_lco.sdc eco/revb_common.tcl eco/crop_def.py \
-	     eco/release_nets.py eco/revb_route.tcl eco/revb_splice.tcl eco/cut_check.tcl; $(call FLOW_SECTION,ECO,Finishing); \
-	   echo "threads $(FLOW_THREADS)"; } > $@.new
+	@{ sha256sum flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/clock_edits.tcl flow/l3_lco.sdc eco/revb_common.tcl \
+	     eco/crop_def.py eco/release_nets.py eco/revb_route.tcl eco/revb_splice.tcl eco/cut_check.tcl; \
+	   $(call FLOW_SECTION,ECO,Finishing); echo "threads $(FLOW_THREADS) clock eco $(FLOW_CLOCK_ECO)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_RESULTS)/eco.stamp: FORCE
@@ -133,9 +133,9 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 # Repair on the routed database and the detailed route after it (full ECO)
-$(FLOW_RESULTS)/5_2_eco_routed.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/eco_repair.stamp
+$(FLOW_RESULTS)/5_2_eco_routed.odb: $(FLOW_RESULTS)/5_2_drt.spef $(FLOW_CLOCK_PLAN) $(FLOW_RESULTS)/eco_repair.stamp
 	rm -f $@ $(FLOW_RESULTS)/eco_cut*
-	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair
+	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair LCO_CLOCK_PLAN=$(FLOW_CLOCK_PLAN)
 	if [ -s $(FLOW_RESULTS)/eco_cut_edit.odb ]; then $(MAKE) --no-print-directory $(FLOW_RESULTS)/eco_cut.odb; fi
 	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	@test -s $@ || { echo "eco: $@ was not written, see $(FLOW_LOGS)/5_2_eco_route.log"; exit 1; }
@@ -157,62 +157,45 @@ else
 endif
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-# Skew ECO on the swapped database (FLOW_CLOCK_ECO = 1). flow/clock_plan.py
-# chooses, from the extracted arrivals at both corners, which of the tree
-# builder's delay buffers come out of the latest branches and where new
-# ones go in front of the earliest. Their nets are routed in a cut (step
-# clock_1), extracted, and a timing repair with data-path cells follows
-# (step clock_2_cut).
+# Skew ECO (FLOW_CLOCK_ECO = 1), planned on the detailed route and applied
+# in the ECO's repair. flow/clock_plan.py chooses, from the extracted
+# arrivals at both corners, which of the tree builder's delay buffers come
+# out of the latest branches and where new ones go in front of the earliest
+# (FLOW_SKEW_TARGET in ps); flow/eco.tcl makes the edits before its repair,
+# and their nets are routed in the ECO's cut with the repair's. The repair
+# does not touch the tree, so the arrivals of the detailed route are the
+# ones that the swaps would leave.
 FLOW_CLOCK_ECO    ?= 1
+$(if $(filter-out 0 1,$(FLOW_CLOCK_ECO)),$(error FLOW_CLOCK_ECO is 0 or 1, not '$(FLOW_CLOCK_ECO)'))
 FLOW_SKEW_TARGET  ?= 66
 FLOW_TIMING       = $(FLOW_ORFS_MAKE) run RUN_SCRIPT=eco/revb_timing.tcl REVB_TIMING_SDC=5_1_grt.sdc
+FLOW_CLOCK_PLAN   = $(if $(filter 1,$(FLOW_CLOCK_ECO)),$(FLOW_RESULTS)/clock_plan.txt)
 
 $(FLOW_RESULTS)/clock.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum flow/clock_arrivals.tcl flow/clock_plan.py flow/clock_eco.tcl eco/repair.tcl eco/legalize.tcl \
-	     eco/revb_timing.tcl eco/revb_common.tcl eco/crop_def.py eco/release_nets.py eco/revb_route.tcl \
-	     eco/revb_splice.tcl eco/cut_check.tcl flow/l3_lco.sdc; \
-	   echo "threads $(FLOW_THREADS) skew target $(FLOW_SKEW_TARGET) clock eco $(FLOW_CLOCK_ECO)"; } > $@.new
+	@{ sha256sum flow/clock_arrivals.tcl flow/clock_plan.py; \
+	   echo "skew target $(FLOW_SKEW_TARGET)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_RESULTS)/5_2_swapped.spef: $(FLOW_RESULTS)/5_2_swapped.odb
-	$(FLOW_TIMING) REVB_TIMING_ODB=5_2_swapped.odb REVB_TIMING_LABEL=5_2_swapped RUN_LOG_NAME_STEM=5_2_swapped_timing
+# The detailed route extracted, and its timing on both corners
+$(FLOW_RESULTS)/5_2_drt.spef: $(FLOW_RESULTS)/5_2_drt.odb eco/revb_timing.tcl
+	rm -f $@
+	$(FLOW_TIMING) REVB_TIMING_ODB=5_2_drt.odb REVB_TIMING_LABEL=5_2_drt RUN_LOG_NAME_STEM=5_2_drt_timing
+	@test -s $@ || { echo "eco: $@ was not written, see $(FLOW_LOGS)/5_2_drt_timing.log"; exit 1; }
 
-$(FLOW_RESULTS)/clock_1.spef: $(FLOW_RESULTS)/clock_1.odb
-	$(FLOW_TIMING) REVB_TIMING_ODB=clock_1.odb REVB_TIMING_LABEL=clock_1 RUN_LOG_NAME_STEM=clock_1_timing
-
-$(FLOW_RESULTS)/clock_arrivals_%.txt: $(FLOW_RESULTS)/5_2_swapped.spef flow/clock_arrivals.tcl
-	FLOW_ODB=$(FLOW_RESULTS)/5_2_swapped.odb FLOW_SPEF=$(FLOW_RESULTS)/5_2_swapped.spef CLOCK_CORNER=$* \
+$(FLOW_RESULTS)/clock_arrivals_%.txt: $(FLOW_RESULTS)/5_2_drt.spef flow/clock_arrivals.tcl
+	FLOW_ODB=$(FLOW_RESULTS)/5_2_drt.odb FLOW_SPEF=$(FLOW_RESULTS)/5_2_drt.spef CLOCK_CORNER=$* \
 	  CLOCK_ARRIVALS=$@.new $(FLOW_OPENROAD) flow/clock_arrivals.tcl > $(FLOW_LOGS)/clock_arrivals_$*.log 2>&1
 	mv $@.new $@
 
 $(FLOW_RESULTS)/clock_plan.txt: $(FLOW_RESULTS)/clock_arrivals_slow.txt $(FLOW_RESULTS)/clock_arrivals_fast.txt \
                                 $(FLOW_RESULTS)/clock.stamp
 	python3 flow/clock_plan.py --slow $(FLOW_RESULTS)/clock_arrivals_slow.txt --fast $(FLOW_RESULTS)/clock_arrivals_fast.txt \
-	  --target $(FLOW_SKEW_TARGET) --plan $@ | tee $(FLOW_LOGS)/clock_plan.log
-
-$(FLOW_RESULTS)/clock_1_edit.odb: $(FLOW_RESULTS)/clock_plan.txt $(FLOW_RESULTS)/5_2_swapped.spef
-	rm -f $@
-	CLOCK_ECO_BASE=5_2_swapped CLOCK_ECO_PLAN=$(FLOW_RESULTS)/clock_plan.txt \
-	  $(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/clock_eco.tcl RUN_LOG_NAME_STEM=clock_1_edit
-	@test -s $@ || { echo "clock: $@ was not written, see $(FLOW_LOGS)/clock_1_edit.log"; exit 1; }
-
-# A repair that changes no cell leaves clock_1's database as it is.
-$(FLOW_RESULTS)/clock_2.odb: $(FLOW_RESULTS)/clock_1.odb $(FLOW_RESULTS)/clock_1.spef
-	rm -f $@ $(FLOW_RESULTS)/clock_2_cut*
-	ECO_REPAIR_INPUT=clock_1 ECO_REPAIR_SDC=5_1_grt.sdc ECO_REPAIR_STEP=clock_2_cut \
-	  $(FLOW_ORFS_MAKE) run RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=clock_2_edit
-	@test -f $(FLOW_RESULTS)/clock_2_cut_touched.txt || { echo "clock: the repair listed no touched nets, see $(FLOW_LOGS)/clock_2_edit.log"; exit 1; }
-	if [ -s $(FLOW_RESULTS)/clock_2_cut_touched.txt ]; then \
-	  $(MAKE) --no-print-directory $(FLOW_RESULTS)/clock_2_cut.odb && cp $(FLOW_RESULTS)/clock_2_cut.odb $@; \
-	else \
-	  cp $(FLOW_RESULTS)/clock_1.odb $@; \
-	fi
-
-FLOW_ROUTED = $(if $(filter 1,$(FLOW_CLOCK_ECO)),clock_2,5_2_swapped)
+	  --target $(FLOW_SKEW_TARGET) --plan $@.new | tee $(FLOW_LOGS)/clock_plan.log
+	mv $@.new $@
 
 # Fill
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/$(FLOW_ROUTED).odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_swapped.odb
 	cp $< $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 

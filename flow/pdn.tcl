@@ -26,9 +26,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
 # Upper mesh; M7 also carries signals, M8 and M9 only power.
+# On M8 and M9 each VSS strap runs 1.0 um (the wide-metal spacing) beside
+# its VDD strap, so that every VSS bump of the 50 um checkerboard has a VSS
+# via stack as near as each VDD bump has a VDD one; VDD keeps its places
+# (runs/ir_vss.rst, section 4).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 3.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.650 -pitch 12.5 -offset 3.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 12.5 -offset 9.250 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 12.5 -offset 9.250 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
