@@ -71,6 +71,13 @@ FLOW_ECO      ?= full
 $(if $(filter-out swap full none,$(FLOW_ECO)),$(error FLOW_ECO is swap, full or none, not '$(FLOW_ECO)'))
 # The full ECO's routed database then gets the swaps too.
 FLOW_ECO_BASE  = $(if $(filter full,$(FLOW_ECO)),5_2_eco_routed,5_2_drt)
+# The skew ECO (below) goes into the full ECO's repair; its plan is named
+# here, ahead of the rule that reads it.
+FLOW_CLOCK_ECO    ?= 1
+$(if $(filter-out 0 1,$(FLOW_CLOCK_ECO)),$(error FLOW_CLOCK_ECO is 0 or 1, not '$(FLOW_CLOCK_ECO)'))
+FLOW_SKEW_TARGET  ?= 66
+FLOW_TIMING        = $(FLOW_ORFS_MAKE) run RUN_SCRIPT=eco/revb_timing.tcl REVB_TIMING_SDC=5_1_grt.sdc
+FLOW_CLOCK_PLAN    = $(if $(filter 1,$(FLOW_CLOCK_ECO)),$(FLOW_RESULTS)/clock_plan.txt)
 
 # The repair and its detailed route (eco_repair) and the swaps after it (eco)
 # are stamped apart, so that a change to the swaps reruns them alone.
@@ -165,11 +172,8 @@ endif
 # and their nets are routed in the ECO's cut with the repair's. The repair
 # does not touch the tree, so the arrivals of the detailed route are the
 # ones that the swaps would leave.
-FLOW_CLOCK_ECO    ?= 1
-$(if $(filter-out 0 1,$(FLOW_CLOCK_ECO)),$(error FLOW_CLOCK_ECO is 0 or 1, not '$(FLOW_CLOCK_ECO)'))
-FLOW_SKEW_TARGET  ?= 66
-FLOW_TIMING       = $(FLOW_ORFS_MAKE) run RUN_SCRIPT=eco/revb_timing.tcl REVB_TIMING_SDC=5_1_grt.sdc
-FLOW_CLOCK_PLAN   = $(if $(filter 1,$(FLOW_CLOCK_ECO)),$(FLOW_RESULTS)/clock_plan.txt)
+# (FLOW_CLOCK_ECO, FLOW_SKEW_TARGET and the plan's name are set with the
+# full ECO above, since the ECO's rule names the plan.)
 
 $(FLOW_RESULTS)/clock.stamp: FORCE
 	@mkdir -p $(@D)
