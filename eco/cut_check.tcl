@@ -8,6 +8,16 @@
 # every net that a marker names loses its wire, and the inputs of the next
 # cut are written under that step's name; the check still fails, and the
 # make rule goes on with that step when its database was written.
+#
+# The router's check finds markers on a route that the router itself
+# finished at 0 (1,110 over run v7's detailed route, most of them
+# end-of-line keep-outs), which the cut did not make. With
+# CUT_CHECK_BASELINE, the report of the same check on the step's base (the
+# routed database before its edit), a marker of the same type, layer and box
+# as one of the baseline's is counted apart as older than the cut, and only
+# the others fail the check and name nets for the next cut. With
+# CUT_CHECK_MODE=baseline the script writes such a report over the whole die
+# and judges nothing.
 source [file join [file dirname [info script]] revb_common.tcl]
 
 proc stop {message} {
@@ -15,10 +25,53 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {CUT_CHECK_ODB CUT_CHECK_WINDOWS CUT_CHECK_REPORT} {
+set mode [expr {[info exists ::env(CUT_CHECK_MODE)] ? $::env(CUT_CHECK_MODE) : "check"}]
+if {$mode ni {check baseline}} {
+  stop "unknown mode $mode"
+}
+foreach name [expr {$mode eq "check" ? {CUT_CHECK_ODB CUT_CHECK_WINDOWS CUT_CHECK_REPORT} : {CUT_CHECK_ODB CUT_CHECK_REPORT}}] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
+}
+
+# Markers of a report of the router's check: type, the nets of its sources,
+# layer and box
+proc read_markers {report} {
+  set handle [open $report]
+  set markers {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line - type]} {
+      lappend markers [list $type {} {} {}]
+    } elseif {![llength $markers] && [string trim $line] ne ""} {
+      stop "unparsed line '$line' in $report"
+    } elseif {[regexp {^\s*srcs: (.*)$} $line - sources]} {
+      lset markers end 1 [regexp -all -inline {net:\S+} $sources]
+    } elseif {[regexp {^\s*bbox = (\(.*\)) on Layer (\S+)$} $line - bbox layer]} {
+      lset markers end 2 $layer
+      lset markers end 3 $bbox
+    } elseif {[string trim $line] ne ""} {
+      stop "unparsed line '$line' in $report"
+    }
+  }
+  close $handle
+  foreach marker $markers {
+    if {[lindex $marker 2] eq ""} {
+      stop "a [lindex $marker 0] marker in $report has no layer and box"
+    }
+  }
+  return $markers
+}
+
+set baseline [dict create]
+if {$mode eq "check" && [info exists ::env(CUT_CHECK_BASELINE)] && $::env(CUT_CHECK_BASELINE) ne ""} {
+  if {![file exists $::env(CUT_CHECK_BASELINE)]} {
+    stop "no baseline report $::env(CUT_CHECK_BASELINE)"
+  }
+  foreach marker [read_markers $::env(CUT_CHECK_BASELINE)] {
+    dict incr baseline [list [lindex $marker 0] [lindex $marker 2] [lindex $marker 3]]
+  }
+  puts "cut_check: baseline of [expr {[llength [dict values $baseline]] ? [tcl::mathop::+ {*}[dict values $baseline]] : 0}] markers from $::env(CUT_CHECK_BASELINE)"
 }
 set report $::env(CUT_CHECK_REPORT)
 set label [file rootname [file tail $report]]
@@ -39,7 +92,11 @@ set die [$block getDieArea]
 # ============================================================================
 
 set box {}
-foreach path $::env(CUT_CHECK_WINDOWS) {
+set windows [expr {$mode eq "check" ? $::env(CUT_CHECK_WINDOWS) : {}}]
+if {$mode eq "baseline"} {
+  set box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
+foreach path $windows {
   set handle [open $path]
   foreach line [split [string trim [read $handle]] "\n"] {
     if {[llength $line] != 4} {
@@ -83,23 +140,30 @@ set category [$block findMarkerCategory $label]
 set stored [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 
 # Markers and the nets that they name
-set handle [open $report]
-set markers {}
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^violation type: (.*)$} $line - type]} {
-    lappend markers [list $type {} {}]
-  } elseif {[regexp {^\s*srcs: (.*)$} $line - sources]} {
-    lset markers end 1 [regexp -all -inline {net:\S+} $sources]
-  } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line - layer]} {
-    lset markers end 2 $layer
-  } elseif {[string trim $line] ne ""} {
-    stop "unparsed line '$line' in $report"
-  }
-}
-close $handle
+set markers [read_markers $report]
 if {[llength $markers] != $stored} {
   stop "$report lists [llength $markers] markers, the database $stored"
 }
+if {$mode eq "baseline"} {
+  puts [format "cut_check: baseline of %d markers over the die, %d s, in %s" [llength $markers] \
+    [expr {[clock seconds] - $start}] $report]
+  exit 0
+}
+
+# Markers that the baseline holds too are older than the cut.
+set older 0
+set all [llength $markers]
+set new {}
+foreach marker $markers {
+  set key [list [lindex $marker 0] [lindex $marker 2] [lindex $marker 3]]
+  if {[dict exists $baseline $key] && [dict get $baseline $key] > 0} {
+    dict incr baseline $key -1
+    incr older
+  } else {
+    lappend new $marker
+  }
+}
+set markers $new
 
 set counts [dict create]
 set nets {}
@@ -124,13 +188,15 @@ foreach marker $markers {
   }
 }
 
-puts [format "cut_check: %d markers in (%.3f %.3f) (%.3f %.3f) um, %d s" [llength $markers] \
-  {*}[lmap value $box {ord::dbu_to_microns $value}] [expr {[clock seconds] - $start}]]
+puts [format "cut_check: %d markers in (%.3f %.3f) (%.3f %.3f) um, %d s, %d of them in the baseline" $all \
+  {*}[lmap value $box {ord::dbu_to_microns $value}] [expr {[clock seconds] - $start}] $older]
+puts "cut_check: [llength $markers] markers not in the baseline"
+
 dict for {key count} $counts {
   puts [format "  %-40s %5d" $key $count]
 }
 if {![llength $markers]} {
-  puts "cut_check: PASS"
+  puts "cut_check: PASS, $older markers in the baseline"
   exit 0
 }
 

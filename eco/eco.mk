@@ -68,7 +68,18 @@ $(REVB_RESULTS)/reva_6_final.odb: $(REVA_RESULTS)/6_final.odb
 # The nets that the check's markers name, touched or held, lose their wires
 # and go to a cut of their own, a round of the same step (STEP_r1 to
 # STEP_r3, each checked in turn); markers after the third round fail.
+#
+# The router's check also finds markers on routes that the router finished
+# at 0, which no cut made. Each step's check is therefore judged against the
+# same check on the step's base, the routed database before its edit
+# (CUT_BASE_step, made once over the whole die as STEP_baseline.rpt and
+# used by the step's rounds too); only markers that the base lacks count.
 eco_rounds = $(1) $(foreach step,$(1),$(step)_r1 $(step)_r2 $(step)_r3)
+eco_root = $(patsubst %_r1,%,$(patsubst %_r2,%,$(patsubst %_r3,%,$(1))))
+CUT_BASE_eco_cut     = 5_2_drt
+CUT_BASE_eco_fix     = $(FLOW_ECO_BASE)
+CUT_BASE_revb_1      = reva_6_final
+CUT_BASE_revb_2_cut  = revb_1
 eco_next = $(if $(filter %_r3,$(1)),,$(if $(filter %_r2,$(1)),$(patsubst %_r2,%_r3,$(1)),$(if $(filter %_r1,$(1)),$(patsubst %_r1,%_r2,$(1)),$(1)_r1)))
 
 # $(1) results folder, $(2) steps, $(3) logs folder, $(4) ORFS make command
@@ -106,7 +117,15 @@ $(foreach step,$(call eco_rounds,$(2)),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_rou
 	@test -s $$@ || { echo "eco: $$@ was not written, see $(3)/$$*_splice.log"; exit 1; }
 	mv $$@ $(1)/$$*_spliced.odb
 	$$(if $$(call eco_next,$$*),rm -f $(1)/$$(call eco_next,$$*).odb $(1)/$$(call eco_next,$$*)_*)
+	base=$(1)/$$(CUT_BASE_$$(call eco_root,$$*)).odb; baseline=$(1)/$$(call eco_root,$$*)_baseline.rpt; \
+	if [ ! -s $$$$baseline ] || [ $$$$base -nt $$$$baseline ]; then \
+	  rm -f $$$$baseline; \
+	  CUT_CHECK_MODE=baseline CUT_CHECK_ODB=$$$$base CUT_CHECK_REPORT=$$$$baseline \
+	    $(4) run RUN_SCRIPT=eco/cut_check.tcl RUN_LOG_NAME_STEM=$$(call eco_root,$$*)_baseline; \
+	fi
+	@test -s $(1)/$$(call eco_root,$$*)_baseline.rpt || { echo "eco: no baseline for the check of $$*, see $(3)/$$(call eco_root,$$*)_baseline.log"; exit 1; }
 	if CUT_CHECK_ODB=$(1)/$$*_spliced.odb CUT_CHECK_REPORT=$(1)/$$*_check.rpt \
+	     CUT_CHECK_BASELINE=$(1)/$$(call eco_root,$$*)_baseline.rpt \
 	     CUT_CHECK_WINDOWS="$$(wildcard $(1)/$$*_windows.txt $(1)/$$*_windows2.txt)" \
 	     CUT_CHECK_TOUCHED=$(1)/$$*_touched.txt CUT_CHECK_NEXT=$$(call eco_next,$$*) \
 	     $(4) run RUN_SCRIPT=eco/cut_check.tcl RUN_LOG_NAME_STEM=$$*_check; then \
