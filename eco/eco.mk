@@ -228,13 +228,19 @@ revb-diff:
 
 # Each case damages the second database as loaded, and the check must then
 # reject it with the expected line.
+# The cut check's baseline cases (tests/cases/cut_check_baseline) are
+# damaged router reports, a stray line and a marker without its box, which
+# the check must refuse before it reads any database.
 revb-check-cases:
 	@mkdir -p $(OWN_OUT)/cases; failed=0; \
 	for case in $(wildcard tests/cases/clock_diff/*.tcl); do \
 	  $(call own_case,$$case,CLOCK_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb CLOCK_DIFF_AFTER=$(REVB_FINAL) FLOW_DAMAGE=$$case $(REVB_OPENROAD) scripts/clock_diff.tcl,^[<>] cell clkbuf); \
 	done; \
 	for case in $(wildcard tests/cases/cut_check/*.tcl); do \
-	  $(call own_case,$$case,CUT_CHECK_ODB=$(REVB_FINAL) CUT_CHECK_WINDOWS=$(REVB_RESULTS)/revb_1_windows.txt CUT_CHECK_TOUCHED=$(REVB_RESULTS)/revb_1_touched.txt CUT_CHECK_REPORT=$(OWN_OUT)/cases/cut_check.rpt FLOW_DAMAGE=$$case $(REVB_OPENROAD) eco/cut_check.tcl,^cut_check: FAIL [0-9]+ markers); \
+	  $(call own_case,$$case,CUT_CHECK_ODB=$(REVB_FINAL) CUT_CHECK_WINDOWS=$(REVB_RESULTS)/revb_1_windows.txt CUT_CHECK_TOUCHED=$(REVB_RESULTS)/revb_1_touched.txt CUT_CHECK_BASELINE=$(REVB_RESULTS)/revb_1_baseline.rpt CUT_CHECK_REPORT=$(OWN_OUT)/cases/cut_check.rpt FLOW_DAMAGE=$$case $(REVB_OPENROAD) eco/cut_check.tcl,^cut_check: FAIL [0-9]+ markers); \
+	done; \
+	for case in $(wildcard tests/cases/cut_check_baseline/*.rpt); do \
+	  $(call own_case,$$case,CUT_CHECK_ODB=$(REVB_FINAL) CUT_CHECK_WINDOWS=$(REVB_RESULTS)/revb_1_windows.txt CUT_CHECK_REPORT=$(OWN_OUT)/cases/cut_check.rpt CUT_CHECK_BASELINE=$$case $(REVB_OPENROAD) eco/cut_check.tcl,^cut_check: FAIL (unparsed line|a [A-Za-z ]+ marker in .* has no layer)); \
 	done; \
 	for case in $(wildcard tests/cases/revb_diff/*.tcl); do \
 	  $(call own_case,$$case,REVB_DIFF_BEFORE=$(REVB_RESULTS)/reva_6_final.odb REVB_DIFF_AFTER=$(REVB_FINAL) FLOW_DAMAGE=$$case $(REVB_OPENROAD) eco/revb_diff.tcl,^revb_diff: FAIL 1 untouched nets); \
