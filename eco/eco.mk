@@ -66,8 +66,12 @@ $(REVB_RESULTS)/reva_6_final.odb: $(REVA_RESULTS)/6_final.odb
 # net beside it, so every spliced step is checked by the router in full
 # context, with every net regular, over its windows (eco/cut_check.tcl).
 # The nets that the check's markers name, touched or held, lose their wires
-# and go to a cut of their own, a round of the same step (STEP_r1 to
-# STEP_r3, each checked in turn); markers after the third round fail.
+# and are routed again in a round of the same step (STEP_r1 to STEP_r3, each
+# checked in turn); markers after the third round fail. No cell moves in a
+# round, so it is routed in full context, where the router sees every net
+# (eco/cut_round.tcl): on run v7 a round routed as a cut of its own doubled
+# the new markers, from 256 to 503, since each released net met new held
+# nets beside it.
 #
 # The router's check also finds markers on routes that the router finished
 # at 0, which no cut made. Each step's check is therefore judged against the
@@ -84,11 +88,11 @@ eco_next = $(if $(filter %_r3,$(1)),,$(if $(filter %_r2,$(1)),$(patsubst %_r2,%_
 
 # $(1) results folder, $(2) steps, $(3) logs folder, $(4) ORFS make command
 define eco_cut_rules
-$(foreach step,$(call eco_rounds,$(2)),$(1)/$(step)_route_in.def): $(1)/%_route_in.def: $(1)/%_edit.odb eco/crop_def.py
+$(foreach step,$(2),$(1)/$(step)_route_in.def): $(1)/%_route_in.def: $(1)/%_edit.odb eco/crop_def.py
 	python3 eco/crop_def.py --def $(1)/$$*_edit.def --touched $(1)/$$*_touched.txt \
 	  --windows $(1)/$$*_windows.txt --lef $$(FLOW_LEFS) --output $$@
 
-$(foreach step,$(call eco_rounds,$(2)),$(1)/$(step)_route_out.def): $(1)/%_route_out.def: $(1)/%_route_in.def eco/revb_route.tcl eco/release_nets.py
+$(foreach step,$(2),$(1)/$(step)_route_out.def): $(1)/%_route_out.def: $(1)/%_route_in.def eco/revb_route.tcl eco/release_nets.py
 	rm -f $$@ $(1)/$$*_released.txt
 	REVB_ROUTE_IN=$$< REVB_ROUTE_OUT=$(1)/$$*_pass1.def REVB_DRT_ITERATIONS=$$(REVB_DRT_ITERATIONS) \
 	  $(4) run RUN_SCRIPT=eco/revb_route.tcl RUN_LOG_NAME_STEM=$$*_route_pass1
@@ -111,7 +115,7 @@ $(foreach step,$(call eco_rounds,$(2)),$(1)/$(step)_route_out.def): $(1)/%_route
 	fi
 	@test -s $$@ || { echo "eco: the route of $$* failed, see $(3)/$$*_route_pass2.log"; exit 1; }
 
-$(foreach step,$(call eco_rounds,$(2)),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_route_out.def eco/revb_splice.tcl eco/cut_check.tcl
+$(foreach step,$(2),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_route_out.def eco/revb_splice.tcl eco/cut_check.tcl
 	rm -f $$@ $(1)/$$*_spliced.odb $(1)/$$*_check.rpt
 	REVB_STEP=$$* $(4) run RUN_SCRIPT=eco/revb_splice.tcl RUN_LOG_NAME_STEM=$$*_splice
 	@test -s $$@ || { echo "eco: $$@ was not written, see $(3)/$$*_splice.log"; exit 1; }
@@ -126,7 +130,33 @@ $(foreach step,$(call eco_rounds,$(2)),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_rou
 	@test -s $(1)/$$(call eco_root,$$*)_baseline.rpt || { echo "eco: no baseline for the check of $$*, see $(3)/$$(call eco_root,$$*)_baseline.log"; exit 1; }
 	if CUT_CHECK_ODB=$(1)/$$*_spliced.odb CUT_CHECK_REPORT=$(1)/$$*_check.rpt \
 	     CUT_CHECK_BASELINE=$(1)/$$(call eco_root,$$*)_baseline.rpt \
-	     CUT_CHECK_WINDOWS="$$(wildcard $(1)/$$*_windows.txt $(1)/$$*_windows2.txt)" \
+	     CUT_CHECK_WINDOWS="$$(wildcard $(1)/$$*_windows.txt $(1)/$$*_windows2.txt $(1)/$$(call eco_root,$$*)_windows.txt $(1)/$$(call eco_root,$$*)_windows2.txt)" \
+	     CUT_CHECK_TOUCHED=$(1)/$$*_touched.txt CUT_CHECK_NEXT=$$(call eco_next,$$*) \
+	     $(4) run RUN_SCRIPT=eco/cut_check.tcl RUN_LOG_NAME_STEM=$$*_check; then \
+	  mv $(1)/$$*_spliced.odb $$@; \
+	elif [ -n "$$(call eco_next,$$*)" ] && [ -s $(1)/$$(call eco_next,$$*)_edit.odb ]; then \
+	  $(MAKE) --no-print-directory $(1)/$$(call eco_next,$$*).odb && cp $(1)/$$(call eco_next,$$*).odb $$@; \
+	else \
+	  echo "eco: the check of $$* failed, see $(3)/$$*_check.log"; exit 1; \
+	fi
+
+# A round is routed in full context (eco/cut_round.tcl) from the database
+# that the check wrote, and checked over its own windows and its step's.
+$(foreach step,$(2),$(1)/$(step)_r1.odb $(1)/$(step)_r2.odb $(1)/$(step)_r3.odb): $(1)/%.odb: $(1)/%_edit.odb eco/cut_round.tcl eco/cut_check.tcl
+	rm -f $$@ $(1)/$$*_spliced.odb $(1)/$$*_check.rpt $(1)/$$*_released.txt
+	CUT_ROUND_STEP=$$* CUT_ROUND_ITERATIONS=$$(REVB_DRT_ITERATIONS) $(4) run RUN_SCRIPT=eco/cut_round.tcl RUN_LOG_NAME_STEM=$$*_round
+	@test -s $(1)/$$*_spliced.odb || { echo "eco: the round $$* wrote no database, see $(3)/$$*_round.log"; exit 1; }
+	$$(if $$(call eco_next,$$*),rm -f $(1)/$$(call eco_next,$$*).odb $(1)/$$(call eco_next,$$*)_*)
+	base=$(1)/$$(CUT_BASE_$$(call eco_root,$$*)).odb; baseline=$(1)/$$(call eco_root,$$*)_baseline.rpt; \
+	if [ ! -s $$$$baseline ] || [ $$$$base -nt $$$$baseline ]; then \
+	  rm -f $$$$baseline; \
+	  CUT_CHECK_MODE=baseline CUT_CHECK_ODB=$$$$base CUT_CHECK_REPORT=$$$$baseline \
+	    $(4) run RUN_SCRIPT=eco/cut_check.tcl RUN_LOG_NAME_STEM=$$(call eco_root,$$*)_baseline; \
+	fi
+	@test -s $(1)/$$(call eco_root,$$*)_baseline.rpt || { echo "eco: no baseline for the check of $$*, see $(3)/$$(call eco_root,$$*)_baseline.log"; exit 1; }
+	if CUT_CHECK_ODB=$(1)/$$*_spliced.odb CUT_CHECK_REPORT=$(1)/$$*_check.rpt \
+	     CUT_CHECK_BASELINE=$(1)/$$(call eco_root,$$*)_baseline.rpt \
+	     CUT_CHECK_WINDOWS="$$(wildcard $(1)/$$*_windows.txt $(1)/$$*_windows2.txt $(1)/$$(call eco_root,$$*)_windows.txt $(1)/$$(call eco_root,$$*)_windows2.txt)" \
 	     CUT_CHECK_TOUCHED=$(1)/$$*_touched.txt CUT_CHECK_NEXT=$$(call eco_next,$$*) \
 	     $(4) run RUN_SCRIPT=eco/cut_check.tcl RUN_LOG_NAME_STEM=$$*_check; then \
 	  mv $(1)/$$*_spliced.odb $$@; \

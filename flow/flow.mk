@@ -84,14 +84,14 @@ FLOW_CLOCK_PLAN    = $(if $(filter 1,$(FLOW_CLOCK_ECO)),$(FLOW_RESULTS)/clock_pl
 $(FLOW_RESULTS)/eco_repair.stamp: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum flow/eco.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/clock_edits.tcl flow/l3_lco.sdc eco/revb_common.tcl \
-	     eco/crop_def.py eco/release_nets.py eco/revb_route.tcl eco/revb_splice.tcl eco/cut_check.tcl; \
+	     eco/crop_def.py eco/release_nets.py eco/revb_route.tcl eco/revb_splice.tcl eco/cut_check.tcl eco/cut_round.tcl; \
 	   $(call FLOW_SECTION,ECO,Finishing); echo "threads $(FLOW_THREADS) clock eco $(FLOW_CLOCK_ECO)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_RESULTS)/eco.stamp: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum flow/eco_swap.tcl flow/eco_apply.tcl eco/revb_common.tcl eco/crop_def.py eco/release_nets.py \
-	     eco/revb_route.tcl eco/revb_splice.tcl eco/cut_check.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,ECO,Finishing); \
+	     eco/revb_route.tcl eco/revb_splice.tcl eco/cut_check.tcl eco/cut_round.tcl flow/l3_lco.sdc; $(call FLOW_SECTION,ECO,Finishing); \
 	   echo "threads $(FLOW_THREADS) eco $(FLOW_ECO)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 

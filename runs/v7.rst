@@ -1,0 +1,170 @@
+.. ----------------------------------------------------------------------------
+.. v7.rst  Run v7 of l3_lco: VSS straps beside VDD, skew ECO in the ECO
+.. ----------------------------------------------------------------------------
+
+=============
+Run v7
+=============
+
+Run v7 rebuilds rev A from an empty build folder, since the machine's cache
+was empty again at the start of the session. It started with ``make gds
+FLOW_THREADS=12`` from flow commit ff790a8 (RTL cbd1f84); the rule fix of
+commit a418365 came in after the detailed route (section 3). Against run v6
+it changes two things:
+
+- the power grid: on M8 and M9 each VSS strap runs 1.0 um beside its VDD
+  strap (``flow/pdn.tcl``; the cause is in runs/ir_vss.rst);
+- the skew ECO: ``flow/clock_plan.py`` plans on the extracted arrivals of
+  the detailed route, and ``flow/eco.tcl`` makes the plan's edits
+  (``flow/clock_edits.tcl``) before its hold, slew and setup repair, so that
+  one cut route takes the clock edits and the repair together. The steps
+  clock_1 and clock_2 of run v6's flow, each with a cut route of its own,
+  are gone.
+
+This record is written while the run goes on and says how far it got.
+
+1. Synthesis to detailed route
+------------------------------
+
+The new grid moves only the M8 and M9 straps of VSS and the V7 and V8
+arrays under them. On the floorplan the VSS straps lie at
+x = 14.01 + 12.5n um on M9 (40 straps) and y = 14.01 + 12.5n um on M8 (20),
+each 1.0 um from its VDD strap, which kept its place (41 on M9, 20 on M8).
+No signal routes above M7, and every stage up to the detailed route gave
+run v4's and run v6's figures: the balancing step ended at
+``sinks 603.5 to 659.1 ps (skew 55.5)`` and the detailed route counted the
+same markers in each of its eight passes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 42025.
+   [INFO DRT-0199]   Number of violations = 9224.
+   [INFO DRT-0199]   Number of violations = 7618.
+   [INFO DRT-0199]   Number of violations = 368.
+   [INFO DRT-0199]   Number of violations = 45.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 14:14:13, elapsed time = 01:23:39, memory = 26148.75 (MB), peak = 32588.49 (MB)
+
+This machine was faster than run v6's: synthesis to the end of the global
+route took 31 minutes (51 in run v6) and the detailed route 1 h 24 min
+(3 h 44 min in run v6, 2 h 11 min in run v4), at the same 12 threads.
+
+2. Skew plan on the detailed route
+----------------------------------
+
+The route's extraction (``5_2_drt.spef``) gave the ECO's starting point,
+-4.65 ps of setup and -35.70 ps of hold over both corners (run v6: -4.99
+and -35.66). The arrivals of every clock cell and sink at SS and FF went to
+``flow/clock_plan.py`` with a target of 66 ps:
+
+::
+
+   clock_plan: delay of BUFx4_ASAP7_75t_L 33.6 ps slow, 18.8 ps fast (median of 467 in the tree)
+   clock_plan: slow skew 96.3 ps now, 65.5 ps planned (647.4 to 712.9)
+   clock_plan: fast skew 106.1 ps now, 65.9 ps planned (412.4 to 478.3)
+   clock_plan: 6 delay buffers removed, 32 inserted
+
+The first attempt of this stage stopped: the ECO's rule named the plan in
+its prerequisites before the variable that holds the plan's name was set,
+so make never built the plan, and ``flow/eco.tcl`` stopped on the missing
+file. Commit a418365 sets the name ahead of the rule.
+
+3. ECO: clock edits and repair
+------------------------------
+
+``flow/eco.tcl`` made the 38 edits inside the incremental global route,
+then repaired slew, hold, setup and slew again:
+
+::
+
+   clock_edits: 6 delay buffers removed
+   clock_edits: 32 delay buffers inserted
+   eco: after the clock edits, edited nets estimated
+   worst slack max -10.37
+   worst slack min -34.69
+   [INFO RSZ-0038] Inserted 12 buffers in 13 nets.
+   [INFO RSZ-0032] Inserted 792 hold buffers.
+   [INFO RSZ-0051] Resized 6 instances: 2 up, 0 up match, 0 down, 4 VT
+   [INFO RSZ-0034] Found 2 slew violations.
+   eco: after the repair, extracted and estimated
+   worst slack max 11.63
+   worst slack min 10.00
+   eco: 1657 nets with changed pins, 1697 nets without wires
+   eco: 6 nets removed by the edits
+
+The repair took 5.5 minutes and put in 792 hold cells (920 in run v6 with
+the tree as built).
+
+4. The cut and its check
+------------------------
+
+The 1,657 changed nets were routed in a cut over the whole die (3,442
+window tiles, 82,596 held nets), which ended its seven passes at 69 markers
+(19 minutes at 12 threads); the release pass took 56 held nets into a
+second cut of 1,713 nets, which ended at 27 markers:
+
+::
+
+   eco_cut_pass1.def: detailed route, 1119 s, 69 markers
+   release_nets: 69 markers, 56 fixed nets released
+   [INFO DRT-0199]   Number of violations = 931.   (second cut, first pass)
+   [INFO DRT-0199]   Number of violations = 27.    (second cut, seventh pass)
+
+The check in full context over the spliced database found 1,355 markers in
+201 s. The same check over run v7's detailed route before the ECO, which
+the router had finished at 0 markers, found 1,110, in the same box:
+
+::
+
+   cut_check: 1110 markers in (0.000 0.000) (500.228 260.280) um, 588 s   (5_2_drt.odb, 3 threads)
+     Lef58EolKeepOut M2 337, M3 232, M4 70, M5 55
+     Metal Spacing M2 87, M3 45, M4 6, M5 12
+     Corner Spacing M2 55, M3 61, M4 10, M5 4
+     Lef58SpacingEndOfLine M2 28, M3 20, M4 20, M5 18
+     Min Width M2 12, M3 33, M4 3, M5 2
+
+Every one of the 1,110 lies within 0.06 um of a line of the check's
+3.99 um tiling (seven global-route cells of 0.57 um), where the sign-off's
+routing check says that a bare ``drt::check_drc`` reports false markers.
+The first version of the check counted them all and sent 886 nets, 758 of
+them held nets, to the next round. ``eco/cut_check.tcl`` now reads a
+baseline, the same check over the whole die on the step's base database,
+and counts a marker of the same type, layer and box apart:
+
+::
+
+   cut_check: baseline of 1110 markers over the die, 210 s
+   cut_check: 1355 markers in (0.000 0.000) (500.228 260.280) um, 201 s, 1099 of them in the baseline
+   cut_check: 256 markers not in the baseline
+   cut_check: 366 nets go to eco_cut_r1, 238 of them held nets released
+
+Of the 256 new markers, 200 lie away from the tile lines: 184 corner
+spacing on M2, M3 and M4 (the misses that the cut cannot see, as in rev B),
+10 shorts, and a few metal spacing and end-of-line markers.
+
+5. Rounds
+---------
+
+The first round was routed as a cut of its own, as the flow then did: the
+366 nets lost their wires, the cut ended its seven passes at 80 markers
+(31 minutes), released 43 held nets into a second cut (69 markers at its
+seventh pass), and the check then found 503 new markers, twice the first
+count:
+
+::
+
+   eco_cut_r1_pass1.def: detailed route, 1852 s, 80 markers
+   release_nets: 80 markers, 43 fixed nets released
+   cut_check: 1588 markers in (12.555 0.000) (493.555 155.401) um, 198 s, 1085 of them in the baseline
+   cut_check: 503 markers not in the baseline
+   cut_check: 515 nets go to eco_cut_r2, 365 of them held nets released
+
+381 of them lie away from the tile lines, 322 of those corner spacing. Each
+released net is routed beside new held nets, whose corner spacing the cut
+again cannot see, so the rounds as cuts diverge, and the run was stopped
+there. A round moves no cell, and runs v3 and v4 had shown that a route in
+full context with only wires removed stays small (runs/v5.rst, section 1),
+so rounds are now routed in full context (``eco/cut_round.tcl``), where
+every other net is a regular routed net.

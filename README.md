@@ -36,11 +36,20 @@ strip, which the router of the cut did not see (runs/revb.rst, section 4). **Rev
 off**; both misses stand in `signoff/pending`. It carries rev A's clock tree,
 so its own skew check fails in the same way; its other own checks pass.
 
-**Run `v6`** (runs/v6.rst) rebuilds rev A from an empty build folder, since
-run v5's results were lost with the machine's cache. It repeats run v4 up to
-the detailed route marker for marker, and then is to route the ECO's
-changed nets in a cut with a check in full context, and to add the skew
-ECO. It had not reached the ECO's route when this README was written, so
+**Runs `v6` and `v7`** (runs/v6.rst, runs/v7.rst) rebuild rev A from an
+empty build folder, since the machine's cache was lost twice. Run v6 ended
+with its session after the ECO's cut route. Run v7 carries two changes that
+no sign-off has judged yet: the VSS straps of M8 and M9 now run beside
+their VDD straps (`flow/pdn.tcl`, runs/ir_vss.rst), and the skew ECO is
+planned on the detailed route and made inside the ECO's repair, so that one
+cut route takes both. Run v7 repeated run v4's detailed route marker for
+marker on the new grid; its skew plan takes the routed skew from 96.3 to
+65.5 ps at SS and from 106.1 to 65.9 ps at FF, and its repair put in 792
+hold cells with +11.6 ps of setup and +10.0 ps of hold on the ECO's own
+timing. Its cut route was spliced, but the check in full context found 256
+new markers (mostly corner spacing to held nets), and the first round,
+routed as a cut of its own, doubled them; rounds are now routed in full
+context. Run v7 had not reached its GDS when this README was written, so
 every figure below is still run v5's.
 
 Run `v5` is run v4's route (runs/v4.rst) with the full ECO: a repair of
@@ -111,22 +120,26 @@ Open items that are known now:
 - In run v5 the hold cells came after the ECO's slew repair, and two ended
   over their slew limit (fixed in the swap stage). `flow/eco.tcl` now
   repairs slew once more after them; that runs first in run v6.
-- The skew ECO after the swaps (`flow/clock_plan.py`,
-  `flow/clock_eco.tcl`) planned 65.7 ps at SS and 64.2 ps at FF on run v5's
-  arrivals; its edits have only been routed in a cut on run v5, and its
-  repair, route and skew have not been measured.
-- The cut check (`eco/cut_check.tcl`), meant to close rev B's
-  corner-spacing misses, has run only on a small example block, not on
-  this one.
+- The skew ECO (`flow/clock_plan.py`, `flow/clock_edits.tcl`, made in
+  `flow/eco.tcl` before the repair) planned 65.5 ps at SS and 65.9 ps at FF
+  on run v7's detailed route; its edits have been repaired around and cut
+  routed, but its skew has not been measured on a finished route.
+- The cut check (`eco/cut_check.tcl`) ran on this block in run v7. The
+  router's own check reports 1,110 markers on a detailed route that the
+  router finished at 0, all on the lines of its tiling, so each check is
+  judged against the same check on the step's base. Its rounds are routed
+  in full context (`eco/cut_round.tcl`); the first such round was running
+  at the end of the session. Rev B, whose corner-spacing misses the check
+  is meant to close, has not been run with it.
 - Two `make` runs at once in one build folder race on the stages' stamps
   (seen once, with no damage); run one at a time.
-- Static drop on VSS passes with 0.1% of margin. The cause of its 6 mV
-  offset against VDD is now known (runs/ir_vss.rst): the M8 and M9 straps
-  leave every VSS bump 7.3 um from a VSS via stack. A grid change that puts
-  each VSS strap 1.0 um beside its VDD strap read 2.90% down to an
-  estimated 1.9 to 2.1% with the flow's own drop analysis; it needs a run
-  from the floorplan and has been through neither the flow nor the
-  sign-off.
+- Static drop on VSS passes with 0.1% of margin in run v5. The cause of
+  its 6 mV offset against VDD is known (runs/ir_vss.rst): the M8 and M9
+  straps left every VSS bump 7.3 um from a VSS via stack. The grid now puts
+  each VSS strap 1.0 um beside its VDD strap (`flow/pdn.tcl`, from run v7
+  on), estimated at 1.9 to 2.1% on VSS with the flow's own drop analysis;
+  the sign-off has not judged it, and `signoff/bumps.toml` is built again
+  from the first routed database that carries it.
 - The bench takes the directory's answer for a reinstalled line one cycle
   earlier than for an inbound line (tb/README.rst, section 8).
 - Flat timing across a hierarchy does not apply: the block is flat.
@@ -166,9 +179,11 @@ the target only while `signoff/pending` lists it under its own name.
 damaged copies.
 
 The route stage ends with an ECO on the routed database chosen by
-`FLOW_ECO`: `full` (the default, which made run v5: a repair of slew, hold
-and setup on the extracted route, every net routed again from its guides
-as `LCO_ECO_REROUTE` in flow/config.mk sets it, then the swap stage),
+`FLOW_ECO`: `full` (the default: the skew plan's clock edits when
+`FLOW_CLOCK_ECO` is 1, a repair of slew, hold and setup on the extracted
+route, and a route of the changed nets as `LCO_ECO_REROUTE` in
+flow/config.mk sets it, in a cut by default, checked in full context with
+rounds; run v5 routed every net again instead; then the swap stage),
 `swap` (the swap stage alone: cells swapped within their outlines for setup
 and slew; a swap that changes pin shapes sends its nets to a cut route of
 eco/eco.mk, and every other wire is checked unchanged), or `none`.
