@@ -36,6 +36,31 @@ foreach net [$block getNets] {
     lappend open [$net getName]
   }
 }
+
+# A pin that the router finds without an access point stops it (DRT-1231),
+# on nets that the round did not touch (signoff help closing names the same
+# on this kit). The make rule lists such pins in STEP_rN_access.txt and runs
+# the round again, with their nets' wires removed too; those nets count as
+# rerouted.
+set access $::env(RESULTS_DIR)/${step}_access.txt
+if {[file exists $access]} {
+  set handle [open $access]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    if {![regexp {^(.*)/([^/]+)$} $pin - inst_name term_name]} {
+      error "cut_round: unreadable pin '$pin' in $access"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      error "cut_round: no net on pin $pin of $access"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend open [$net getName]
+    }
+    utl::report "cut_round: pin $pin without access point, wires of [$net getName] removed"
+  }
+  close $handle
+}
 utl::report "cut_round: $step, [llength $open] nets without wires"
 
 # The first detailed route's settings, as ORFS gives them

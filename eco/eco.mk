@@ -143,8 +143,14 @@ $(foreach step,$(2),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_route_out.def eco/revb
 # A round is routed in full context (eco/cut_round.tcl) from the database
 # that the check wrote, and checked over its own windows and its step's.
 $(foreach step,$(2),$(1)/$(step)_r1.odb $(1)/$(step)_r2.odb $(1)/$(step)_r3.odb): $(1)/%.odb: $(1)/%_edit.odb eco/cut_round.tcl eco/cut_check.tcl
-	rm -f $$@ $(1)/$$*_spliced.odb $(1)/$$*_check.rpt $(1)/$$*_released.txt
-	CUT_ROUND_STEP=$$* CUT_ROUND_ITERATIONS=$$(REVB_DRT_ITERATIONS) $(4) run RUN_SCRIPT=eco/cut_round.tcl RUN_LOG_NAME_STEM=$$*_round
+	rm -f $$@ $(1)/$$*_spliced.odb $(1)/$$*_check.rpt $(1)/$$*_released.txt $(1)/$$*_access.txt
+	for attempt in 1 2 3 4; do \
+	  if CUT_ROUND_STEP=$$* CUT_ROUND_ITERATIONS=$$(REVB_DRT_ITERATIONS) \
+	       $(4) run RUN_SCRIPT=eco/cut_round.tcl RUN_LOG_NAME_STEM=$$*_round; then break; fi; \
+	  pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(3)/$$*_round.log | head -1); \
+	  if [ -z "$$$$pin" ] || [ $$$$attempt = 4 ]; then echo "eco: the round $$* failed, see $(3)/$$*_round.log"; exit 1; fi; \
+	  echo "eco: $$$$pin without access point, round $$* again"; echo "$$$$pin" >> $(1)/$$*_access.txt; \
+	done
 	@test -s $(1)/$$*_spliced.odb || { echo "eco: the round $$* wrote no database, see $(3)/$$*_round.log"; exit 1; }
 	$$(if $$(call eco_next,$$*),rm -f $(1)/$$(call eco_next,$$*).odb $(1)/$$(call eco_next,$$*)_*)
 	base=$(1)/$$(CUT_BASE_$$(call eco_root,$$*)).odb; baseline=$(1)/$$(call eco_root,$$*)_baseline.rpt; \

@@ -111,13 +111,21 @@ overflow is the global router's, and area is the standard-cell area.
      - not measured yet
      - not measured yet
      - 0
-     - 0 router markers after eight passes of the first route; the ECO cut at 62 after seven passes, 20 after a second cut with 49 released nets; check in full context running
+     - 0 router markers after eight passes of the first route; the ECO cut at 62 after seven passes, 20 after a second cut with 49 released nets; check in full context not finished (session ended)
+     - not measured yet
+   * - v7 (RTL cbd1f84, flow ff790a8 to b9c4036; VSS straps beside VDD, skew ECO in the ECO)
+     - ECO check rounds (the route before it repeats run v4)
+     - -4.65 before the ECO, +11.63 on the ECO's estimate
+     - -4.91 before the ECO
+     - -35.70 before the ECO, +10.00 on the ECO's estimate
+     - 0
+     - 0 router markers after eight passes of the first route; ECO cut 27 after its second cut; check 256 markers not in the baseline; a round as a cut 503; a round in full context running
      - not measured yet
 
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
 lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst``,
-``route_449111b.rst``, ``v6.rst`` (the rebuild, in progress) and ``ir_vss.rst`` (the cause of VSS's static drop
+``route_449111b.rst``, ``v6.rst`` and ``v7.rst`` (the rebuilds) and ``ir_vss.rst`` (the cause of VSS's static drop
 offset, traced on a copy of rev A).
 
