@@ -168,3 +168,70 @@ there. A round moves no cell, and runs v3 and v4 had shown that a route in
 full context with only wires removed stays small (runs/v5.rst, section 1),
 so rounds are now routed in full context (``eco/cut_round.tcl``), where
 every other net is a regular routed net.
+
+The first round in full context started from the database that the check
+had written (366 nets without wires, 378 counting nets that had none
+before). Its first pass stood at 3,807 markers at 80% of the die after 18
+minutes, and then stopped:
+
+::
+
+   cut_round: eco_cut_r1, 378 nets without wires
+       Completing 80% with 3807 violations.
+   [ERROR DRT-1231] Pin u_pipe.gen_way\[5\].u_way.decide_corrected$_DFF_P_/SE does not have access point
+
+The pin is the scan enable of a way flop, on a net that the round had not
+touched; the kit's notes in the sign-off's help describe the same stop and
+its cure, to remove that net's wires too. The rule of a round now reads the
+pin from the log, lists it in ``eco_cut_r1_access.txt`` and runs the round
+again, at most four times; ``eco/cut_round.tcl`` removes the wires of the
+listed pins' nets (here ``net32653``) and counts them among the round's
+rerouted nets for the wire check.
+
+Run again by hand with the pin listed, the round passed that point and
+ended its first pass at 4,734 markers in 23 minutes; its second pass stood
+at 3,775 markers at 30% of the die eight minutes later, when this record
+was written:
+
+::
+
+   cut_round: pin u_pipe.gen_way\[5\].u_way.decide_corrected$_DFF_P_/SE without access point, wires of net32653 removed
+   cut_round: eco_cut_r1, 379 nets without wires
+   [INFO DRT-0199]   Number of violations = 4734.
+       Completing 30% with 3775 violations.
+
+The count of the first pass is far above the fewer than 100 that run v4's
+probe saw with 40 nets' wires removed; whether the later passes, in which
+the router may rip up nets that kept their wires, bring it to the check's
+level is not known yet.
+
+6. Other checks of this session
+-------------------------------
+
+- The floorplan check (``make flow-check``) passed all its items on run
+  v7's placed database, with the layers item reading supply straps on M1
+  to M9.
+- ``.ci/run`` passed on a clone of commit fe82008 with an empty HOME, in
+  24 min 12 s at the lowest priority beside the round.
+- The cut check's baseline was seen to refuse a missing report, a report
+  with a stray line and a marker without its box
+  (``tests/cases/cut_check_baseline``, run by hand; the cases join
+  ``make revb-check-cases``, which needs rev B's database and did not run).
+- The clock edits were tried on run v7's ``4_cts.odb`` before the ECO: a
+  plan of one removal and a chain of two insertions in front of a clock
+  gate changed the netlist as planned, and a plan that names a clock gate
+  for removal was refused. The first try failed on the gate's name, whose
+  escaped brackets Tcl's list parsing had dropped; plan lines are now split
+  at white space.
+
+7. Not done
+-----------
+
+- The rounds after the first, the wire check (``flow/eco_route.tcl``), the
+  swaps, fill, the final report, the GDS and the whole sign-off of run v7
+  have not run. The skew that the plan promised (65.5 ps at SS, 65.9 ps at
+  FF) and the static drop of the new grid have not been measured on a
+  finished route, and ``signoff/bumps.toml`` still holds run v5's feed
+  points, which the new grid moves.
+- Rev B was not run again.
+- The figures of the README remain run v5's.

@@ -49,8 +49,10 @@ hold cells with +11.6 ps of setup and +10.0 ps of hold on the ECO's own
 timing. Its cut route was spliced, but the check in full context found 256
 new markers (mostly corner spacing to held nets), and the first round,
 routed as a cut of its own, doubled them; rounds are now routed in full
-context. Run v7 had not reached its GDS when this README was written, so
-every figure below is still run v5's.
+context, where the first one met a pin without access point (DRT-1231)
+and was started again with that pin's net released. Run v7 had not
+reached its GDS when this README was written (commit of this paragraph),
+so every figure below is still run v5's.
 
 Run `v5` is run v4's route (runs/v4.rst) with the full ECO: a repair of
 hold, slew and setup on the extracted route (920 HB delay cells, 11 slew
@@ -128,8 +130,9 @@ Open items that are known now:
   router's own check reports 1,110 markers on a detailed route that the
   router finished at 0, all on the lines of its tiling, so each check is
   judged against the same check on the step's base. Its rounds are routed
-  in full context (`eco/cut_round.tcl`); the first such round was running
-  at the end of the session. Rev B, whose corner-spacing misses the check
+  in full context (`eco/cut_round.tcl`); the first such round stood at
+  3,775 markers in its second pass at the end of the session, against the
+  check's 256 new markers that it started from. Rev B, whose corner-spacing misses the check
   is meant to close, has not been run with it.
 - Two `make` runs at once in one build folder race on the stages' stamps
   (seen once, with no damage); run one at a time.
