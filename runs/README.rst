@@ -119,7 +119,7 @@ overflow is the global router's, and area is the standard-cell area.
      - -4.91 before the ECO
      - -35.70 before the ECO, +10.00 on the ECO's estimate
      - 0
-     - 0 router markers after eight passes of the first route; ECO cut 27 after its second cut; check 256 markers not in the baseline; a round as a cut 503; a round in full context running
+     - 0 router markers after eight passes of the first route; ECO cut 27 after its second cut; check 256 markers not in the baseline; a round as a cut 503; a round in full context at 4,734 and 1,175 router markers after its first two passes, not finished
      - not measured yet
 
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,

@@ -189,16 +189,16 @@ listed pins' nets (here ``net32653``) and counts them among the round's
 rerouted nets for the wire check.
 
 Run again by hand with the pin listed, the round passed that point and
-ended its first pass at 4,734 markers in 23 minutes; its second pass stood
-at 3,775 markers at 30% of the die eight minutes later, when this record
-was written:
+ended its first pass at 4,734 markers in 23 minutes and its second at 1,175
+twenty minutes later; its third pass was running when this record was
+written:
 
 ::
 
    cut_round: pin u_pipe.gen_way\[5\].u_way.decide_corrected$_DFF_P_/SE without access point, wires of net32653 removed
    cut_round: eco_cut_r1, 379 nets without wires
    [INFO DRT-0199]   Number of violations = 4734.
-       Completing 30% with 3775 violations.
+   [INFO DRT-0199]   Number of violations = 1175.
 
 The count of the first pass is far above the fewer than 100 that run v4's
 probe saw with 40 nets' wires removed; whether the later passes, in which

@@ -130,9 +130,9 @@ Open items that are known now:
   router's own check reports 1,110 markers on a detailed route that the
   router finished at 0, all on the lines of its tiling, so each check is
   judged against the same check on the step's base. Its rounds are routed
-  in full context (`eco/cut_round.tcl`); the first such round stood at
-  3,775 markers in its second pass at the end of the session, against the
-  check's 256 new markers that it started from. Rev B, whose corner-spacing misses the check
+  in full context (`eco/cut_round.tcl`); the first such round went from
+  4,734 router markers after its first pass to 1,175 after its second,
+  and its later passes had not ended with the session. Rev B, whose corner-spacing misses the check
   is meant to close, has not been run with it.
 - Two `make` runs at once in one build folder race on the stages' stamps
   (seen once, with no damage); run one at a time.
