@@ -13,6 +13,12 @@ REVB_THREADS        ?= 4
 # pass) grew from 16 to 47 GB and was killed, twice; what is left goes to
 # the release pass and the check rounds below.
 REVB_DRT_ITERATIONS ?= 6
+# A check round is routed in full context, where the router's passes behave
+# as in the first detailed route (whose markers reached 0 at its eighth
+# pass on runs v4 and v7), so a round gets the router's own limit. On run v7
+# a round stopped after six passes would have left its markers (1,175 after
+# the second) to the next round, which starts again from a full first pass.
+CUT_ROUND_ITERATIONS ?= 64
 REVB_BUDGET_PS       = 588
 
 REVB_ORFS_MAKE = SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) \
@@ -143,9 +149,10 @@ $(foreach step,$(2),$(1)/$(step).odb): $(1)/%.odb: $(1)/%_route_out.def eco/revb
 # A round is routed in full context (eco/cut_round.tcl) from the database
 # that the check wrote, and checked over its own windows and its step's.
 $(foreach step,$(2),$(1)/$(step)_r1.odb $(1)/$(step)_r2.odb $(1)/$(step)_r3.odb): $(1)/%.odb: $(1)/%_edit.odb eco/cut_round.tcl eco/cut_check.tcl
-	rm -f $$@ $(1)/$$*_spliced.odb $(1)/$$*_check.rpt $(1)/$$*_released.txt $(1)/$$*_access.txt
+	rm -f $$@ $(1)/$$*_spliced.odb $(1)/$$*_check.rpt $(1)/$$*_released.txt
+	[ $(1)/$$*_access.txt -nt $(1)/$$*_edit.odb ] || rm -f $(1)/$$*_access.txt
 	for attempt in 1 2 3 4; do \
-	  if CUT_ROUND_STEP=$$* CUT_ROUND_ITERATIONS=$$(REVB_DRT_ITERATIONS) \
+	  if CUT_ROUND_STEP=$$* CUT_ROUND_ITERATIONS=$$(CUT_ROUND_ITERATIONS) \
 	       $(4) run RUN_SCRIPT=eco/cut_round.tcl RUN_LOG_NAME_STEM=$$*_round; then break; fi; \
 	  pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(3)/$$*_round.log | head -1); \
 	  if [ -z "$$$$pin" ] || [ $$$$attempt = 4 ]; then echo "eco: the round $$* failed, see $(3)/$$*_round.log"; exit 1; fi; \

@@ -172,4 +172,10 @@ export LCO_ECO_CAP_MARGIN     = 10
 # fifth of it), since the router's first passes may not rip up a net that
 # keeps its wires (runs/v5.rst, section 1); 'all' costs a full detailed
 # route (2 h 6 min on run v5).
-export LCO_ECO_REROUTE        = cut
+# Run v7 took 'cut': its check found 256 new markers, and its first round,
+# routed in full context, passed over the whole die like a full route (22
+# minutes a pass) and stopped twice on a pin without access point (DRT-1231)
+# on nets that it had not touched, the second time in its third pass; each
+# restart costs its first two passes again (runs/v7.rst, section 5). Until a
+# round can route the nets it rips up without such stops, the ECO takes 'all'.
+export LCO_ECO_REROUTE        = all

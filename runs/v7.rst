@@ -201,9 +201,48 @@ written:
    [INFO DRT-0199]   Number of violations = 1175.
 
 The count of the first pass is far above the fewer than 100 that run v4's
-probe saw with 40 nets' wires removed; whether the later passes, in which
-the router may rip up nets that kept their wires, bring it to the check's
-level is not known yet.
+probe saw with 40 nets' wires removed.
+
+In the next session the round was started again by its make rule, now
+with the router's own limit of 64 passes (``CUT_ROUND_ITERATIONS`` in
+``eco/eco.mk``; six would have handed 1,175 markers to a second round that
+starts over from a full first pass) and with the access list kept when it
+is newer than the round's database. It repeated the hand-run round marker
+for marker (4,734, then 1,175), and then stopped a second time, early in
+its third pass, on another pin of a net that the round had not touched:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1175.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 10% with 1175 violations.
+       Completing 20% with 1167 violations.
+       Completing 30% with 1134 violations.
+   [ERROR DRT-1231] Pin u_stage.u_install_data.q\[70\]$_DFF_P_/SI does not have access point
+   eco: u_stage.u_install_data.q\[70\]$_DFF_P_/SI without access point, round eco_cut_r1 again
+
+The pin is the scan input of an install-data port register in the south
+strip. The rule's retry started the round a third time with both pins'
+nets (``net32653``, ``net36505``) without wires; its first pass again
+stood at 3,813 markers at 80% of the die after 17 minutes. What the two
+stops show:
+
+- A round in full context is not small. Each pass works over the whole
+  die (22 and 21 minutes for the first two, 30 to 32 GB, as much as the
+  first detailed route), so it costs a full route's passes while it keeps
+  most wires.
+- The router stops on pins of nets that it rips up in its later passes,
+  not only on the nets it was given. Its pin access is worked out at the
+  start for the pins it must reach, and a net that had wires and is ripped
+  up later may have a pin without an access point. Each stop costs the
+  first two passes again (45 minutes), and nothing bounds how many there
+  are.
+
+The round was stopped in its third start, and the ECO's route set to
+``all`` (``flow/config.mk``): every signal net's wires removed after the
+repair and routed again from its guides, as in run v5. It is not an ECO in
+fact; the cut, its check and the rounds stay in the flow for rev B, whose
+rounds meet the same stop.
 
 6. Other checks of this session
 -------------------------------
