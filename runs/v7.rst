@@ -244,7 +244,67 @@ repair and routed again from its guides, as in run v5. It is not an ECO in
 fact; the cut, its check and the rounds stay in the flow for rev B, whose
 rounds meet the same stop.
 
-6. Other checks of this session
+6. The ECO's route: every net again
+-----------------------------------
+
+With ``LCO_ECO_REROUTE = all`` the ECO's make rule ran the repair again
+from the detailed route (the same 32 clock edits, 12 slew buffers and 792
+hold cells as in section 3) and then ``flow/eco_route.tcl``, which removed
+the wires of all 83,833 routed signal nets and routed them from their
+guides with the router's own limit of 64 passes. It ended at 0 markers
+after 14 passes, in 1 h 32 min at 12 threads (peak 31.6 GB); the first
+detailed route had taken 8 passes and 1 h 24 min:
+
+::
+
+   markers per pass, ECO route:   41741 9350 7289 384 40 23 18 17 14 14 6 2 2 0
+   markers per pass, first route: 42025 9224 7618 368 45 10 10 0
+   eco: 0 markers after the detailed route
+   eco: of the nets with unchanged pins, 33258 kept their wires and 50587 were rerouted; 0 nets are open
+
+33,258 nets whose pins the repair left alone came out with the same wires
+entry for entry (short nets in the same guides); the other 50,587 moved.
+
+7. Swaps, final and GDS; skew measured
+--------------------------------------
+
+The swap stage read -69.96 ps of setup (28 endpoints) and -1.60 ps of hold
+on the extracted full reroute, both corners loaded; six threshold-voltage
+swaps took setup to +2.35 ps. Hold stays at -1.60 ps on this timing; the
+swap stage does not repair hold. One swap changed pin shapes, so its two
+nets were routed in a cut (step eco_fix: 0 markers) and checked in full
+context against the whole-die baseline of the ECO's route:
+
+::
+
+   eco: 6 swaps made, 1 of them with other pin shapes; 85500 wires unchanged
+   cut_check: baseline of 1280 markers over the die, 235 s
+   cut_check: 0 markers not in the baseline
+   cut_check: PASS, 0 markers in the baseline
+
+Fill, the final report and the GDS followed (6_final.gds). The project's
+core-domain skew check (``make clock-skew``) on run v7's final database
+and its extraction:
+
+::
+
+   clock_skew_ps slow 62.2
+   clock_skew_ps fast 72.6
+
+Both are under the 80 ps limit (run v5: 94.7 and 100.4 ps), so the skew
+plan made in the ECO's repair holds after a full reroute. The layout
+picture is runs/v7_routed.png (``flow/image_routed.py`` on run v7's GDS).
+
+The whole sign-off was not run on it. It was started behind ``make bumps
+FLOW_THREADS=4``, and since every stage's stamp records the thread count,
+that make began to rebuild rev A from synthesis; it was stopped after
+placement. The build folder's synthesis and placement results are now
+those of that partial rebuild, and the stamps name four threads, so the
+next ``make`` at 12 threads rebuilds everything. The bump feed points were
+then written from run v7's final database directly (``scripts/bumps.tcl``)
+and match the committed signoff/bumps.toml.
+
+8. Other checks of this session
 -------------------------------
 
 - The floorplan check (``make flow-check``) passed all its items on run
@@ -263,14 +323,12 @@ rounds meet the same stop.
   escaped brackets Tcl's list parsing had dropped; plan lines are now split
   at white space.
 
-7. Not done
+9. Not done
 -----------
 
-- The rounds after the first, the wire check (``flow/eco_route.tcl``), the
-  swaps, fill, the final report, the GDS and the whole sign-off of run v7
-  have not run. The skew that the plan promised (65.5 ps at SS, 65.9 ps at
-  FF) and the static drop of the new grid have not been measured on a
-  finished route, and ``signoff/bumps.toml`` still holds run v5's feed
-  points, which the new grid moves.
-- Rev B was not run again.
-- The figures of the README remain run v5's.
+- The whole sign-off of run v7 (rev A), so its setup, hold (-1.60 ps on
+  the swap stage's timing), slew, IR drop of the new VSS grid, routing,
+  DRC and LVS are not judged.
+- Rev B was not run again on run v7.
+- The README's table of targets remains run v5's, except core-domain skew,
+  which is given for run v7 beside it.

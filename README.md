@@ -37,22 +37,19 @@ off**; both misses stand in `signoff/pending`. It carries rev A's clock tree,
 so its own skew check fails in the same way; its other own checks pass.
 
 **Runs `v6` and `v7`** (runs/v6.rst, runs/v7.rst) rebuild rev A from an
-empty build folder, since the machine's cache was lost twice. Run v6 ended
-with its session after the ECO's cut route. Run v7 carries two changes that
-no sign-off has judged yet: the VSS straps of M8 and M9 now run beside
-their VDD straps (`flow/pdn.tcl`, runs/ir_vss.rst), and the skew ECO is
-planned on the detailed route and made inside the ECO's repair, so that one
-cut route takes both. Run v7 repeated run v4's detailed route marker for
-marker on the new grid; its skew plan takes the routed skew from 96.3 to
-65.5 ps at SS and from 106.1 to 65.9 ps at FF, and its repair put in 792
-hold cells with +11.6 ps of setup and +10.0 ps of hold on the ECO's own
-timing. Its cut route was spliced, but the check in full context found 256
-new markers (mostly corner spacing to held nets), and the first round,
-routed as a cut of its own, doubled them; rounds are now routed in full
-context, where the first one met a pin without access point (DRT-1231)
-and was started again with that pin's net released. Run v7 had not
-reached its GDS when this README was written (commit of this paragraph),
-so every figure below is still run v5's.
+empty build folder. Run v7 carries two changes that no sign-off has judged
+yet: the VSS straps of M8 and M9 run beside their VDD straps
+(`flow/pdn.tcl`, runs/ir_vss.rst), and the skew ECO is planned on the
+detailed route and made inside the ECO's repair. Its cut route's check
+found 256 new markers, and its check rounds, routed in full context,
+stopped twice on pins without access point (DRT-1231), so the ECO's route
+is now `all` (`flow/config.mk`): every net routed again, 0 markers after
+14 passes. The swap stage then took setup from -70.0 to +2.4 ps on its
+own timing, with hold at -1.6 ps left. Run v7 reached its GDS (picture
+runs/v7_routed.png), and on it the project's skew check reads **62.2 ps at
+SS and 72.6 ps at FF**, under the 80 ps limit. Run v7's whole sign-off has
+not run, so the table below is still run v5's, except for skew, and
+`signoff/pending` still lists skew until a sign-off of run v7 confirms it.
 
 Run `v5` is run v4's route (runs/v4.rst) with the full ECO: a repair of
 hold, slew and setup on the extracted route (920 HB delay cells, 11 slew
@@ -73,7 +70,7 @@ both at commit 3dd1aba.
 | Hold, routed, every corner and mode | 0 ps | +3.8 ps | +3.8 ps | whole sign-off | met |
 | Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | met |
 | South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 182.5 ps at 470 ps (150 ps asked) | met; least slack 48.8 ps at 588 ps, registers up to 63.7 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
-| Core-domain skew | 80 ps | 94.7 ps SS, 100.4 ps FF | 94.3 ps SS, 100.4 ps FF (same tree) | `scripts/clock_skew.tcl` | open |
+| Core-domain skew | 80 ps | 94.7 ps SS, 100.4 ps FF (run v7: 62.2 ps SS, 72.6 ps FF, no sign-off yet) | 94.3 ps SS, 100.4 ps FF (same tree) | `scripts/clock_skew.tcl` | open |
 | Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.9 ps at TT; port skew 30.5 ps SS, 31.9 ps FF | met (clocks, 16 of 16) | whole sign-off, clocks | met |
 | Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 2.90% | same grid | whole sign-off, ir | met, little margin on VSS |
 | Rev B changed cells | 3% of 84,305 | not applicable | 0 added, resized or moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen | met |
@@ -184,9 +181,9 @@ damaged copies.
 The route stage ends with an ECO on the routed database chosen by
 `FLOW_ECO`: `full` (the default: the skew plan's clock edits when
 `FLOW_CLOCK_ECO` is 1, a repair of slew, hold and setup on the extracted
-route, and a route of the changed nets as `LCO_ECO_REROUTE` in
-flow/config.mk sets it, in a cut by default, checked in full context with
-rounds; run v5 routed every net again instead; then the swap stage),
+route, and a route as `LCO_ECO_REROUTE` in flow/config.mk sets it, every net again
+by default since run v7 (a cut of the changed nets, checked in full context
+with rounds, is the other choice); then the swap stage),
 `swap` (the swap stage alone: cells swapped within their outlines for setup
 and slew; a swap that changes pin shapes sends its nets to a cut route of
 eco/eco.mk, and every other wire is checked unchanged), or `none`.
