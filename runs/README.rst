@@ -113,8 +113,8 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - 0 router markers after eight passes of the first route; the ECO cut at 62 after seven passes, 20 after a second cut with 49 released nets; check in full context not finished (session ended)
      - not measured yet
-   * - v7 (RTL cbd1f84, flow ff790a8 to b9c4036; VSS straps beside VDD, skew ECO in the ECO)
-     - ECO check rounds (the route before it repeats run v4)
+   * - v7 (RTL cbd1f84, flow ff790a8 to 48b4972; VSS straps beside VDD, skew ECO in the ECO)
+     - GDS; ECO route of every net (0 markers); skew 62.2 ps SS, 72.6 ps FF; no sign-off
      - -4.65 before the ECO, +11.63 on the ECO's estimate
      - -4.91 before the ECO
      - -35.70 before the ECO, +10.00 on the ECO's estimate
