@@ -179,3 +179,11 @@ export LCO_ECO_CAP_MARGIN     = 10
 # restart costs its first two passes again (runs/v7.rst, section 5). Until a
 # round can route the nets it rips up without such stops, the ECO takes 'all'.
 export LCO_ECO_REROUTE        = all
+
+# Hold margin of the threshold-voltage swaps after the route (flow/eco_swap.tcl),
+# in ps on the swap stage's own timing. Run v5 read 5.8 ps there and 3.8 ps
+# in the whole sign-off, 2.0 ps less; run v7 read -1.6 ps there after its
+# full reroute. The swaps slow data-path cells of each endpoint under this
+# margin to a slower flavour of the same outline, where setup, slew and the
+# other endpoints allow it, so that sign-off keeps about 4 ps.
+export LCO_ECO_SWAP_HOLD_MARGIN = 6

@@ -127,6 +127,91 @@ foreach inst [$block getInsts] {
 }
 utl::report "eco: $restored cells sized by the repair got their own master back"
 
+# ============================================================================
+# Hold: data-path cells slowed within their outline
+# ============================================================================
+
+# The swaps above leave hold as the route left it (run v7: -1.6 ps here).
+# For each endpoint under LCO_ECO_SWAP_HOLD_MARGIN, the combinational cells
+# on its worst hold path, the ones with the most setup slack first, take the
+# next slower flavour of the same cell (SLVT, LVT, RVT: one layout, one
+# outline). A swap stays only if the endpoint gains, no other hold or setup
+# slack falls below the margin or zero (or below where it stood), and no pin
+# goes over its slew or capacitance limit. Registers, clock gates and macros
+# keep their masters, and clock-network cells are never on a data path here.
+# Slack is read in ps (the SDC's unit).
+proc hold_flavours {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name - stem flavour]} {
+    return {}
+  }
+  set order {SL L R}
+  set slower {}
+  foreach next [lrange $order [expr {[lsearch $order $flavour] + 1}] end] {
+    lappend slower $stem$next
+  }
+  return $slower
+}
+
+proc hold_state {} {
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set hold_margin $::env(LCO_ECO_SWAP_HOLD_MARGIN)
+set hold_swaps 0
+set hold_left {}
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+  lappend endpoints [get_full_name [$path_end pin]]
+}
+utl::report "eco: [llength $endpoints] endpoints under $hold_margin ps of hold"
+foreach endpoint $endpoints {
+  set pin [get_pins $endpoint]
+  set slack [get_property $pin slack_min]
+  if {$slack >= $hold_margin} continue
+  # Driver cells of the worst hold path, as names, before any change
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  set cells {}
+  foreach path_pin [[$path_end path] pins] {
+    if {[$path_pin is_top_level_port] || ![$path_pin is_driver]} continue
+    set cell [get_cells -of_objects $path_pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master] || [llength [hold_flavours $master]] == 0} continue
+    lappend cells [list [get_property $path_pin slack_max] [get_full_name $cell]]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $cells] {
+    set name [lindex $entry 1]
+    foreach next [hold_flavours [get_property [get_cells $name] ref_name]] {
+      if {$slack >= $hold_margin} break
+      lassign [hold_state] setup_before hold_before slew_before cap_before
+      set own [get_property [get_cells $name] ref_name]
+      replace_cell $name $next
+      lassign [hold_state] setup_now hold_now slew_now cap_now
+      set gained [get_property $pin slack_min]
+      # Worst slacks are in seconds, margins in ps
+      set setup_floor [expr {min($setup_before, 0.0)}]
+      set hold_floor [expr {min($hold_before, $hold_margin * 1e-12)}]
+      if {$gained > $slack && $setup_now >= $setup_floor && $slew_now <= $slew_before
+          && $cap_now <= $cap_before && $hold_now >= $hold_floor} {
+        utl::report [format "eco: hold %s %s -> %s, %s %.2f -> %.2f ps" $name $own $next $endpoint $slack $gained]
+        set slack $gained
+        incr hold_swaps
+      } else {
+        replace_cell $name $own
+      }
+    }
+    if {$slack >= $hold_margin} break
+  }
+  if {$slack < $hold_margin} {
+    lappend hold_left [format "%s %.2f" $endpoint $slack]
+  }
+}
+utl::report "eco: $hold_swaps hold swaps, [llength $hold_left] endpoints still under $hold_margin ps"
+foreach line $hold_left {
+  utl::report "eco: hold left $line ps"
+}
+
 puts "eco: after the swaps"
 report_worst_slack -max
 report_worst_slack -min
