@@ -173,11 +173,21 @@ foreach endpoint $endpoints {
   # Driver cells of the worst hold path, as names, before any change
   set path_end [lindex [find_timing_paths -path_delay min -to $pin] 0]
   set cells {}
+  # The path's pins run from the endpoint back to the clock source: the data
+  # path ends at the launching register's output or at an input port, and
+  # what lies beyond is the clock tree, which is never swapped.
   foreach path_pin [[$path_end path] pins] {
-    if {[$path_pin is_top_level_port] || ![$path_pin is_driver]} continue
+    if {[$path_pin is_top_level_port]} break
+    if {![$path_pin is_driver]} continue
     set cell [get_cells -of_objects $path_pin]
     set master [get_property $cell ref_name]
-    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master] || [llength [hold_flavours $master]] == 0} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)} $master]} break
+    if {[llength [hold_flavours $master]] == 0} continue
+    set net [[$block findInst [get_full_name $cell]] findITerm [get_property [$path_pin liberty_port] name]]
+    if {$net ne "NULL" && [set net [$net getNet]] ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      utl::warn FLW 1 "eco: clock cell [get_full_name $cell] on the hold path to $endpoint, not swapped"
+      continue
+    }
     lappend cells [list [get_property $path_pin slack_max] [get_full_name $cell]]
   }
   foreach entry [lsort -real -decreasing -index 0 $cells] {
@@ -212,6 +222,11 @@ foreach line $hold_left {
   utl::report "eco: hold left $line ps"
 }
 
+# A swap may drop the parasitics of the nets on the swapped cell, so the
+# timing after the swaps is read on the extraction read again.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 puts "eco: after the swaps"
 report_worst_slack -max
 report_worst_slack -min
