@@ -359,7 +359,12 @@ def main():
         connections = [(component, pin) for component, pin in connections if component != "PIN"]
         head = " ".join(f"( {component} {pin} )" for component, pin in connections)
         parts = [f"    - {name} {head}{use}"]
-        parts += [f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )" for layer, x1, y1, x2, y2 in rects]
+        # The router lengthens a special net's rectangle by half its width at
+        # each end unless a shape type is given, and a corner then inside
+        # that stretch escapes the corner-spacing check (rev B: 43 corner
+        # misses against held wires in sign-off, none in the cut). A shape
+        # type keeps each box exact; it holds for the next rectangle only.
+        parts += [f"      + SHAPE STRIPE + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )" for layer, x1, y1, x2, y2 in rects]
         for number, (layer, via, x, y) in enumerate(vias):
             parts.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {layer} 0 ( {x} {y} ) {via}")
         held.append("\n".join(parts) + " ;")

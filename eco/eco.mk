@@ -34,7 +34,7 @@ REVB_ORFS_MAKE = SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) \
 REVB_OPENROAD = openroad -no_splash -exit -threads $(REVB_THREADS)
 
 .PHONY: revb revb-cost revb-pins revb-repair revb-final revb-gds revb-timing revb-own-checks \
-        revb-clock-diff revb-diff revb-check-cases
+        revb-clock-diff revb-diff revb-check-cases cut-corner-case
 
 revb: revb-gds
 
@@ -291,3 +291,17 @@ revb-check-cases:
 	exit $$failed
 
 .SECONDARY:
+
+# The cut's form of a held wire must let the router see corner spacing to it
+cut-corner-case:
+	@mkdir -p build/own/cut_corner
+	@for case in exact:1 lengthened:0; do \
+	  name=$${case%%:*}; want=$${case#*:}; \
+	  CUT_CORNER_TECH_LEF=$(FLOW_ORFS)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  CUT_CORNER_DEF=tests/cases/cut_corner/$$name.def CUT_CORNER_REPORT=build/own/cut_corner/$$name.rpt \
+	    openroad -no_splash -exit tests/cases/cut_corner/check.tcl > build/own/cut_corner/$$name.log 2>&1 || \
+	    { echo "cut-corner-case: FAIL, $$name did not run, see build/own/cut_corner/$$name.log"; exit 1; }; \
+	  got=$$(sed -n 's/^cut_corner: .* \([0-9]*\) corner-spacing markers$$/\1/p' build/own/cut_corner/$$name.log); \
+	  if [ "$$got" != "$$want" ]; then echo "cut-corner-case: FAIL, $$name gave '$$got' markers, $$want expected"; exit 1; fi; \
+	  echo "cut-corner-case: $$name $$got markers, as expected"; \
+	done
