@@ -132,13 +132,16 @@ utl::report "eco: $restored cells sized by the repair got their own master back"
 # ============================================================================
 
 # The swaps above leave hold as the route left it (run v7: -1.6 ps here).
-# For each endpoint under LCO_ECO_SWAP_HOLD_MARGIN, the combinational cells
-# on its worst hold path, the ones with the most setup slack first, take the
-# next slower flavour of the same cell (SLVT, LVT, RVT: one layout, one
-# outline). A swap stays only if the endpoint gains, no other hold or setup
-# slack falls below the margin or zero (or below where it stood), and no pin
-# goes over its slew or capacitance limit. Registers, clock gates and macros
-# keep their masters, and clock-network cells are never on a data path here.
+# For each endpoint under LCO_ECO_SWAP_HOLD_MARGIN, the cells on its worst
+# hold path, the ones with the most setup slack first, take the next slower
+# flavour of the same cell (SLVT, LVT, RVT: one layout, one outline). The
+# launching register is one of them, since a scan shift path from one
+# register's output straight to the next one's scan input has no other cell
+# (run v8: -1.6 ps on such a path). A swap stays only if the endpoint gains,
+# no other hold or setup slack falls below the margin or zero (or below
+# where it stood), and no pin goes over its slew or capacitance limit.
+# Latches, clock gates and macros keep their masters, and clock-network
+# cells are never on a data path here.
 # Slack is read in ps (the SDC's unit).
 proc hold_flavours {master_name} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name - stem flavour]} {
@@ -181,14 +184,19 @@ foreach endpoint $endpoints {
     if {![$path_pin is_driver]} continue
     set cell [get_cells -of_objects $path_pin]
     set master [get_property $cell ref_name]
-    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)} $master]} break
-    if {[llength [hold_flavours $master]] == 0} continue
+    set launch [regexp {^(DFF|SDF)} $master]
+    if {!$launch && [regexp {^(DHL|DLL|ICG|ASYNC|fake)} $master]} break
+    if {[llength [hold_flavours $master]] == 0} {
+      if {$launch} break
+      continue
+    }
     set net [[$block findInst [get_full_name $cell]] findITerm [get_property [$path_pin liberty_port] name]]
     if {$net ne "NULL" && [set net [$net getNet]] ne "NULL" && [$net getSigType] eq "CLOCK"} {
       utl::warn FLW 1 "eco: clock cell [get_full_name $cell] on the hold path to $endpoint, not swapped"
       continue
     }
     lappend cells [list [get_property $path_pin slack_max] [get_full_name $cell]]
+    if {$launch} break
   }
   foreach entry [lsort -real -decreasing -index 0 $cells] {
     set name [lindex $entry 1]
