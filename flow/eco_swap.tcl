@@ -190,7 +190,7 @@ foreach endpoint $endpoints {
       if {$launch} break
       continue
     }
-    set net [[$block findInst [get_full_name $cell]] findITerm [get_property [$path_pin liberty_port] name]]
+    set net [[sta::sta_to_db_inst $cell] findITerm [get_property [$path_pin liberty_port] name]]
     if {$net ne "NULL" && [set net [$net getNet]] ne "NULL" && [$net getSigType] eq "CLOCK"} {
       utl::warn FLW 1 "eco: clock cell [get_full_name $cell] on the hold path to $endpoint, not swapped"
       continue
