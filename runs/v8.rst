@@ -78,3 +78,119 @@ flavour gives, which is the ECO's hold repair's work. Its figures in the
 loop and after the extraction was read again were the same (setup
 -4.65 ps, hold -35.70 ps, the worst endpoint being one that no swap
 reaches).
+
+3. ECO, swaps and GDS
+---------------------
+
+The ECO's repair and its route of every net repeated run v7: 792 hold
+buffers on 753 endpoints, 32 clock delay buffers inserted and 6 removed by
+the skew plan, then the route of all 83,833 signal nets in 1 h 31 min with
+run v7's marker counts in each of its 14 passes (41,741 after the first,
+0 after the last; 33,258 nets with unchanged pins kept their wires). The
+swap stage read run v7's figures (setup -69.96 ps, hold -1.60 ps) and made
+six setup swaps and two hold swaps:
+
+::
+
+   eco: 54 endpoints under 6 ps of hold
+   eco: hold _128555_ AO221x2_ASAP7_75t_L -> AO221x2_ASAP7_75t_R, u_stage.u_pass_data.q[152]$_DFF_P_/D 5.70 -> 9.64 ps
+   eco: hold _128497_ AO221x2_ASAP7_75t_L -> AO221x2_ASAP7_75t_R, u_stage.u_pass_data.q[162]$_DFF_P_/D 5.96 -> 10.78 ps
+   eco: 2 hold swaps, 52 endpoints still under 6 ps
+   eco: hold left u_pipe.gen_way[7].u_way.decide_tag[10]$_DFF_P_/SI -1.60 ps
+   eco: hold left u_stage.u_victim_queue.gen_entry[1].u_data.q[176]$_DFF_P_/D -0.85 ps
+
+The 52 endpoints left had no combinational cell that a slower flavour
+could slow: the worst is a scan shift path from one register's output
+straight to the next register's scan input, and the next a path through
+one RVT inverter. The cell on the swap list with other pin shapes was cut
+routed (step eco_fix), and the check in full context found 0 markers
+beyond the ECO route's baseline of 1,280. Fill, the final report and the
+GDS followed at 18:27, 4 h from the start.
+
+4. Whole sign-off and own checks
+--------------------------------
+
+``signoff run signoff/l3_lco.toml -j 8 --record`` on run v8's GDS (34
+minutes, beside the rev B ECO) ended SIGNOFF FAIL with 28 checks passing
+and only slack failing, on hold:
+
+::
+
+   FAIL  slack        38 of 42 items passed, 344 s
+           fail hold/func/SS: -0.000855 ns (at least 0), u_stage.victim_port_data[176]$_DFF_P_/QN to u_stage.u_victim_queue.gen_entry[1].u_data.q[176]$_DFF_P_/D; 5 of 24053 endpoints miss, by 0.001994 ns in all
+           fail hold/func/FF: -0.001596 ns (at least 0), u_pipe.gen_way[7].u_way.decide_tag[9]$_DFF_P_/QN to u_pipe.gen_way[7].u_way.decide_tag[10]$_DFF_P_/SI; 2 of 24053 endpoints miss, by 0.002287 ns in all
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL l3_lco (not signed off): 28 passed; failed: slack
+
+The sign-off's hold figures equal the swap stage's own to the picosecond,
+so the 2.0 ps that run v5 lost between the two did not recur. Its other
+figures (runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run v5
+     - Run v8
+     - Limit
+   * - Setup, SS
+     - +15.1 ps
+     - +2.4 ps
+     - 0
+   * - Hold, worst corner
+     - +3.8 ps
+     - -1.6 ps (FF, 2 endpoints), -0.9 ps (SS, 5 endpoints)
+     - 0
+   * - Static drop, VDD / VSS
+     - 1.99% / 2.90%
+     - 1.99% / 1.98%
+     - 3%
+   * - Port skew, SS
+     - 30.5 ps
+     - 23.3 ps
+     - 58.8 ps
+   * - Clock pin slew, TT
+     - 51.9 ps
+     - 51.4 ps
+     - 60 ps
+   * - Power
+     - 111.0 mW
+     - 111.0 mW
+     - reported
+
+The VSS straps beside their VDD straps (runs/ir_vss.rst) took the VSS
+drop from 2.90% to 1.98%. ``make own-signoff-checks`` on run v8 passed all
+six checks: scan shift, four-state, SLVT share, outline, south ports and
+core-domain skew, the last at 62.2 ps at SS and 72.6 ps at FF (limit
+80 ps), so the clock_skew row leaves signoff/pending. The layout picture
+is runs/v8_routed.png.
+
+5. Run v8h: the swap stage with the launching register
+------------------------------------------------------
+
+Both paths that failed are ones where no combinational cell can be
+slowed: a scan shift path from ``decide_tag[9]``'s output straight to
+``decide_tag[10]``'s scan input, and a victim port register through one
+RVT inverter into the victim queue. The swap stage now counts the
+launching register among the path's cells (its flavours share one layout).
+On run v8's final database, the register ``decide_tag[9]`` in RVT took
+that endpoint from -1.60 to +6.99 ps.
+
+Run v8h is run v8 with that stage alone run again: run v8's results were
+copied to the variant folder, and only the swap stage's stamp changed. (A
+first copy also ran the ECO's repair again, since a change to
+``eco/cut_round.tcl``, an input of the repair's stamp, had gone in; it was
+stopped in its route, the change was taken back, and the folder was copied
+anew.) The stage made six setup swaps and 22 hold swaps, most of them
+registers from LVT to RVT:
+
+::
+
+   eco: 54 endpoints under 6 ps of hold
+   eco: 22 hold swaps, 5 endpoints still under 6 ps
+   eco: after the swaps
+   worst slack max 2.35
+   worst slack min 3.05
