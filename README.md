@@ -36,20 +36,22 @@ strip, which the router of the cut did not see (runs/revb.rst, section 4). **Rev
 off**; both misses stand in `signoff/pending`. It carries rev A's clock tree,
 so its own skew check fails in the same way; its other own checks pass.
 
-**Runs `v6` and `v7`** (runs/v6.rst, runs/v7.rst) rebuild rev A from an
-empty build folder. Run v7 carries two changes that no sign-off has judged
-yet: the VSS straps of M8 and M9 run beside their VDD straps
-(`flow/pdn.tcl`, runs/ir_vss.rst), and the skew ECO is planned on the
-detailed route and made inside the ECO's repair. Its cut route's check
-found 256 new markers, and its check rounds, routed in full context,
-stopped twice on pins without access point (DRT-1231), so the ECO's route
-is now `all` (`flow/config.mk`): every net routed again, 0 markers after
-14 passes. The swap stage then took setup from -70.0 to +2.4 ps on its
-own timing, with hold at -1.6 ps left. Run v7 reached its GDS (picture
-runs/v7_routed.png), and on it the project's skew check reads **62.2 ps at
-SS and 72.6 ps at FF**, under the 80 ps limit. Run v7's whole sign-off has
-not run, so the table below is still run v5's, except for skew, and
-`signoff/pending` still lists skew until a sign-off of run v7 confirms it.
+**Run `v8`** (runs/v8.rst) rebuilds rev A from an empty build folder with
+run v7's flow: VSS straps beside their VDD straps, the skew ECO made inside
+the ECO's repair, and the ECO's route of every net (0 markers after 14
+passes). Its whole sign-off (signoff 1.6d, commit 4cb1edb's scripts at the
+swap stage) ended **SIGNOFF FAIL with 28 checks passing and only slack
+failing**, on hold: -1.6 ps at FF on a scan shift path and -0.9 ps at SS
+on a victim port path, 7 endpoints in all, where no combinational cell can
+be slowed. Every other class of the closure passes there: setup +2.4 ps,
+slew and capacitance, port skew 23.3 ps, clock pin slew 51.4 ps, static
+drop 1.99% on VDD and 1.98% on VSS, routing, DRC and LVS. The project's own
+checks all pass on run v8, core-domain skew at **62.2 ps at SS and 72.6 ps
+at FF**, so skew has left `signoff/pending`. The swap stage now slows the
+launching register too; run v8h, run v8 with that stage alone run again,
+read hold +3.05 ps and setup +2.35 ps on the stage's own timing, whose hold
+figures equalled sign-off's on run v8. Its whole sign-off is the next
+step; until it passes, **rev A is not signed off**.
 
 Run `v5` is run v4's route (runs/v4.rst) with the full ECO: a repair of
 hold, slew and setup on the extracted route (920 HB delay cells, 11 slew
@@ -70,9 +72,9 @@ both at commit 3dd1aba.
 | Hold, routed, every corner and mode | 0 ps | +3.8 ps | +3.8 ps | whole sign-off | met |
 | Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | met |
 | South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 182.5 ps at 470 ps (150 ps asked) | met; least slack 48.8 ps at 588 ps, registers up to 63.7 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
-| Core-domain skew | 80 ps | 94.7 ps SS, 100.4 ps FF (run v7: 62.2 ps SS, 72.6 ps FF, no sign-off yet) | 94.3 ps SS, 100.4 ps FF (same tree) | `scripts/clock_skew.tcl` | open |
+| Core-domain skew | 80 ps | 94.7 ps SS, 100.4 ps FF (run v8: 62.2 ps SS, 72.6 ps FF) | 94.3 ps SS, 100.4 ps FF (run v5's tree) | `scripts/clock_skew.tcl` | met on run v8 |
 | Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.9 ps at TT; port skew 30.5 ps SS, 31.9 ps FF | met (clocks, 16 of 16) | whole sign-off, clocks | met |
-| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 2.90% | same grid | whole sign-off, ir | met, little margin on VSS |
+| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 2.90% (run v8: 1.99%, 1.98%) | same grid as run v5 | whole sign-off, ir | met |
 | Rev B changed cells | 3% of 84,305 | not applicable | 0 added, resized or moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen | met |
 | Rev B clock diff | empty | not applicable | empty (3,109 clock cells, 11,018 sink pins) | `make revb-clock-diff` | met |
 | Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
@@ -99,20 +101,18 @@ count by half.
 
 Open items that are known now:
 
-- Core-domain skew, 94.7 ps at SS and 100.4 ps at FF (run v5, the tree of
-  run v4). The line stage's gated data registers along the south strip
-  arrive first (629 ps at SS) and the way registers up the channels last
-  (724 ps); without the line stage's registers the rest still spread
-  86.5 ps at SS on run v4. Two trees were built (runs v3 and v4); the
-  balancing step works on placement estimates, and the tree has to be
-  built again with its balance calibrated on the routed clock. Rev B
-  cannot change it (its clock tree is frozen).
-- Rev B's routing: 43 corner-spacing violations between the port nets
-  that its cut route rerouted and held nets beside them. The router in the
-  cut, where held nets are special nets, did not see them, so its release
-  pass released nothing (runs/revb.rst, section 4).
-- Hold holds with 3.8 ps to spare in sign-off; the ECO's 10 ps hold margin
-  lost about 6 ps to the full reroute.
+- Hold on run v8: 7 endpoints miss by up to 1.6 ps in sign-off. Run v8h's
+  swap stage slows the launching registers; its sign-off has not run.
+- Rev B's routing: 43 corner-spacing violations (rev B on run v5) between
+  the port nets that its cut route rerouted and held nets beside them. The
+  cause was found: the router lengthens a special net's rectangle by half
+  its width at each end unless it has a shape type, so corners near a held
+  wire's end escaped its check. The cut now writes a shape type
+  (`eco/crop_def.py`, `make cut-corner-case`). Rev B on run v8 then left 12
+  markers beyond rev A's in the router's check (3 corner spacing, 3 metal
+  spacing, 6 end-of-line keep-out, all at port nets), and its first round
+  stopped on a missing SDC in rev B's folder (`eco/cut_round.tcl` reads
+  the global route's SDC, which only rev A's folder has).
 - Rev B's south ports keep 48.8 ps at 588 ps (29.6 ps on the ECO's own
   two-corner timing), since the registers stay at rev A's places and rev
   A's hold cells sit on those paths.
@@ -120,26 +120,13 @@ Open items that are known now:
   over their slew limit (fixed in the swap stage). `flow/eco.tcl` now
   repairs slew once more after them; that runs first in run v6.
 - The skew ECO (`flow/clock_plan.py`, `flow/clock_edits.tcl`, made in
-  `flow/eco.tcl` before the repair) planned 65.5 ps at SS and 65.9 ps at FF
-  on run v7's detailed route; its edits have been repaired around and cut
-  routed, but its skew has not been measured on a finished route.
-- The cut check (`eco/cut_check.tcl`) ran on this block in run v7. The
-  router's own check reports 1,110 markers on a detailed route that the
-  router finished at 0, all on the lines of its tiling, so each check is
-  judged against the same check on the step's base. Its rounds are routed
-  in full context (`eco/cut_round.tcl`); the first such round went from
-  4,734 router markers after its first pass to 1,175 after its second,
-  and its later passes had not ended with the session. Rev B, whose corner-spacing misses the check
-  is meant to close, has not been run with it.
+  `flow/eco.tcl` before the repair) planned 65.5 ps at SS and 65.9 ps at FF;
+  runs v7 and v8 measured 62.2 ps and 72.6 ps after the full reroute.
+- The ECO's route is `all` (every net routed again, 1.5 h), not an ECO in
+  fact: check rounds in full context stopped on pins without access point
+  (DRT-1231), and each restart cost 45 minutes (runs/v7.rst, section 5).
 - Two `make` runs at once in one build folder race on the stages' stamps
   (seen once, with no damage); run one at a time.
-- Static drop on VSS passes with 0.1% of margin in run v5. The cause of
-  its 6 mV offset against VDD is known (runs/ir_vss.rst): the M8 and M9
-  straps left every VSS bump 7.3 um from a VSS via stack. The grid now puts
-  each VSS strap 1.0 um beside its VDD strap (`flow/pdn.tcl`, from run v7
-  on), estimated at 1.9 to 2.1% on VSS with the flow's own drop analysis;
-  the sign-off has not judged it, and `signoff/bumps.toml` is built again
-  from the first routed database that carries it.
 - The bench takes the directory's answer for a reinstalled line one cycle
   earlier than for an inbound line (tb/README.rst, section 8).
 - Flat timing across a hierarchy does not apply: the block is flat.
