@@ -194,3 +194,61 @@ registers from LVT to RVT:
    eco: after the swaps
    worst slack max 2.35
    worst slack min 3.05
+
+All 22 hold swaps were scan registers, SDFHx1 from LVT to RVT; the one
+swap with other pin shapes (the HB4xp67 delay cell that becomes a BUFx4 in
+SLVT, as in runs v5 and v7) was cut routed, and its check found 0 markers
+beyond the baseline. Fill, the final report and the GDS followed at 19:28.
+The results of run v8 were then kept as variant ``v8`` and run v8h's took
+the ``base`` folder that sign-off reads.
+
+6. Rev B on run v8
+------------------
+
+``make revb-gds REVB_THREADS=4`` ran on run v8's final database beside its
+sign-off, with the cut now writing held rectangles with a shape type
+(section 7). The first make stopped at once, since it was started beside
+another make on rev A's stamps (the race noted in the README). Started
+alone, its cut route of the 680 port nets took 441 s with 0 markers, and
+the router's check in full context found 12 markers beyond the baseline
+of rev A's database, where rev B on run v5 had 43 corner-spacing
+violations in sign-off:
+
+::
+
+   cut_check: 190 markers in (9.101 0.000) (496.147 17.161) um, 106 s, 178 of them in the baseline
+   cut_check: 12 markers not in the baseline
+   cut_check: FAIL 12 markers
+
+Three are corner spacing (for example ``south_victim_data[93]`` against
+the held net ``net34586`` at 148.559, 3.978 um), three metal spacing and
+six end-of-line keep-out, all on touched port nets in the strip. Its first
+check round stopped at once, since ``eco/cut_round.tcl`` loads the global
+route's SDC, which rev B's folder lacks. A fix that names rev A's final
+SDC there was made and taken back in this session (section 5), and rev B
+was not run further.
+
+7. Why the cut missed corner spacing
+------------------------------------
+
+The cut route writes every held net as rectangles of a special net. The
+router's reader turns each such rectangle into a centre line and, with no
+shape type given, lengthens it by half its width at each end; the reader
+of the database keeps the box as written. So in the cut each held wire was
+9 nm longer at each end on M2 and M3, and a new wire's corner that sat
+diagonally off a held wire's end was judged by side spacing, which it
+met. ``eco/crop_def.py`` now gives each held rectangle a shape type, which
+keeps the box exact. ``make cut-corner-case`` routes the check on one held
+wire and one routed wire 5 nm off its end: the exact form gives one
+corner-spacing marker and the lengthened form none, and the case was seen
+to fail when the expected counts were swapped.
+
+8. Not done
+-----------
+
+- Rev B was not signed off on run v8; its round's SDC and its 12 markers
+  are open.
+- The ECO's route is still 'all' (issue of the ECO in fact).
+- Run v8 was not rebuilt from a clean checkout with ``make signoff``; its
+  swap stage ran from later commits than its other stages, and run v8h is
+  run v8's results with that stage run again.
