@@ -121,11 +121,26 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - 0 router markers after eight passes of the first route; ECO cut 27 after its second cut; check 256 markers not in the baseline; a round as a cut 503; a round in full context at 4,734 and 1,175 router markers after its first two passes, not finished
      - not measured yet
-
+   * - v8 (RTL cbd1f84, flow db1b5cd; swap stage from 4cb1edb with hold swaps)
+     - whole sign-off: SIGNOFF FAIL, slack only (hold); own checks pass; skew 62.2 ps SS, 72.6 ps FF
+     - +2.35
+     - 0
+     - -1.60 (FF), -0.86 (SS), 7 endpoints
+     - 0
+     - 0 router markers after eight passes, ECO route 0 after 14; sign-off routing and DRC pass
+     - 11,770 (sign-off)
+   * - v8h (run v8's route, swap stage from 9665728 with register swaps)
+     - GDS; whole sign-off running
+     - +2.35 (swap stage)
+     - 0
+     - +3.05 (swap stage)
+     - 0
+     - eco_fix check 0 markers beyond the baseline
+     - not measured yet
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
 lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst``,
-``route_449111b.rst``, ``v6.rst`` and ``v7.rst`` (the rebuilds) and ``ir_vss.rst`` (the cause of VSS's static drop
+``route_449111b.rst``, ``v6.rst``, ``v7.rst`` and ``v8.rst`` (the rebuilds; ``v8.rst`` also holds run v8h) and ``ir_vss.rst`` (the cause of VSS's static drop
 offset, traced on a copy of rev A).
 

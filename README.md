@@ -48,7 +48,7 @@ slew and capacitance, port skew 23.3 ps, clock pin slew 51.4 ps, static
 drop 1.99% on VDD and 1.98% on VSS, routing, DRC and LVS. The project's own
 checks all pass on run v8, core-domain skew at **62.2 ps at SS and 72.6 ps
 at FF**, so skew has left `signoff/pending`. The swap stage now slows the
-launching register too; run v8h, run v8 with that stage alone run again,
+launching register too; run v8h (commit 9665728), run v8 with that stage alone run again,
 read hold +3.05 ps and setup +2.35 ps on the stage's own timing, whose hold
 figures equalled sign-off's on run v8. Its whole sign-off is the next
 step; until it passes, **rev A is not signed off**.
