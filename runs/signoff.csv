@@ -14,7 +14,7 @@ l3_lco,core_area_um2,130920
 l3_lco,die_area_um2,134255
 l3_lco,excepted_endpoints,3554
 l3_lco,exceptions,12
-l3_lco,hold_slack_ns,-0.001596
+l3_lco,hold_slack_ns,0.003053
 l3_lco,max_delays_ns,11.176
 l3_lco,period_ns,1.176
 l3_lco,power_mw,111.039

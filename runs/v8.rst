@@ -252,3 +252,50 @@ to fail when the expected counts were swapped.
 - Run v8 was not rebuilt from a clean checkout with ``make signoff``; its
   swap stage ran from later commits than its other stages, and run v8h is
   run v8's results with that stage run again.
+
+9. Whole sign-off of run v8h
+----------------------------
+
+``signoff run signoff/l3_lco.toml -j 12 --record`` on run v8h's GDS took
+21 minutes and ended SIGNOFF PASS with 29 checks passing
+(runs/v8h_signoff.txt has every check line; runs/signoff.csv its figures).
+``make own-signoff-checks`` on the same database passed all six checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run v8
+     - Run v8h
+     - Limit
+   * - Setup, SS
+     - +2.4 ps
+     - +2.4 ps
+     - 0
+   * - Hold, SS / TT / FF
+     - -0.9 / +4.2 / -1.6 ps
+     - +3.1 / +9.0 / +6.0 ps
+     - 0
+   * - Port skew, core clock, SS / FF
+     - 18.6 / 23.3 ps
+     - 18.6 / 23.3 ps
+     - 58.8 ps
+   * - Clock pin slew, TT
+     - 51.4 ps
+     - 51.4 ps
+     - 60 ps
+   * - Core-domain skew, SS / FF (own check)
+     - 62.2 / 72.6 ps
+     - 62.2 / 72.6 ps
+     - 80 ps
+   * - South ports, least slack at 470 ps (own check)
+     - passed
+     - 150.4 ps
+     - 150 ps
+   * - SLVT share (own check)
+     - 9.3%
+     - 9.3%
+     - 35%
+
+The register swaps changed neither skew figure at the resolution of the
+checks. Rev B has not been redone on run v8h.

@@ -7,25 +7,29 @@ macros: sixteen 2048x39 tag macros, four 128x64 pseudo-LRU register files and
 two 64x256 line buffers. The chip carries sixteen copies. A rev B ECO on
 rev A's routed database takes new south-edge budgets and a changed bus order.
 
-![Routed design, run v5](runs/v5_routed.png)
+![Routed design, run v8h](runs/v8h_routed.png)
 
-The picture is the GDS of run `v5` (rev A; RTL commit cbd1f84, flow commits
-f5872cd to the swap stage of 3dd1aba), M2 to M7 with rails and straps: the
-sixteen tag macros stand as mirrored pairs in the tag row, the line buffers
-and LRU register files in the south band, and the south port registers in a
-thin strip along the south edge, at their pins.
+The picture is the GDS of run `v8h` (rev A; RTL cbd1f84, flow commit
+db1b5cd to the ECO's route, swap stage from 9665728), M2 to M7 with rails
+and straps: the sixteen tag macros stand as mirrored pairs in the tag row,
+the line buffers and LRU register files in the south band, and the south
+port registers in a thin strip along the south edge, at their pins.
 
 ## Status
 
-**Rev A: SIGNOFF PASS** on the GDS of run `v5` (runs/v5.rst), with 29
-checks passing and the figures of `runs/signoff.csv`; setup, hold, slew and
-capacitance, port skew, clock slew, static drop, routing, DRC and LVS all
-pass. The project's own core-domain skew check fails (94.7 ps at SS and
-100.4 ps at FF against 80 ps) and stands in `signoff/pending`; the other own
-checks pass. The block therefore meets every target but core-domain skew,
-and is not complete against the requirements until that is closed.
+**Rev A: SIGNOFF PASS** on the GDS of run `v8h` (runs/v8.rst, section 5;
+check lines in runs/v8h_signoff.txt), with 29 checks passing and the
+figures of `runs/signoff.csv`: setup +2.4 ps, hold +3.1 ps, slew and
+capacitance, port skew, clock slew, static drop (1.99% on VDD, 1.98% on
+VSS), routing, DRC and LVS all pass. The project's own checks all pass on
+the same database, core-domain skew at 62.2 ps at SS and 72.6 ps at FF
+against 80 ps. Rev A therefore meets every target of the requirements.
+Run v8h is run v8's route with its swap stage run again (22 scan registers
+from LVT to RVT for hold), not a rebuild from a clean checkout with
+`make signoff`, which is still to be run.
 
-**Rev B** (runs/revb.rst) is the ECO on a copy of run v5's database: 685
+**Rev B** (runs/revb.rst) is the ECO on a copy of run v5's database, not yet
+redone on run v8h's: 685
 south pins moved, their 680 routed nets routed again in a cut of the layout
 and spliced back, no cell added, resized or moved, the clock diff against
 rev A empty and every other net's wire unchanged. Its whole sign-off
@@ -34,7 +38,9 @@ corner-spacing misses (43 in the routing check, 33 in the deck's sampled
 windows) between the rerouted port nets and their neighbours in the port
 strip, which the router of the cut did not see (runs/revb.rst, section 4). **Rev B is not signed
 off**; both misses stand in `signoff/pending`. It carries rev A's clock tree,
-so its own skew check fails in the same way; its other own checks pass.
+so its own skew check fails as run v5's did; with the skew row gone from
+`signoff/pending`, `make revb-own-checks` fails until rev B is redone on
+run v8h. Its other own checks pass.
 
 **Run `v8`** (runs/v8.rst) rebuilds rev A from an empty build folder with
 run v7's flow: VSS straps beside their VDD straps, the skew ECO made inside
@@ -48,10 +54,8 @@ slew and capacitance, port skew 23.3 ps, clock pin slew 51.4 ps, static
 drop 1.99% on VDD and 1.98% on VSS, routing, DRC and LVS. The project's own
 checks all pass on run v8, core-domain skew at **62.2 ps at SS and 72.6 ps
 at FF**, so skew has left `signoff/pending`. The swap stage now slows the
-launching register too; run v8h (commit 9665728), run v8 with that stage alone run again,
-read hold +3.05 ps and setup +2.35 ps on the stage's own timing, whose hold
-figures equalled sign-off's on run v8. Its whole sign-off is the next
-step; until it passes, **rev A is not signed off**.
+launching register too, and run v8h (commit 9665728), run v8 with that
+stage alone run again, passes.
 
 Run `v5` is run v4's route (runs/v4.rst) with the full ECO: a repair of
 hold, slew and setup on the extracted route (920 HB delay cells, 11 slew
@@ -62,19 +66,19 @@ routed alone in a cut. Why routing only the changed nets had run away in
 runs v3 and v4 is in runs/v5.rst, section 1.
 
 Targets against measured results. Function figures come from `make test`,
-`make coverage` and `make mutants` and the whole sign-off of run v5
-(RTL cbd1f84); layout figures from run `v5` (rev A) and the rev B ECO on it,
-both at commit 3dd1aba.
+`make coverage` and `make mutants` and the whole sign-off of run v8h
+(RTL cbd1f84); rev A's layout figures from run `v8h` (commit 9665728), rev
+B's from the rev B ECO on run v5 (commit 3dd1aba).
 
-| Target | Limit | Rev A (run v5) | Rev B | Source | State |
+| Target | Limit | Rev A (run v8h) | Rev B (on run v5) | Source | State |
 |---|---|---|---|---|---|
-| Setup, routed, every corner and mode | 0 ps | +15.1 ps | +15.1 ps | whole sign-off | met |
-| Hold, routed, every corner and mode | 0 ps | +3.8 ps | +3.8 ps | whole sign-off | met |
+| Setup, routed, every corner and mode | 0 ps | +2.4 ps | +15.1 ps | whole sign-off | met |
+| Hold, routed, every corner and mode | 0 ps | +3.1 ps | +3.8 ps | whole sign-off | met |
 | Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | met |
-| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 182.5 ps at 470 ps (150 ps asked) | met; least slack 48.8 ps at 588 ps, registers up to 63.7 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
-| Core-domain skew | 80 ps | 94.7 ps SS, 100.4 ps FF (run v8: 62.2 ps SS, 72.6 ps FF) | 94.3 ps SS, 100.4 ps FF (run v5's tree) | `scripts/clock_skew.tcl` | met on run v8 |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.9 ps at TT; port skew 30.5 ps SS, 31.9 ps FF | met (clocks, 16 of 16) | whole sign-off, clocks | met |
-| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 2.90% (run v8: 1.99%, 1.98%) | same grid as run v5 | whole sign-off, ir | met |
+| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 150.4 ps at 470 ps (150 ps asked) | met; least slack 48.8 ps at 588 ps, registers up to 63.7 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
+| Core-domain skew | 80 ps | 62.2 ps SS, 72.6 ps FF | 94.3 ps SS, 100.4 ps FF (run v5's tree) | `scripts/clock_skew.tcl` | A met, B open |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.4 ps at TT; port skew 18.6 ps SS, 23.3 ps FF | met (clocks, 16 of 16) | whole sign-off, clocks | met |
+| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 1.98% | VDD 1.99%, VSS 2.90% (run v5's grid) | whole sign-off, ir | met |
 | Rev B changed cells | 3% of 84,305 | not applicable | 0 added, resized or moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen | met |
 | Rev B clock diff | empty | not applicable | empty (3,109 clock cells, 11,018 sink pins) | `make revb-clock-diff` | met |
 | Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
@@ -85,13 +89,13 @@ both at commit 3dd1aba.
 | Coverage | 90% of lines and branches | 99.44% lines, 98.35% branches | same RTL | `make coverage` | met |
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
 | Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | met |
-| SLVT share | 35% of cells | 9.3% of 84,305 cells | same cells | `make slvt-share` | met |
+| SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,305 | `make slvt-share` | met |
 | Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline` | met |
-| Routing | no markers, no rule broken | 0 markers after nine passes (full reroute), cut routes 0; sign-off routing passes | cut route 0 markers, but sign-off finds 43 corner-spacing violations | run records, whole sign-off | A met, B open |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 175,897 markers in 16 rules that stock blocks break too are not judged) | LVS clean; DRC fails M2.S.6 (3) and M3.S.6 (30) | whole sign-off | A met, B open |
+| Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut route 0 markers, but sign-off finds 43 corner-spacing violations | run records, whole sign-off | A met, B open |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | LVS clean; DRC fails M2.S.6 (3) and M3.S.6 (30) | whole sign-off | A met, B open |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
-| Power | reported | 111.0 mW with the bench workload's activity | same | whole sign-off | reported |
-| Cells | about 67,000 planned | 72,087 after synthesis, 84,305 routed | 84,305 | sign-off | reported |
+| Power | reported | 111.0 mW with the bench workload's activity | 111.0 mW | whole sign-off | reported |
+| Cells | about 67,000 planned | 72,087 after synthesis, 84,204 routed | 84,305 | sign-off | reported |
 
 The requirements planned about 50,000 cells. The first synthesis counted
 67,114, and the specification's planned size was corrected to about 67,000
@@ -101,8 +105,8 @@ count by half.
 
 Open items that are known now:
 
-- Hold on run v8: 7 endpoints miss by up to 1.6 ps in sign-off. Run v8h's
-  swap stage slows the launching registers; its sign-off has not run.
+- Hold passes with 3.1 ps in run v8h, after 22 register swaps; run v8,
+  without them, missed by 1.6 ps on 7 endpoints.
 - Rev B's routing: 43 corner-spacing violations (rev B on run v5) between
   the port nets that its cut route rerouted and held nets beside them. The
   cause was found: the router lengthens a special net's rectangle by half
