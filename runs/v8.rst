@@ -148,8 +148,8 @@ figures (runs/signoff.csv):
      - 1.99% / 2.90%
      - 1.99% / 1.98%
      - 3%
-   * - Port skew, SS
-     - 30.5 ps
+   * - Port skew, worst corner
+     - 31.9 ps
      - 23.3 ps
      - 58.8 ps
    * - Clock pin slew, TT
@@ -276,9 +276,9 @@ to fail when the expected counts were swapped.
      - -0.9 / +4.2 / -1.6 ps
      - +3.1 / +9.0 / +6.0 ps
      - 0
-   * - Port skew, core clock, SS / FF
-     - 18.6 / 23.3 ps
-     - 18.6 / 23.3 ps
+   * - Port skew, core clock, worst corner
+     - 23.3 ps
+     - 23.3 ps (18.6 at SS, 23.3 at FF)
      - 58.8 ps
    * - Clock pin slew, TT
      - 51.4 ps
