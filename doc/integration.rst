@@ -20,18 +20,22 @@ and the test and clock ports on the west edge. The east edge has no pins.
 
 The die is 515.808 x 260.280 um (134,255 um2), with the core at
 511.488 x 255.960 um inside it. Two revisions are delivered. Rev A is the
-routed database of run v5 (runs/v5.rst), which passes the whole sign-off.
-Rev B is an ECO on a copy of that database, which moves 685 pins along the
-south edge, routes their nets again and times the south ports against a
-larger budget (Design Specification, section 17; runs/revb.rst). Both
-revisions have the same ports, function, cells, clock tree and power grid;
-they differ in the south pins' places and the wires of the port nets.
+routed database of run v8h (runs/v8.rst), which passes the whole sign-off
+and the project's own checks. Rev B is an ECO on a copy of rev A's
+database, which moves 685 pins along the south edge, routes their nets
+again and times the south ports against a larger budget (Design
+Specification, section 17; runs/revb.rst). Its last run was on run v5's
+database, so its figures below are run v5's. Both revisions have the same
+ports, function, cells, clock tree and power grid; they differ in the
+south pins' places and the wires of the port nets.
 
-The views of both revisions were built from run v5 and its rev B ECO. The
-tables of sections 4.2, 4.3, 5.1, 6 and 7 still give the figures of run v3,
-from which they were first written; run v5 has the same ports, budgets,
-scan chains and power grid, and its own figures for skew, drop and slack
-stand in section 8 and in runs/v5.rst.
+The views of both revisions were last built from run v5 and its rev B ECO.
+The tables of sections 4.2, 4.3, 5.1, 6 and 7 still give the figures of
+run v3, from which they were first written; runs v5 and v8h have the same
+ports, budgets and scan chains, and their own figures for skew, drop and
+slack stand in section 8, runs/v5.rst and runs/v8.rst. Run v8h's grid
+puts each VSS strap of M8 and M9 beside its VDD strap, so its VSS feed
+points differ from run v5's.
 
 2. Views
 --------
@@ -476,31 +480,30 @@ abstract's ``VDD`` and ``VSS`` pins are the 42 M9 straps of each net, each
 Static drop is at most 3% of the supply on each rail, 21 mV at the typical
 corner of 0.70 V. That limit is the block's own share, measured from ideal
 sources at the bumps, and the chip's package and bump resistance add their
-own drop on top of it. The whole sign-off of run v5 (rev A; rev B has the
-same grid and cells) found the figures below, at 111.0 mW (TT, the bench
-workload's activity).
+own drop on top of it. The whole sign-off of run v8h (rev A) found the
+figures below, at 111.0 mW (TT, the bench workload's activity).
 
 ===== ============ ========= ===============================================
 Rail  Drop         Limit     Worst point
 ===== ============ ========= ===============================================
 VDD   1.99%        3%        ``macro_clock_buffer_6`` (433.1, 77.0 um), 13.9 mV
-VSS   2.90%        3%        ``macro_clock_buffer_2`` (92.4, 77.2 um), 20.3 mV
+VSS   1.98%        3%        ``macro_clock_buffer_2`` (92.4, 77.2 um), 13.8 mV
 ===== ============ ========= ===============================================
 
 Both worst points lie beside the LRU banks at the ends of the band, where
-run v4 added M5 straps over the register files (run v3 read 3.20% on VSS
-there). VSS sits about 6 mV above VDD across the block, even under its
-bumps, with equal via counts on both rails at every layer; the cause was not
-found, and VSS keeps 0.1% of margin.
+run v4 added M5 straps over the register files. Run v5's grid, which rev
+B still carries, read 2.90% on VSS, since its M8 and M9 straps left every
+VSS bump 7.3 um from a VSS via stack (runs/ir_vss.rst); from run v7 on,
+each VSS strap runs 1.0 um beside its VDD strap.
 
 8. Open items
 -------------
 
-Rev A passes the whole sign-off on run v5 (SIGNOFF PASS, 29 checks), and
-its own checks pass except core-domain skew. Rev B passes every check of
-its whole sign-off but routing and drc, which fail on the same
-corner-spacing misses, and its clock diff is empty with no cell changed
-(runs/revb.rst). The items below are open, each with its figure.
+Rev A passes the whole sign-off on run v8h (SIGNOFF PASS, 29 checks), and
+all its own checks pass. Rev B, last run on run v5's database, passes
+every check of its whole sign-off but routing and drc, which fail on the
+same corner-spacing misses, and its clock diff is empty with no cell
+changed (runs/revb.rst). The items below are open, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -509,14 +512,14 @@ corner-spacing misses, and its clock diff is empty with no cell changed
    * - Item
      - Figure
      - Run
-   * - Core-domain skew
-     - 94.7 ps at SS and 100.4 ps at FF, limit 80 ps; rev B carries the
-       same tree
-     - v5, project check
+   * - Core-domain skew of rev B
+     - 94.3 ps at SS and 100.4 ps at FF, limit 80 ps, on run v5's tree;
+       rev A's run v8h reads 62.2 ps and 72.6 ps
+     - rev B on v5, project check
    * - Hold margin
-     - +3.8 ps at the worst corner; flat timing at the top may read hold
+     - +3.1 ps at the worst corner; flat timing at the top may read hold
        inside a block a few ps worse than the block alone
-     - v5, whole sign-off
+     - v8h, whole sign-off
    * - Rev B south ports
      - 48.8 ps of setup slack at 588 ps at the least, with the registers
        up to 63.7 um from their moved pins
@@ -527,7 +530,6 @@ corner-spacing misses, and its clock diff is empty with no cell changed
        the port strip; rev B is not signed off
      - rev B, whole sign-off
 
-Setup (+15.1 ps), slew, static drop (VDD 1.99%, VSS 2.90%), port skew
-(30.5 ps at SS) and clock pin slew (51.9 ps at TT) pass in run v5. The
-block's share of the 3% static drop is therefore most of it, with 0.1%
-left on VSS.
+Setup (+2.4 ps), slew, static drop (VDD 1.99%, VSS 1.98%), port skew
+(23.3 ps at FF) and clock pin slew (51.4 ps at TT) pass in run v8h. The
+block's share of the 3% static drop leaves about 1% to the chip's grid.
