@@ -18,7 +18,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 set step $::env(CUT_ROUND_STEP)
-load_design ${step}_edit.odb 5_1_grt.sdc
+# Rev B's folder holds rev A's final constraints, not the global route's
+set sdc [expr {[info exists ::env(CUT_ROUND_SDC)] ? $::env(CUT_ROUND_SDC) : "5_1_grt.sdc"}]
+load_design ${step}_edit.odb $sdc
 source flow/eco_wires.tcl
 set block [ord::get_db_block]
 

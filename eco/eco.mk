@@ -21,7 +21,7 @@ REVB_DRT_ITERATIONS ?= 6
 CUT_ROUND_ITERATIONS ?= 64
 REVB_BUDGET_PS       = 588
 
-REVB_ORFS_MAKE = SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) \
+REVB_ORFS_MAKE = SOUTH_BUDGET_PS=$(REVB_BUDGET_PS) CUT_ROUND_SDC=reva_6_final.sdc \
                  $(MAKE) -j1 --no-print-directory -f $(FLOW_ORFS)/Makefile \
                  DESIGN_CONFIG=flow/config.mk \
                  WORK_HOME=$(FLOW_WORK) \
