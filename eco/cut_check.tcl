@@ -165,6 +165,62 @@ foreach marker $markers {
 }
 set markers $new
 
+# The checker tiles its box in squares of seven global-route cells from the
+# box's lower left corner, and reports false markers at its tiles' edges.
+# On revb_1 of run v8h, 11 of the 12 new markers straddled the tile edge at
+# y = 3.99 um, the twelfth (M1 spacing on one net) stood 0.6 um below it;
+# none was found again in a box of 2 um around it, and sign-off's own
+# routing check passed that database. Each new marker is therefore checked
+# again in a box of three cells around it, smaller than a tile, so that no
+# tile edge crosses it, and it counts only if that check reports it again,
+# with the same type, layer and box. Beyond CUT_CHECK_RECHECK_MAX new
+# markers the check fails without them.
+set recheck_max [expr {[info exists ::env(CUT_CHECK_RECHECK_MAX)] ? $::env(CUT_CHECK_RECHECK_MAX) : 200}]
+set not_again 0
+if {[llength $markers] && [llength $markers] <= $recheck_max} {
+  set grid_x [$grid getGridX]
+  set margin [expr {3 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+  set kept {}
+  set index 0
+  foreach marker $markers {
+    lassign $marker type sources layer bbox
+    if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)$} $bbox - mx1 my1 mx2 my2]} {
+      stop "unreadable box '$bbox' of a $type marker"
+    }
+    set around [list [expr {max([$die xMin], [ord::microns_to_dbu $mx1] - $margin)}] \
+                     [expr {max([$die yMin], [ord::microns_to_dbu $my1] - $margin)}] \
+                     [expr {min([$die xMax], [ord::microns_to_dbu $mx2] + $margin)}] \
+                     [expr {min([$die yMax], [ord::microns_to_dbu $my2] + $margin)}]]
+    set again_report ${report}.again
+    set again_label ${label}_again[incr index]
+    file delete -force $again_report
+    drt::check_drc -box $around -output_file $again_report -marker_name $again_label
+    if {![file exists $again_report]} {
+      stop "the router wrote no report $again_report"
+    }
+    set found 0
+    foreach again [read_markers $again_report] {
+      if {[lindex $again 0] eq $type && [lindex $again 2] eq $layer && [lindex $again 3] eq $bbox} {
+        set found 1
+      }
+    }
+    set again_category [$block findMarkerCategory $again_label]
+    if {$again_category ne "NULL"} {
+      odb::dbMarkerCategory_destroy $again_category
+    }
+    file delete -force $again_report
+    if {$found} {
+      lappend kept $marker
+    } else {
+      incr not_again
+      puts "cut_check: $type on $layer at $bbox not found again in a box around it, not counted"
+    }
+  }
+  set markers $kept
+} elseif {[llength $markers]} {
+  puts "cut_check: [llength $markers] new markers, over $recheck_max: none checked again"
+}
+
 set counts [dict create]
 set nets {}
 foreach marker $markers {
@@ -190,13 +246,13 @@ foreach marker $markers {
 
 puts [format "cut_check: %d markers in (%.3f %.3f) (%.3f %.3f) um, %d s, %d of them in the baseline" $all \
   {*}[lmap value $box {ord::dbu_to_microns $value}] [expr {[clock seconds] - $start}] $older]
-puts "cut_check: [llength $markers] markers not in the baseline"
+puts "cut_check: [expr {[llength $markers] + $not_again}] markers not in the baseline, $not_again of them not found again in a box around them"
 
 dict for {key count} $counts {
   puts [format "  %-40s %5d" $key $count]
 }
 if {![llength $markers]} {
-  puts "cut_check: PASS, $older markers in the baseline"
+  puts "cut_check: PASS, $older markers in the baseline, $not_again not found again"
   exit 0
 }
 
