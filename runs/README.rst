@@ -130,13 +130,13 @@ overflow is the global router's, and area is the standard-cell area.
      - 0 router markers after eight passes, ECO route 0 after 14; sign-off routing and DRC pass
      - 11,770 (sign-off)
    * - v8h (run v8's route, swap stage from 9665728 with register swaps)
-     - GDS; whole sign-off running
-     - +2.35 (swap stage)
+     - whole sign-off: SIGNOFF PASS, 29 checks (v8h_signoff.txt); own checks pass
+     - +2.35
      - 0
-     - +3.05 (swap stage)
+     - +3.05 (SS), +6.0 (FF), +9.0 (TT)
      - 0
-     - eco_fix check 0 markers beyond the baseline
-     - not measured yet
+     - eco_fix check 0 markers beyond the baseline; sign-off routing and DRC pass
+     - 11,770 (sign-off)
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
 lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
