@@ -50,6 +50,15 @@ foreach name $clock_nets {
 }
 utl::report "$output: [llength $clock_nets] clock nets left alone"
 
+# A repair's first edit of a pin (a pin swap on run v8h's copy) called the
+# global router's update of dirty nets before the router held any routing,
+# and stopped the session (signal 11 in grt::GlobalRouter::addDirtyNet).
+# The router is therefore started on the copy's routing, as rev A's ECO
+# does (flow/eco.tcl), and its estimates of the changed nets are ended
+# after the legalization below; the cut route makes its own.
+source [file join $eco_dir .. flow route_layers.tcl]
+global_route -start_incremental
+
 repair_design
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
 
@@ -108,6 +117,7 @@ foreach inst [$block getInsts] {
 utl::report "$output: $added cells added, $resized resized"
 eco_legalize_changed $block $movable
 global_connect
+global_route -end_incremental
 
 # ============================================================================
 # Touched nets
