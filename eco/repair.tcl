@@ -31,6 +31,12 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
 set pins_before [revb::pin_signatures $block]
+set wired_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend wired_before [$net getName]
+  }
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -54,8 +60,8 @@ utl::report "$output: [llength $clock_nets] clock nets left alone"
 # global router's update of dirty nets before the router held any routing,
 # and stopped the session (signal 11 in grt::GlobalRouter::addDirtyNet).
 # The router is therefore started on the copy's routing, as rev A's ECO
-# does (flow/eco.tcl), and its estimates of the changed nets are ended
-# after the legalization below; the cut route makes its own.
+# does (flow/eco.tcl). It is not ended, since the cut route makes its own
+# global route of the touched nets.
 source [file join $eco_dir .. flow route_layers.tcl]
 global_route -start_incremental
 
@@ -117,13 +123,28 @@ foreach inst [$block getInsts] {
 utl::report "$output: $added cells added, $resized resized"
 eco_legalize_changed $block $movable
 global_connect
-global_route -end_incremental
 
 # ============================================================================
 # Touched nets
 # ============================================================================
 
 set touched [revb::touched_nets $block $pins_before]
+# A net that lost its wire without a change of its pins is touched too, so
+# that it is routed again and never reaches the GDS open. On run v8h's
+# copy all five nets of the one resized cell (a threshold-voltage swap,
+# whose pins keep their shapes) lost their wires in the repair, with the
+# global router's end after it and without; in a probe, the router's end
+# alone took the wires of a cell swapped by replace_cell. Before this, they
+# reached rev B's GDS without wires, and revb_diff failed on them.
+set lost 0
+foreach name $wired_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && $net ni $touched} {
+    lappend touched $net
+    incr lost
+  }
+}
+utl::report "$output: [llength $touched] touched nets, $lost of them only because they lost their wires"
 if {[llength $touched]} {
   revb::export_touched $block $touched $output
 } else {

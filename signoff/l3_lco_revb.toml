@@ -53,12 +53,13 @@ keep   = ["ports", "logic", "clock_tree", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "rev B moves pins on rev A's routed database and routes their nets again; every cell stays, and a repair may only add or size data-path cells"
 
-# At most 3% of rev A's 84,305 standard cells (run v5: logic, buffers and
-# tie cells, without fill and taps) may be added, resized or moved.
+# At most 3% of rev A's 84,204 standard cells (run v8h, as eco/revb_diff.tcl
+# counts them: logic, buffers and tie cells, without fill and taps) may be
+# added, resized or moved.
 [[goal]]
 figure = "eco_cell_changes"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 2529
+max    = 2526
 
 # ============================================================================
 # Macros
