@@ -41,6 +41,10 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The routed input as DEF, from which wires that the repair takes without
+# a change of pins are put back (below)
+set before_def $::env(RESULTS_DIR)/${output}_before.def
+write_def $before_def
 
 # ============================================================================
 # Repair
@@ -128,14 +132,44 @@ global_connect
 # Touched nets
 # ============================================================================
 
+# On run v8h's copy all five nets of the one resized cell (a threshold-
+# voltage swap, whose pins keep their shapes) lost their wires in the
+# repair, with the global router's end after it and without; in a probe,
+# the router's end alone took the wires of a cell swapped by replace_cell.
+# Routed again in the cut, one of them came out over its slew limit at
+# every corner in sign-off. A net whose pins kept their shapes gets its
+# routed input's wire back, read from the DEF written before the repair.
+set restore {}
+foreach name $wired_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"
+      && [dict get $pins_before [$net getId]] eq [revb::pin_signature $net]} {
+    lappend restore $net
+  }
+}
+if {[llength $restore]} {
+  set before_chip [odb::dbChip_create [ord::get_db] [[ord::get_db] getTech] before]
+  read_def -chip before $before_def
+  set before_block [$before_chip getBlock]
+  foreach net $restore {
+    set source [$before_block findNet [$net getName]]
+    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+      error "repair.tcl: no wire of [$net getName] in $before_def"
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append [$source getWire]
+    if {[$wire length] != [[$source getWire] length]} {
+      error "repair.tcl: the wire of [$net getName] did not copy whole"
+    }
+  }
+  odb::dbChip_destroy $before_chip
+}
+utl::report "$output: [llength $restore] wires that the repair took from nets with unchanged pins put back"
+file delete $before_def
+
 set touched [revb::touched_nets $block $pins_before]
-# A net that lost its wire without a change of its pins is touched too, so
-# that it is routed again and never reaches the GDS open. On run v8h's
-# copy all five nets of the one resized cell (a threshold-voltage swap,
-# whose pins keep their shapes) lost their wires in the repair, with the
-# global router's end after it and without; in a probe, the router's end
-# alone took the wires of a cell swapped by replace_cell. Before this, they
-# reached rev B's GDS without wires, and revb_diff failed on them.
+# Any other net that lost its wire is touched too, so that it is routed
+# again and never reaches the GDS open.
 set lost 0
 foreach name $wired_before {
   set net [$block findNet $name]
