@@ -88,7 +88,6 @@ set after_cells [cell_table $block]
 # ============================================================================
 
 set counts [dict create]
-set resized_cells [dict create]
 foreach kind {standard fill tap macro other} {
   foreach change {start added removed resized moved} {
     dict set counts $kind $change 0
@@ -104,7 +103,6 @@ dict for {name entry} $before_cells {
   lassign [dict get $after_cells $name] - new_master new_x new_y new_orient
   if {$master ne $new_master} {
     dict set counts $kind resized [expr {[dict get $counts $kind resized] + 1}]
-    dict set resized_cells $name 1
   }
   if {$x != $new_x || $y != $new_y || $orient ne $new_orient} {
     dict set counts $kind moved [expr {[dict get $counts $kind moved] + 1}]
@@ -135,13 +133,9 @@ puts [format "revb_diff_share_pct %.2f of %d standard cells, limit %.0f%%" $shar
 # ============================================================================
 
 # A net is touched when a pin of it moved, changed shape, or joined or left
-# it, or when a cell on it was resized: the repair's resizing took the
-# wires of every net on the cell, even for a threshold-voltage swap that
-# keeps the pins' shapes (all five nets of the one resized cell of rev B on
-# run v8h), and the ECO routed them again. Every other net must keep its
-# wire exactly. Nets are matched by id, which a rename keeps.
+# it. Every other net must keep its wire exactly. Nets are matched by id,
+# which a rename keeps.
 set touched 0
-set on_resized 0
 set rerouted 0
 set kept 0
 set renamed 0
@@ -157,19 +151,8 @@ foreach net [$block getNets] {
   if {[dict exists $before_names $id] && [dict get $before_names $id] ne [$net getName]} {
     incr renamed
   }
-  set resized_pin 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $resized_cells [[$iterm getInst] getName]]} {
-      set resized_pin 1
-      break
-    }
-  }
-  set pins_changed [expr {![dict exists $before_pins $id] || [dict get $before_pins $id] ne [revb::pin_signature $net]}]
-  if {$pins_changed || $resized_pin} {
+  if {![dict exists $before_pins $id] || [dict get $before_pins $id] ne [revb::pin_signature $net]} {
     incr touched
-    if {!$pins_changed} {
-      incr on_resized
-    }
     if {![dict exists $before_wires $id] || [dict get $before_wires $id] ne [revb::wire_signature $net]} {
       incr rerouted
     }
@@ -183,7 +166,7 @@ foreach net [$block getNets] {
     lappend changed [$net getName]
   }
 }
-puts [format "revb_diff_nets_touched %d (%d with a new wire, %d only on a resized cell)" $touched $rerouted $on_resized]
+puts [format "revb_diff_nets_touched %d (%d with a new wire)" $touched $rerouted]
 puts [format "revb_diff_nets_kept %d" $kept]
 puts [format "revb_diff_nets_released %d of %d listed (rerouted because their wire blocked a touched net)" \
   $released_rerouted [dict size $released]]

@@ -94,8 +94,11 @@ pins kept their shapes, so they were not on the touched list.
 ``make revb-diff`` caught it (``revb_diff: FAIL 5 untouched nets changed
 their wires``). Listed as touched, the five were routed again in the cut
 (11 nets, 0 markers, check passed with 1,108 markers in the window, all in
-the baseline), and ``eco/revb_diff.tcl`` now counts the nets of a resized
-cell as touched (PASS, 696 touched, 5 of them only on the resized cell).
+the baseline), and ``eco/revb_diff.tcl`` was made to count the nets of a
+resized cell as touched (PASS, 696 touched, 5 of them only on the resized
+cell); that change was taken back once the wires could be put back
+(below), so the check again asks every net whose pins kept their shapes
+to keep its wire exactly.
 That GDS's whole sign-off (``-j 12``) failed on slew alone: the resized
 cell's input A1, on a 120 um net that the cut had routed again, at 0.365
 ns at SS (0.348 TT, 0.339 FF) against 0.32, in both modes; frozen, slack,
@@ -125,8 +128,8 @@ touched. On the same copy:
    tap          15196       0       0       0       0
    macro           22       0       0       0       0
    revb_diff_changes 3 (added, resized and moved standard cells)
-   revb_diff_nets_touched 696 (691 with a new wire, 5 only on a resized cell)
-   revb_diff_nets_kept 84836
+   revb_diff_nets_touched 691 (686 with a new wire)
+   revb_diff_nets_kept 84841
    revb_diff_nets_changed_untouched 0
    revb_diff: PASS
 
