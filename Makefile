@@ -8,7 +8,7 @@ REVB_CONFIG := signoff/l3_lco_revb.toml
 THREADS    ?= 8
 CI_FUNCTION_THREADS ?= 4
 
-.PHONY: all test mutants coverage formal inbound-count ci ci-function ci-layout model lint clean signoff bumps rebuilt-views own-signoff-checks south-ports
+.PHONY: all test mutants coverage formal inbound-count ci ci-function ci-layout model lint clean signoff bumps rebuilt-views revb-rebuilt-views own-signoff-checks south-ports
 
 all: place
 
@@ -79,10 +79,15 @@ rebuilt-views: bumps
 	python3 flow/pins.py --revision a --output build/pins/pins_reva.tcl
 	python3 flow/pins.py --revision b --output build/pins/pins_revb.tcl
 
+# Rev B's pin file as its routed layout places its pins, which rev B's
+# sign-off compares with the committed one ([[rebuilt]])
+revb-rebuilt-views: revb-gds
+	$(MAKE) --no-print-directory views-pins VIEWS_REVISION=b VIEWS_DB=$(REVB_RESULTS)
+
 # Rev B is the ECO on a copy of rev A's routed database (eco/eco.mk); it is
 # judged by its own configuration, its own checks, the clock diff and the
 # count of changed cells against rev A.
-signoff: gds rebuilt-views revb-gds
+signoff: gds rebuilt-views revb-gds revb-rebuilt-views
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/l3_lco
 	signoff run $(REVB_CONFIG) -j $(THREADS) --record --out build/signoff/l3_lco_revb
 	$(MAKE) --no-print-directory own-signoff-checks

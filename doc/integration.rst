@@ -24,12 +24,15 @@ routed database of run v8h (runs/v8.rst), which passes the whole sign-off
 and the project's own checks. Rev B is an ECO on a copy of rev A's
 database, which moves 685 pins along the south edge, routes their nets
 again and times the south ports against a larger budget (Design
-Specification, section 17; runs/revb.rst). Its last run was on run v5's
-database, so its figures below are run v5's. Both revisions have the same
-ports, function, cells, clock tree and power grid; they differ in the
-south pins' places and the wires of the port nets.
+Specification, section 17; runs/revb_v8h.rst), made on a copy of run
+v8h's database, which passes the whole sign-off and the project's own
+checks too. Both revisions have the same
+ports, function, clock tree and power grid; they differ in the south
+pins' places, the wires of the port nets, and three cells that rev B's
+repair changed (two hold buffers added, one cell from LVT to RVT).
 
-The views of both revisions were last built from run v5 and its rev B ECO.
+The views of both revisions were last built from run v8h and its rev B
+ECO.
 The tables of sections 4.2, 4.3, 5.1, 6 and 7 still give the figures of
 run v3, from which they were first written; runs v5 and v8h have the same
 ports, budgets and scan chains, and their own figures for skew, drop and
@@ -139,6 +142,13 @@ Liberty    Parses in OpenSTA and in the check's own reader. Its pins are the
            clock-to-output and insertion delay falls from SS to TT to FF.
 ========== ======================================================================
 
+On run v8h (rev A) and on its rev B the check passed all 18 items. The SDC
+checks' OpenSTA runs gave +2.4 ps of setup and +3.1 ps of hold at SS in
+func on rev A (sign-off: +2.4 and +3.1 ps), and +9.9 ps and +6.4 ps on
+rev B (sign-off: +9.9 ps, and +6.1 ps of hold at its worst corner). Rev
+B's configuration now compares its committed pin file with the one built
+from its layout (``rebuilt``), and the two agree.
+
 On run v5 (rev A) and on rev B the check passed all 18 items. Their SDC
 checks' OpenSTA runs gave +15.1 ps of setup and +9.1 ps of hold at SS in
 func for both revisions (sign-off: +15.1 ps, and +3.8 ps of hold at its
@@ -158,7 +168,7 @@ abstract without one pin, a pin file with one pin moved by a track, a GDS
 without one label, a netlist with an unknown cell, parasitics without one
 net, and an SDC without one output's budget. Sign-off compares the
 committed rev A pin file with the one built from the layout (``rebuilt``),
-and rev B's configuration needs the same entry for its own pin file. Built
+and rev B's configuration has since taken the same entry for its own pin file. Built
 from rev A's layout under rev B's order, the pin file differs from the
 committed rev B file on exactly the 685 pins that the swap moves
 (section 3.2).
@@ -500,10 +510,11 @@ each VSS strap runs 1.0 um beside its VDD strap.
 -------------
 
 Rev A passes the whole sign-off on run v8h (SIGNOFF PASS, 29 checks), and
-all its own checks pass. Rev B, last run on run v5's database, passes
-every check of its whole sign-off but routing and drc, which fail on the
-same corner-spacing misses, and its clock diff is empty with no cell
-changed (runs/revb.rst). The items below are open, each with its figure.
+all its own checks pass. Rev B, made on run v8h's database, passes its
+whole sign-off (SIGNOFF PASS, 30 checks) and all its own checks, with its
+clock diff empty and 3 of rev A's 84,204 standard cells changed
+(runs/revb_v8h.rst). Neither figure set comes from ``make signoff`` on a
+clean checkout yet. The items below are open, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -512,23 +523,19 @@ changed (runs/revb.rst). The items below are open, each with its figure.
    * - Item
      - Figure
      - Run
-   * - Core-domain skew of rev B
-     - 94.3 ps at SS and 100.4 ps at FF, limit 80 ps, on run v5's tree;
-       rev A's run v8h reads 62.2 ps and 72.6 ps
-     - rev B on v5, project check
+   * - Clean rebuild
+     - neither revision rebuilt by ``make signoff`` from a clean checkout;
+       run v8h is run v8's route with its swap stage run again, and rev B
+       ran with rev A's results held as they were
+     - v8, v8h, rev B on v8h
    * - Hold margin
      - +3.1 ps at the worst corner; flat timing at the top may read hold
        inside a block a few ps worse than the block alone
      - v8h, whole sign-off
    * - Rev B south ports
-     - 48.8 ps of setup slack at 588 ps at the least, with the registers
-       up to 63.7 um from their moved pins
-     - rev B, project check
-   * - Rev B routing
-     - 43 corner-spacing violations (routing check) and 33 deck markers
-       (M2.S.6, M3.S.6) between rerouted port nets and their neighbours in
-       the port strip; rev B is not signed off
-     - rev B, whole sign-off
+     - 14.5 ps of setup slack at 588 ps at the least, with the registers
+       up to 64.2 um from their moved pins
+     - rev B on v8h, project check
 
 Setup (+2.4 ps), slew, static drop (VDD 1.99%, VSS 1.98%), port skew
 (23.3 ps at FF) and clock pin slew (51.4 ps at TT) pass in run v8h. The

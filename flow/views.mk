@@ -37,7 +37,7 @@ define views_run
 @$(2) > $(1) 2>&1 || { tail -20 $(1); echo "views: FAIL, see $(1)"; exit 1; }
 endef
 
-.PHONY: views views-build views-check views-cases
+.PHONY: views views-build views-check views-cases views-pins
 
 views: views-check
 
@@ -123,3 +123,4 @@ views-cases: $(VIEWS_ALL)
 
 # Sign-off compares the committed pin file with the layout's.
 rebuilt-views: $(VIEWS_PINS)
+views-pins: $(VIEWS_PINS)

@@ -137,9 +137,26 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - eco_fix check 0 markers beyond the baseline; sign-off routing and DRC pass
      - 11,770 (sign-off)
+   * - revb on v8h (ECO on run v8h's database; ECO scripts fa88207)
+     - whole sign-off: SIGNOFF PASS, 30 checks (revb_v8h_signoff.txt); own checks pass
+     - +9.87
+     - 0
+     - +6.09
+     - 0
+     - cut routes 0 markers; checks 0 beyond the baseline after the re-check (12 not found again); sign-off routing and DRC pass
+     - 11,770 (sign-off)
+   * - clean rebuild (commit de10e25, empty build folder)
+     - detailed route, first pass 42,025 markers as in run v8; stopped (kernel, then by hand) for memory
+     - not measured
+     - not measured
+     - not measured
+     - 0 (global route)
+     - not reached
+     - not measured
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
-lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``) and, on run v8h,
+``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst``,
 ``route_449111b.rst``, ``v6.rst``, ``v7.rst`` and ``v8.rst`` (the rebuilds; ``v8.rst`` also holds run v8h) and ``ir_vss.rst`` (the cause of VSS's static drop
 offset, traced on a copy of rev A).

@@ -142,4 +142,70 @@ cells (2,526); it uses 3.
 5. Whole sign-off
 -----------------
 
-(to follow)
+``signoff run signoff/l3_lco_revb.toml -j 12 --record`` on the final GDS
+(ECO scripts of commit fa88207; configuration of the working tree after
+fe1f4f5, with rev B's pin file under ``[[rebuilt]]`` and the drc row gone
+from ``signoff/pending``), 22 minutes:
+
+::
+
+   PASS  frozen       8 of 8 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rebuilt      1 of 1 items passed
+   SIGNOFF PASS l3_lco_revb: 30 passed; not applicable: antenna, levels, faults, record
+
+Every check line is in ``revb_v8h_signoff.txt``; the figures are
+``signoff.csv``'s rows l3_lco_revb: setup +9.9 ps, hold +6.1 ps,
+eco_cell_changes 3, power 111.1 mW, cell area 11,770 um2. From its report:
+static drop 1.99% on VDD and 1.98% on VSS, port skew of core_clk 18.9 ps
+at SS, 20.8 ps at TT and 22.8 ps at FF against 58.8 ps, clock pin slew
+51.4 ps at TT against 60 ps.
+
+The run before it, on the same GDS with the drc row still in
+``signoff/pending``, ended SIGNOFF FAIL on drc alone: the deck found
+nothing under that row ("remove the row"), so rev B on run v5's
+corner-spacing misses are gone from the deck as from the router.
+
+6. Own checks and views
+-----------------------
+
+``make revb-own-checks`` (rev A's results held with ``make -o``):
+
+::
+
+   south_ports: rev b, 1285 ports, distances not judged, 0 under 0 ps of slack
+   south_ports_worst_distance_um 64.2 (south_victim_slot[1])
+   south_ports_worst_slack_ps 14.5 (south_lco_rx_class[1])
+   slvt_share_pct 9.3            (84,206 cells counted)
+   outline: 0 failed
+   clock_skew_ps slow 62.2
+   clock_skew_ps fast 72.4
+   scan_shift: PASS: 17 passed, 0 failed
+
+``make revb-check-cases`` rejected all five damaged inputs: the moved clock
+buffer (clock diff), the wrong-way wire (cut check, ``FAIL 5 markers``,
+with the re-check of section 2 in place), the two damaged baseline reports
+and the net rerouted outside the touched list (revb_diff).
+
+``make views VIEWS_REVISION=b VIEWS_DB=build/flow/results/asap7/l3_lco/revb``
+built rev B's views, and their check passed 18 of 18: SDC check at SS
++9.9 ps of setup and +6.4 ps of hold in func, every clock-to-output and
+insertion delay falling from SS to TT to FF, each corner's model from a
+session of its own. Rev A's views of run v8h passed the same 18.
+
+7. Picture and what was not done
+--------------------------------
+
+``revb_v8h_routed.png`` is rev B's GDS (``flow/image_routed.py``). Rev B
+was not run from a clean checkout: rev A's results were those of run v8h,
+held with ``make -o``. The first step's database comes from the make run
+after the check's change (section 2), everything from the repair on from
+one later ``make revb-gds`` at 4 threads; earlier tries of the second step
+(one of them a sub-make of its check at 2 threads, stopped by the kernel)
+left nothing in the final database. The check rounds in full context were
+not needed and did not run to an end.

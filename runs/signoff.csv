@@ -32,17 +32,17 @@ l3_lco_revb,bench_reordered_snoop_latency_cycles,7
 l3_lco_revb,bench_reordered_snoop_latency_loaded_cycles,8
 l3_lco_revb,bench_snoop_latency_cycles,7
 l3_lco_revb,bench_snoop_latency_loaded_cycles,8
-l3_lco_revb,cell_area_um2,11780
+l3_lco_revb,cell_area_um2,11770
 l3_lco_revb,core_area_um2,130920
 l3_lco_revb,die_area_um2,134255
-l3_lco_revb,eco_cell_changes,0
+l3_lco_revb,eco_cell_changes,3
 l3_lco_revb,excepted_endpoints,3554
 l3_lco_revb,exceptions,12
-l3_lco_revb,hold_slack_ns,0.00382
+l3_lco_revb,hold_slack_ns,0.006088
 l3_lco_revb,max_delays_ns,11.176
 l3_lco_revb,period_ns,1.176
-l3_lco_revb,power_mw,110.999
-l3_lco_revb,setup_slack_ns,0.015058
+l3_lco_revb,power_mw,111.051
+l3_lco_revb,setup_slack_ns,0.009867
 l3_lco_revb,synth_cells,72087
 l3_lco_revb,timed_endpoints,49572
-l3_lco_revb,wire_length_um,1.35236e+06
+l3_lco_revb,wire_length_um,1.35207e+06

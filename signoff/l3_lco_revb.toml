@@ -45,6 +45,12 @@ output_ns = [0.0, 0.588]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# The pin file as rev B's routed layout places its pins (make views with
+# VIEWS_REVISION=b; make signoff builds it before this run)
+[[rebuilt]]
+committed = "flow/pins_revb.tcl"
+built     = "build/views/b/pins_revb.tcl"
+
 # Function, power grid and clock tree are frozen. The ports stay, only their
 # pins move, and M8 and M9 carry nothing but the grid.
 [frozen]

@@ -28,19 +28,18 @@ Run v8h is run v8's route with its swap stage run again (22 scan registers
 from LVT to RVT for hold), not a rebuild from a clean checkout with
 `make signoff`, which is still to be run.
 
-**Rev B** (runs/revb.rst) is the ECO on a copy of run v5's database, not yet
-redone on run v8h's: 685
-south pins moved, their 680 routed nets routed again in a cut of the layout
-and spliced back, no cell added, resized or moved, the clock diff against
-rev A empty and every other net's wire unchanged. Its whole sign-off
-ends SIGNOFF FAIL with 27 checks passing: routing and drc fail on the same
-corner-spacing misses (43 in the routing check, 33 in the deck's sampled
-windows) between the rerouted port nets and their neighbours in the port
-strip, which the router of the cut did not see (runs/revb.rst, section 4). **Rev B is not signed
-off**; both misses stand in `signoff/pending`. It carries rev A's clock tree,
-so its own skew check fails as run v5's did; with the skew row gone from
-`signoff/pending`, `make revb-own-checks` fails until rev B is redone on
-run v8h. Its other own checks pass.
+**Rev B: SIGNOFF PASS** (runs/revb_v8h.rst; check lines in
+runs/revb_v8h_signoff.txt) on the ECO of a copy of run v8h's database,
+with 30 checks passing: 685 south pins moved and their nets routed again in
+a cut of the layout, a repair of 2 hold buffers, 1 threshold-voltage swap
+and 1 pin swap (3 of 84,204 standard cells changed against 2,526 allowed),
+setup +9.9 ps, hold +6.1 ps, routing, DRC and LVS clean, the clock diff
+against rev A empty and every other net's wire unchanged. Its own checks
+all pass (`make revb-own-checks`): core-domain skew 62.2 ps at SS and
+72.4 ps at FF, the south ports at 588 ps with 14.5 ps of least slack, scan
+shift 17 of 17. Both revisions' hand-off views build and pass their check
+(`make views`, 18 of 18 each). Rev B too ran on a build folder where rev
+A's results were held as they were (`make -o`), not from a clean checkout.
 
 **Run `v8`** (runs/v8.rst) rebuilds rev A from an empty build folder with
 run v7's flow: VSS straps beside their VDD straps, the skew ECO made inside
@@ -68,19 +67,20 @@ runs v3 and v4 is in runs/v5.rst, section 1.
 Targets against measured results. Function figures come from `make test`,
 `make coverage` and `make mutants` and the whole sign-off of run v8h
 (RTL cbd1f84); rev A's layout figures from run `v8h` (commit 9665728), rev
-B's from the rev B ECO on run v5 (commit 3dd1aba).
+B's from the rev B ECO on run v8h (ECO scripts of commit fa88207, sign-off
+at commit fe1f4f5's configuration with the pin file compared).
 
-| Target | Limit | Rev A (run v8h) | Rev B (on run v5) | Source | State |
+| Target | Limit | Rev A (run v8h) | Rev B (on run v8h) | Source | State |
 |---|---|---|---|---|---|
-| Setup, routed, every corner and mode | 0 ps | +2.4 ps | +15.1 ps | whole sign-off | met |
-| Hold, routed, every corner and mode | 0 ps | +3.1 ps | +3.8 ps | whole sign-off | met |
+| Setup, routed, every corner and mode | 0 ps | +2.4 ps | +9.9 ps | whole sign-off | met |
+| Hold, routed, every corner and mode | 0 ps | +3.1 ps | +6.1 ps | whole sign-off | met |
 | Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | met |
-| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 150.4 ps at 470 ps (150 ps asked) | met; least slack 48.8 ps at 588 ps, registers up to 63.7 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
-| Core-domain skew | 80 ps | 62.2 ps SS, 72.6 ps FF | 94.3 ps SS, 100.4 ps FF (run v5's tree) | `scripts/clock_skew.tcl` | A met, B open |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.4 ps at TT; port skew 18.6 ps SS, 23.3 ps FF | met (clocks, 16 of 16) | whole sign-off, clocks | met |
-| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 1.98% | VDD 1.99%, VSS 2.90% (run v5's grid) | whole sign-off, ir | met |
-| Rev B changed cells | 3% of 84,305 | not applicable | 0 added, resized or moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen | met |
-| Rev B clock diff | empty | not applicable | empty (3,109 clock cells, 11,018 sink pins) | `make revb-clock-diff` | met |
+| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 150.4 ps at 470 ps (150 ps asked) | met; least slack 14.5 ps at 588 ps, registers up to 64.2 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
+| Core-domain skew | 80 ps | 62.2 ps SS, 72.6 ps FF | 62.2 ps SS, 72.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | met |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.4 ps at TT; port skew 18.6 ps SS, 23.3 ps FF | 51.4 ps at TT; port skew 18.9 ps SS, 22.8 ps FF | whole sign-off, clocks | met |
+| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 1.98% | VDD 1.99%, VSS 1.98% | whole sign-off, ir | met |
+| Rev B changed cells | 3% of 84,204 (2,526) | not applicable | 3: 2 added (hold buffers), 1 resized (LVT to RVT), 0 moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen and goals | met |
+| Rev B clock diff | empty | not applicable | empty (3,135 clock cells, 11,018 sink pins) | `make revb-clock-diff` | met |
 | Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 999 | same RTL | bench, workload | met |
 | Castout out | 800 cycles per 100 lines | 672 (640 reordered) | same RTL | bench | met |
@@ -89,13 +89,13 @@ B's from the rev B ECO on run v5 (commit 3dd1aba).
 | Coverage | 90% of lines and branches | 99.44% lines, 98.35% branches | same RTL | `make coverage` | met |
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
 | Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | met |
-| SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,305 | `make slvt-share` | met |
+| SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,206 | `make slvt-share` | met |
 | Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline` | met |
-| Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut route 0 markers, but sign-off finds 43 corner-spacing violations | run records, whole sign-off | A met, B open |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | LVS clean; DRC fails M2.S.6 (3) and M3.S.6 (30) | whole sign-off | A met, B open |
+| Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline (12 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | met |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | clean (same sampled windows) | whole sign-off | met |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
-| Power | reported | 111.0 mW with the bench workload's activity | 111.0 mW | whole sign-off | reported |
-| Cells | about 67,000 planned | 72,087 after synthesis, 84,204 routed | 84,305 | sign-off | reported |
+| Power | reported | 111.0 mW with the bench workload's activity | 111.1 mW | whole sign-off | reported |
+| Cells | about 67,000 planned | 72,087 after synthesis, 84,204 routed | 84,206 | sign-off, `make revb-diff` | reported |
 
 The requirements planned about 50,000 cells. The first synthesis counted
 67,114, and the specification's planned size was corrected to about 67,000
@@ -105,32 +105,33 @@ count by half.
 
 Open items that are known now:
 
+- Neither revision's figures come from `make signoff` on a clean checkout
+  (the done-when of the closure and release work). A clean rebuild begun in
+  the last session reached the detailed route (its first pass left run
+  v8's 42,025 markers), which holds 30 GB at 12 threads; it was stopped by
+  the kernel when a check ran beside it, and then by hand so that rev B's
+  steps (up to 28 GB) could run. The machine's 47 GB hold one of the two
+  at a time. `make signoff` from a
+  clean checkout needs about six hours, with nothing else heavy beside it.
 - Hold passes with 3.1 ps in run v8h, after 22 register swaps; run v8,
   without them, missed by 1.6 ps on 7 endpoints.
-- Rev B's routing: 43 corner-spacing violations (rev B on run v5) between
-  the port nets that its cut route rerouted and held nets beside them. The
-  cause was found: the router lengthens a special net's rectangle by half
-  its width at each end unless it has a shape type, so corners near a held
-  wire's end escaped its check. The cut now writes a shape type
-  (`eco/crop_def.py`, `make cut-corner-case`). Rev B on run v8 then left 12
-  markers beyond rev A's in the router's check (3 corner spacing, 3 metal
-  spacing, 6 end-of-line keep-out, all at port nets), and its first round
-  stopped on a missing SDC in rev B's folder (`eco/cut_round.tcl` reads
-  the global route's SDC, which only rev A's folder has).
-- Rev B's south ports keep 48.8 ps at 588 ps (29.6 ps on the ECO's own
-  two-corner timing), since the registers stay at rev A's places and rev
-  A's hold cells sit on those paths.
-- In run v5 the hold cells came after the ECO's slew repair, and two ended
-  over their slew limit (fixed in the swap stage). `flow/eco.tcl` now
-  repairs slew once more after them; that runs first in run v6.
-- The skew ECO (`flow/clock_plan.py`, `flow/clock_edits.tcl`, made in
-  `flow/eco.tcl` before the repair) planned 65.5 ps at SS and 65.9 ps at FF;
-  runs v7 and v8 measured 62.2 ps and 72.6 ps after the full reroute.
+- Rev B's check rounds in full context (`eco/cut_round.tcl`) were not
+  needed on run v8h and have never finished: the one try this session
+  reached 25 GB at a fifth of its first pass. A check that leaves new
+  markers after the re-check therefore still stops rev B in practice.
+- Rev B's south ports keep 14.5 ps at 588 ps, since the registers stay at
+  rev A's places, up to 64.2 um from the moved pins.
 - The ECO's route is `all` (every net routed again, 1.5 h), not an ECO in
   fact: check rounds in full context stopped on pins without access point
   (DRT-1231), and each restart cost 45 minutes (runs/v7.rst, section 5).
+- The router's check (`drt::check_drc`) reports false markers at its
+  tiles' edges; `eco/cut_check.tcl` now checks each new marker again in a
+  box of three global-route cells around it. A real marker that the
+  router's check finds only across a tile edge would be missed there;
+  sign-off's own routing check still judges every GDS.
 - Two `make` runs at once in one build folder race on the stages' stamps
-  (seen once, with no damage); run one at a time.
+  (seen once, with no damage); run one at a time. Rev A's results were
+  held with `make -o` while rev B ran on them this session.
 - The bench takes the directory's answer for a reinstalled line one cycle
   earlier than for an inbound line (tb/README.rst, section 8).
 - Flat timing across a hierarchy does not apply: the block is flat.
