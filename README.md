@@ -68,7 +68,8 @@ Targets against measured results. Function figures come from `make test`,
 `make coverage` and `make mutants` and the whole sign-off of run v8h
 (RTL cbd1f84); rev A's layout figures from run `v8h` (commit 9665728), rev
 B's from the rev B ECO on run v8h (ECO scripts of commit fa88207, sign-off
-at commit fe1f4f5's configuration with the pin file compared).
+with the configuration of commit e44933d, which compares rev B's pin
+file).
 
 | Target | Limit | Rev A (run v8h) | Rev B (on run v8h) | Source | State |
 |---|---|---|---|---|---|
