@@ -153,10 +153,18 @@ overflow is the global router's, and area is the standard-cell area.
      - 0 (global route)
      - not reached
      - not measured
+   * - release (make signoff, clean checkout of commit 3c0dba6)
+     - whole sign-off of both revisions: SIGNOFF PASS, rev A 29 checks, rev B 30 (release_signoff.txt, release_revb_signoff.txt); own checks not ended in the session
+     - +2.35 (A), +9.87 (B)
+     - 0
+     - +3.05 (A), +6.09 (B)
+     - 0
+     - rev A's DEF and GDS equal run v8h's; ECO route 0 markers; sign-off routing and DRC pass
+     - 11,770 (sign-off)
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
 lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``) and, on run v8h,
-``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``), and the release run's ``release.rst`` (``release_signoff.txt``, ``release_revb_signoff.txt``, ``release_routed.png``). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst``,
 ``route_449111b.rst``, ``v6.rst``, ``v7.rst`` and ``v8.rst`` (the rebuilds; ``v8.rst`` also holds run v8h) and ``ir_vss.rst`` (the cause of VSS's static drop
 offset, traced on a copy of rev A).

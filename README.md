@@ -7,39 +7,44 @@ macros: sixteen 2048x39 tag macros, four 128x64 pseudo-LRU register files and
 two 64x256 line buffers. The chip carries sixteen copies. A rev B ECO on
 rev A's routed database takes new south-edge budgets and a changed bus order.
 
-![Routed design, run v8h](runs/v8h_routed.png)
+![Routed design, release run](runs/release_routed.png)
 
-The picture is the GDS of run `v8h` (rev A; RTL cbd1f84, flow commit
-db1b5cd to the ECO's route, swap stage from 9665728), M2 to M7 with rails
+The picture is the GDS of rev A from the release run (`make signoff` from
+a clean checkout of commit 3c0dba6, runs/release.rst), M2 to M7 with rails
 and straps: the sixteen tag macros stand as mirrored pairs in the tag row,
 the line buffers and LRU register files in the south band, and the south
-port registers in a thin strip along the south edge, at their pins.
+port registers in a thin strip along the south edge, at their pins. That
+GDS is run v8h's record for record, dates aside.
 
 ## Status
 
-**Rev A: SIGNOFF PASS** on the GDS of run `v8h` (runs/v8.rst, section 5;
-check lines in runs/v8h_signoff.txt), with 29 checks passing and the
-figures of `runs/signoff.csv`: setup +2.4 ps, hold +3.1 ps, slew and
-capacitance, port skew, clock slew, static drop (1.99% on VDD, 1.98% on
-VSS), routing, DRC and LVS all pass. The project's own checks all pass on
-the same database, core-domain skew at 62.2 ps at SS and 72.6 ps at FF
-against 80 ps. Rev A therefore meets every target of the requirements.
-Run v8h is run v8's route with its swap stage run again (22 scan registers
-from LVT to RVT for hold), not a rebuild from a clean checkout with
-`make signoff`, which is still to be run.
+**Rev A: SIGNOFF PASS** from `make signoff` on a clean checkout of commit
+3c0dba6 (the release run, runs/release.rst; check lines in
+runs/release_signoff.txt), with 29 checks passing and the figures of
+`runs/signoff.csv`: setup +2.4 ps, hold +3.1 ps, slew and capacitance,
+port skew, clock slew, static drop (1.99% on VDD, 1.98% on VSS), routing,
+DRC and LVS all pass. The release run rebuilt run v8h's layout exactly
+(the same DEF and netlist, the same GDS apart from its dates), so the
+figures below that name run v8h are the release run's too. The project's
+own checks passed on run v8h's identical database (core-domain skew
+62.2 ps at SS and 72.6 ps at FF against 80 ps); in the release run they
+had not ended when this record was written. Rev A meets every target of
+the requirements that sign-off judges.
 
-**Rev B: SIGNOFF PASS** (runs/revb_v8h.rst; check lines in
-runs/revb_v8h_signoff.txt) on the ECO of a copy of run v8h's database,
-with 30 checks passing: 685 south pins moved and their nets routed again in
-a cut of the layout, a repair of 2 hold buffers, 1 threshold-voltage swap
-and 1 pin swap (3 of 84,204 standard cells changed against 2,526 allowed),
-setup +9.9 ps, hold +6.1 ps, routing, DRC and LVS clean, the clock diff
-against rev A empty and every other net's wire unchanged. Its own checks
-all pass (`make revb-own-checks`): core-domain skew 62.2 ps at SS and
-72.4 ps at FF, the south ports at 588 ps with 14.5 ps of least slack, scan
-shift 17 of 17. Both revisions' hand-off views build and pass their check
-(`make views`, 18 of 18 each). Rev B too ran on a build folder where rev
-A's results were held as they were (`make -o`), not from a clean checkout.
+**Rev B: SIGNOFF PASS** in the same release run, with 30 checks passing
+(runs/release_revb_signoff.txt), its figures in `runs/signoff.csv` equal to
+those of rev B on run v8h (runs/revb_v8h.rst), and the ECO's own lines the
+same: 685 south pins moved and their nets routed again in a cut of the
+layout, a repair of 2 hold buffers, 1 threshold-voltage swap and 1 pin
+swap (3 of 84,204 standard cells changed against 2,526 allowed), setup
++9.9 ps, hold +6.1 ps, routing, DRC and LVS clean. On rev B on run v8h,
+the clock diff against rev A was empty, every other net's wire unchanged,
+and its own checks all passed (`make revb-own-checks`): core-domain skew
+62.2 ps at SS and 72.4 ps at FF, the south ports at 588 ps with 14.5 ps of
+least slack, scan shift 17 of 17; in the release run these had not ended
+when this record was written. Both revisions' hand-off views build and
+pass their check on run v8h's databases (`make views`, 18 of 18 each); they
+were not built in the release run.
 
 **Run `v8`** (runs/v8.rst) rebuilds rev A from an empty build folder with
 run v7's flow: VSS straps beside their VDD straps, the skew ECO made inside
@@ -106,14 +111,14 @@ count by half.
 
 Open items that are known now:
 
-- Neither revision's figures come from `make signoff` on a clean checkout
-  (the done-when of the closure and release work). A clean rebuild begun in
-  the last session reached the detailed route (its first pass left run
-  v8's 42,025 markers), which holds 30 GB at 12 threads; it was stopped by
-  the kernel when a check ran beside it, and then by hand so that rev B's
-  steps (up to 28 GB) could run. The machine's 47 GB hold one of the two
-  at a time. `make signoff` from a
-  clean checkout needs about six hours, with nothing else heavy beside it.
+- The release run (`make signoff` on a clean checkout of commit 3c0dba6,
+  runs/release.rst) gave SIGNOFF PASS for both revisions, but its own
+  checks had not ended when the session's time ran out; release 1.0 waits
+  on them. Rerun in the same clone, `make signoff` finds every stage's
+  stamp current and runs the two sign-offs and the own checks (about 70
+  minutes). The run took 5 h 45 min, alone on the machine: rev A's
+  detailed route holds 30 GB at 12 threads and the check of rev B's
+  repair cut 45 GB of the 47 GB.
 - Hold passes with 3.1 ps in run v8h, after 22 register swaps; run v8,
   without them, missed by 1.6 ps on 7 endpoints.
 - Rev B's check rounds in full context (`eco/cut_round.tcl`) were not
