@@ -154,7 +154,7 @@ overflow is the global router's, and area is the standard-cell area.
      - not reached
      - not measured
    * - release (make signoff, clean checkout of commit 3c0dba6)
-     - whole sign-off of both revisions: SIGNOFF PASS, rev A 29 checks, rev B 30 (release_signoff.txt, release_revb_signoff.txt); own checks not ended in the session
+     - whole sign-off of both revisions: SIGNOFF PASS, rev A 29 checks, rev B 30 (release_signoff.txt, release_revb_signoff.txt); rev A own checks pass; rev B own checks not ended in the session
      - +2.35 (A), +9.87 (B)
      - 0
      - +3.05 (A), +6.09 (B)

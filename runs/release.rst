@@ -81,11 +81,22 @@ was left byte for byte as committed.
 5. Own checks
 -------------
 
-The own checks (``make own-signoff-checks``, then ``revb-own-checks``,
-``revb-clock-diff`` and ``revb-diff``) began at 07:21, the scan shift
-simulation first (84,226 cells, 10,982 scan registers, 1,422 shift
-cycles). The session's time ran out before they ended, so their results
-in this run are not recorded here; on run v8h's identical databases they
-all passed (``v8.rst``, section 5, and ``revb_v8h.rst``). ``make
-signoff`` in the same clone, whose stages' stamps all hold, runs the two
-sign-offs and the own checks again.
+Rev A's own checks (``make own-signoff-checks``) ran from 07:21 to about
+07:29 and all passed, each through ``scripts/pending_gate.py`` with
+``signoff/pending`` empty:
+
+::
+
+   scan_shift: 84226 cells, 10982 scan flops, 1422 shift cycles, 204 s  passed
+   four_state: 2638 samples of 14 control bits, 0 unknown                 PASS
+   clock_skew_ps slow 62.2, fast 72.6 (flops 10,860 sinks)                passed
+   slvt_share_pct 9.3 (7,859 SLVT of 84,204)                              passed
+   outline: core 511.488 x 255.960 um, 52.42%, 0 failed                   passed
+   south_ports: 1285 ports, worst distance 5.0 um, worst slack 150.4 ps   PASS
+
+Rev B's own checks, the clock diff and ``revb-diff`` followed; the
+session's time ran out before they ended, so their results in this run
+are not recorded here. On rev B on run v8h, whose database the ECO's same
+lines rebuilt, they all passed (``revb_v8h.rst``). ``make signoff`` in the
+same clone, whose stages' stamps all hold, runs the two sign-offs and the
+own checks again.

@@ -26,10 +26,10 @@ port skew, clock slew, static drop (1.99% on VDD, 1.98% on VSS), routing,
 DRC and LVS all pass. The release run rebuilt run v8h's layout exactly
 (the same DEF and netlist, the same GDS apart from its dates), so the
 figures below that name run v8h are the release run's too. The project's
-own checks passed on run v8h's identical database (core-domain skew
-62.2 ps at SS and 72.6 ps at FF against 80 ps); in the release run they
-had not ended when this record was written. Rev A meets every target of
-the requirements that sign-off judges.
+own checks all pass in the release run: scan shift, four-state, core-domain
+skew 62.2 ps at SS and 72.6 ps at FF against 80 ps, SLVT 9.3%, outline,
+south ports (150.4 ps of least slack at 470 ps). Rev A therefore meets
+every target of the requirements.
 
 **Rev B: SIGNOFF PASS** in the same release run, with 30 checks passing
 (runs/release_revb_signoff.txt), its figures in `runs/signoff.csv` equal to
@@ -112,9 +112,10 @@ count by half.
 Open items that are known now:
 
 - The release run (`make signoff` on a clean checkout of commit 3c0dba6,
-  runs/release.rst) gave SIGNOFF PASS for both revisions, but its own
-  checks had not ended when the session's time ran out; release 1.0 waits
-  on them. Rerun in the same clone, `make signoff` finds every stage's
+  runs/release.rst) gave SIGNOFF PASS for both revisions and rev A's own
+  checks passed, but rev B's own checks, the clock diff and the wire check
+  had not ended when the session's time ran out; release 1.0 waits on
+  them. Rerun in the same clone, `make signoff` finds every stage's
   stamp current and runs the two sign-offs and the own checks (about 70
   minutes). The run took 5 h 45 min, alone on the machine: rev A's
   detailed route holds 30 GB at 12 threads and the check of rev B's
