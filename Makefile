@@ -100,8 +100,10 @@ own-signoff-checks:
 	done; \
 	exit $$failed
 
+# On the extracted route, as rev B's target judges it
 south-ports:
-	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_CLOCK_BUILT=1 $(FLOW_OPENROAD) scripts/south_ports.tcl
+	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_CLOCK_BUILT=1 \
+	  $(FLOW_OPENROAD) scripts/south_ports.tcl
 
 # ============================================================================
 # Continuous integration

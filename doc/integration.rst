@@ -105,12 +105,11 @@ block's clock insertion delay as clock tree path arcs on ``core_clk`` and
 arcs.
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, which in shift would leave every register behind the block's 11 clock
-gates untimed. The shift models therefore hold ``scan_en`` at 1 on the
-10,042 scan flops that it reaches instead of at the port, which leaves the
-clock gates open. An integrator who times shift in OpenSTA from
-``l3_lco_shift.sdc`` must do the same. Otherwise 3,328 endpoints are
-unconstrained.
+at 1. The shift SDC therefore leaves ``scan_en`` free and holds only
+``scan_mode`` at 1, so the clock reaches every register behind the block's
+11 clock gates and ``scan_en`` is timed to its loads at the test clock. An
+integrator who holds ``scan_en`` at 1 on the port must hold it on the scan
+flops' SE pins instead, or the registers behind the gates go unconstrained.
 
 2.3 Checks
 ~~~~~~~~~~
@@ -294,17 +293,14 @@ Ports                       Clock       Rev A (ps)   Rev B (ps)   Counted from
 
 In func ``scan_en`` and ``scan_mode`` are held at 0. The resets also have a
 maximum delay of 1,176 ps to their synchronizers, which ignores clock
-latency, and no hold check. In shift both clocks run at 10 ns, ``scan_en``
-and ``scan_mode`` are held at 1, and every budget is 5,000 ps.
+latency, and no hold check. In shift both clocks run at 10 ns, ``scan_mode``
+is held at 1, ``scan_en`` is free, and every budget is 5,000 ps.
 
 The SDC views give each budget a reference pin, the register nearest the
 mean arrival at all three corners. In func the budgets of ``core_clk`` name
 ``u_castout.gen_entry[6].gen_used.copy_way_q[1]$_DFFE_PP_/CLK`` and those
 of ``ring_clk`` name ``u_ring.request_addr[6]$_DFFE_PP_/CLK``. In shift
-``core_clk`` names ``u_stage.stage_addr[14]$_DFF_P_/CLK``. That choice
-leaves out the registers behind the clock gates, which have no clock
-arrival in OpenSTA when ``scan_en`` is held at its port (section 2.2).
-Sign-off chooses the register at each corner on its own, so its reference
+``core_clk`` names ``u_stage.stage_addr[14]$_DFF_P_/CLK``. Sign-off chooses the register at each corner on its own, so its reference
 can differ from these by a few ps.
 
 4.2 Clock latency
@@ -462,11 +458,12 @@ beside the routed database. The two test ports set the modes below.
 Mode   scan_en   scan_mode   Clocks and budgets
 ====== ========= =========== =========================================================
 func   0         0           core_clk 1,176 ps, ring_clk 10 ns, budgets of section 4.1
-shift  1         1           Both clocks 10 ns, every port budget 5,000 ps
+shift  free      1           Both clocks 10 ns, every port budget 5,000 ps
 ====== ========= =========== =========================================================
 
-``scan_en`` is also the test enable of every clock gate, so shift opens all
-of them. ``scan_mode`` high passes each reset pin straight around its
+``scan_en`` is also the test enable of every clock gate, so a shift cycle
+opens all of them. The shift mode leaves ``scan_en`` free, which times the
+shift paths, the capture paths and ``scan_en`` itself at the test clock. ``scan_mode`` high passes each reset pin straight around its
 synchronizer, so that the tester drives the resets directly. The chains
 shift in simulation on the final netlist (17 of 17 chains in run v3).
 

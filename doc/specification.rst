@@ -732,8 +732,11 @@ written with the layout in ``scan_chains.json``. With ``scan_mode`` high each ``
 straight through. The macros have no test logic and are not on the chains.
 
 The two timing modes are set by case analysis. In ``func`` both ``scan_en``
-and ``scan_mode`` are 0. In ``shift`` both are 1, and both clocks run at
-10 ns.
+and ``scan_mode`` are 0. In ``shift`` ``scan_mode`` is 1 and both clocks run
+at 10 ns. ``scan_en`` is left free there, since OpenSTA passes no clock
+through a clock gate whose test enable is held at 1. The shift and capture
+paths, the clock gates and ``scan_en`` to every load are then timed at the
+test clock.
 
 13. Floorplan
 -------------

@@ -72,8 +72,9 @@ if {$mode eq "func"} {
   # scan_mode is held low outside test, so resets pass their synchronizers
   set_case_analysis 0 [ports_of input scan_mode]
 } elseif {$mode eq "shift"} {
-  # Shift holds scan_en high, which also opens every clock gate
-  set_case_analysis 1 [ports_of input scan_en]
+  # scan_en stays free in shift. Held at 1, it would stop OpenSTA passing any
+  # edge through the clock gates, and leave their registers untimed. Free, it
+  # is timed itself, to every SE pin and clock gate, at the test clock.
   # scan_mode is high for the whole test
   set_case_analysis 1 [ports_of input scan_mode]
 } else {
