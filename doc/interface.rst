@@ -151,8 +151,9 @@ north_resp_valid  out   1     Response present
 north_resp_ready  in    1     Core accepts the response
 north_resp_id     out   6     Request's tag
 north_resp_result out   3     Result, table 4.2
-north_resp_way    out   4     Way of a hit or of the installed line
-north_resp_state  out   4     State of the hit line before the access
+north_resp_way    out   4     Way of a hit or of the installed line, else 0
+north_resp_state  out   4     State of the hit line before the access, else 0
+                              (including an INSTALL that misses)
 ================= ===== ===== ===================================================
 
 3.4 South
@@ -164,8 +165,8 @@ into one port register beside its pin in every cycle, with its valid bit
 qualified by ``south_link_ready``. A snoop is used from its port register in
 the next cycle, or enters the snoop queue if it is not granted then. A victim
 or castout-in data beat enters its receive queue in the cycle after its port
-register, and castout-in requests and responses are used from the port
-register.
+register. Castout-in responses are used from the port register, and
+castout-in requests enter the request queue of section 6.3.
 
 ======================== ===== ===== ============================================
 Port                     Dir   Width Description
@@ -290,7 +291,8 @@ The fabric sends four snoop types.
 === ========== ===============================================================
 Val Name       Effect on a hit
 === ========== ===============================================================
-0   READ       M or E becomes S. M supplies data.
+0   READ       M or E becomes S. M supplies data, and E answers HIT_CLEAN
+               without data.
 1   READ_EXCL  The line is invalidated. M supplies data.
 2   KILL       The line is invalidated. No data is supplied.
 3   PROBE      No change.
@@ -344,7 +346,8 @@ per snoop that is granted.
 
 Castout-out and castout-in carry the same message set in three credit
 classes. A message that is not DATA is one cycle. A DATA message is four
-beats, 0 to 3, not necessarily in consecutive cycles.
+beats, which the block sends in order from beat 0 to beat 3, not necessarily
+in consecutive cycles.
 
 ===== === ============ ========================================================
 Class Cmd Name         Fields used
@@ -370,7 +373,10 @@ outbound buffer slot) when a lookup chooses a valid victim that must leave. It
 then issues the victim read on ``south_array``, sends CO_REQ, and after ACCEPT
 sends the four beats as CO_DATA, with beat 0 carrying the entry's current
 state. COMPLETE frees the entry. After REFUSE a modified line is sent to
-memory with a new CO_REQ, and a clean line is dropped.
+memory with a new CO_REQ, and a clean line is dropped. The choice is made
+from the entry's state when the REFUSE is used. A snoop that later makes the
+line invalid cancels a CO_REQ to memory that has not yet been sent, and one
+that makes it clean does not.
 
 The target is chosen as follows, in this order.
 
@@ -382,7 +388,14 @@ The target is chosen as follows, in this order.
 #. Otherwise memory if modified, else dropped.
 
 Each peer has a history count of 0 to 3, reset to 2, raised by ACCEPT and
-lowered by REFUSE, both saturating.
+lowered by REFUSE, both saturating. The responder is taken from the entry's
+target, so the answers of peer 0 count in its history and memory's answers
+count in none.
+
+The target is chosen at the decide stage of the lookup that allocates the
+entry. A capacity hint counts for choices from the fourth cycle after it is
+at the pins, and an ACCEPT or REFUSE from the fifth. A choice of a peer moves
+the round-robin for choices from the third cycle after its own.
 
 6.3 Receiving a castout
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,15 +403,26 @@ lowered by REFUSE, both saturating.
 The fabric delivers a castout-in message only to the region that its target
 names, so the block does not read ``south_lco_rx_target``. The block accepts
 a CO_REQ when lateral receive is enabled, the source is not this region and
-one of its 16 inbound slots is free, and refuses it otherwise. It always consumes REQ and RSP messages. An accepted slot becomes
-the owner of the line in the cycle that it holds all four beats, and then
-sends COMPLETE. The install goes through the directory, which chooses a way,
-writes the tag with the state from beat 0 and the lateral copy qualifier, and
-sends the four beats on ``south_install``. A beat-0 state of I drops the line:
-COMPLETE is still sent and nothing is installed. RELEASE frees an accepted
-slot whose beats have not arrived. The last beat of an accepted castout
-arrives no earlier than the fourth cycle after the ACCEPT leaves the block,
-which the fabric's latency guarantees.
+one of its 16 inbound slots is free, and refuses it otherwise. CO_REQ and
+RELEASE enter a four-entry request queue and act in arrival order at its
+head. An accepted CO_REQ and a RELEASE leave the head at once, and a refused
+CO_REQ stays there until its REFUSE has been sent, as RSP credits allow. Each
+request's REQ credit is returned when it leaves the queue. Responses are
+always consumed.
+
+An accepted slot becomes the owner of the line in the cycle that it holds all
+four beats, and then sends COMPLETE. The install goes through the directory,
+which chooses a way, writes the tag with the state from beat 0 and the
+lateral copy qualifier, and sends the four beats on ``south_install``. A
+beat-0 state of I drops the line: COMPLETE is still sent and nothing is
+installed. RELEASE frees an accepted slot whose beats have not arrived. The
+last beat of an accepted castout arrives no earlier than the fourth cycle
+after the ACCEPT leaves the block, which the fabric's latency guarantees.
+
+A slot is busy, for the accept decision, STATUS and the capacity hint, from
+the cycle in which it accepts a CO_REQ until a RELEASE frees it, or until its
+COMPLETE has been sent and it no longer answers for its line. STATUS and the
+hint count busy slots a cycle later.
 
 6.4 Capacity hints
 ~~~~~~~~~~~~~~~~~~
@@ -446,19 +470,25 @@ Snoop and castout entry, data not left       Answered from the entry: READ gives
                                              READ_EXCL gives BUFFER_DATA (M) or HIT_CLEAN
                                              and sets the entry to I; KILL gives HIT_CLEAN
                                              and sets I. Beat 0 carries the new state.
-Snoop and castout entry in state I           MISS
+Snoop, demand or PROBE and entry in state I  The castout entry matches nothing, and the
+                                             directory answers as if no entry held the
+                                             line
 Snoop and castout entry, data left           RETRY until COMPLETE frees the entry
 Snoop and a castout allocated in the cycle   The snoop sees the entry (it is granted after the
 before, or in the same cycle                 allocating lookup, so it is ordered after it)
 Snoop and inbound slot, beats incomplete     The slot is ignored
-Snoop and inbound slot, owner, not installed RETRY
+Snoop and inbound slot, owner                RETRY, ending as for a demand
 Demand and castout, data not left            Castout cancelled, RETRY, line reinstalled
 Demand and castout, data left                RETRY
 Cancel and the grant of beat 0               Cannot meet: beat 0 is not granted in a
                                              cycle in which the decide stage holds an
                                              operation that matches the entry
-Demand and inbound slot (any state but free) RETRY, until the slot's last install
-                                             beat has been sent
+Demand and inbound slot (any state but free) RETRY for those granted up to the cycle in
+                                             which the slot's fourth install beat is
+                                             presented on ``south_install``, which are
+                                             decided up to four cycles later
+Inbound slot whose beat-0 state is I         Matches nothing from the cycle in which it
+                                             holds four beats
 Castout in for a line that already hits      The hit way is rewritten with the
                                              incoming state and the lateral copy mark
 Cancel after CO_REQ was sent                 Entry kept until the response; ACCEPT is
@@ -487,9 +517,10 @@ uncorrectable error in an enabled way is counted and sets that way's bit in
 WAY_DISABLE. The operation answers ERROR unless another enabled way hits
 cleanly, in which case it proceeds as a hit. A disabled way is never looked
 up, chosen as a victim or cast out. When all 16 ways are disabled every
-request and snoop gets ERROR, and a castout in that cannot be installed is
-written to memory if modified (CO_REQ id 16 plus the slot) and dropped
-otherwise.
+request and snoop gets ERROR, also where a castout entry or inbound slot holds
+the line, and the entry or slot is left as it is. A castout in that cannot be
+installed is written to memory if modified (CO_REQ id 16 plus the slot) and
+dropped otherwise.
 
 10. Registers
 -------------
@@ -502,6 +533,9 @@ busy node or a core domain in reset. A request with ``hop`` above 0 is
 forwarded with ``hop`` one lower. Responses are forwarded unchanged. Every
 packet passes the node with one ``ring_clk`` of delay.
 
+The registers are listed below. Bits outside the fields read as 0 and ignore
+writes.
+
 ===== ============ ==== ===========================================================
 Addr  Name         Acc  Fields (reset value)
 ===== ============ ==== ===========================================================
@@ -512,10 +546,12 @@ Addr  Name         Acc  Fields (reset value)
 0x03  WAY_DISABLE  RW   [15:0] disabled ways (0); set by hardware on an
                         uncorrectable error
 0x04  ECC_COUNT    RO   [15:0] corrected errors, [31:16] uncorrectable errors,
+                        one count for every way in error that a lookup finds,
                         both saturating; a write of any value clears both
-0x05  AGE          RW   [7:0] age period in cycles (64), [9:8] drain threshold (0)
+0x05  AGE          RW   [7:0] age period in cycles (64), 0 gives 256,
+                        [9:8] drain threshold (0)
 0x06  STATUS       RO   [0] initialized, [5:1] castout entries busy,
-                        [10:6] inbound slots busy
+                        [10:6] inbound slots busy (section 6.3)
 0x07  ERR_INJECT   RW   [15:0] ways, [21:16] first bit, [27:22] second bit,
                         [28] flip two bits, [29] armed (all 0)
 ===== ============ ==== ===========================================================
@@ -524,7 +560,8 @@ ERR_INJECT serves error tests. While ``armed`` is set, the next tag write
 that writes any of the selected ways, other than the initialization, stores
 each selected way's word with the first bit (and with ``flip two bits`` also
 the second bit) inverted after the check bits are computed. Hardware then
-clears ``armed``. Bit numbers count in the 39-bit word of section 2.3.
+clears ``armed``. Bit numbers count in the 39-bit word of section 2.3. A bit
+number above 38 flips nothing, and a bit named twice is flipped once.
 
 11. Resets
 ----------

@@ -168,7 +168,9 @@ take them as stated, and the specification carries them.
    beats) takes precedence over an owning entry or a tag hit for the same
    line.
 #. A read snoop that takes a modified line also writes it to memory, so the
-   line becomes shared and clean. An exclusive line supplies its data too.
+   line becomes shared and clean. The message model lets an exclusive line
+   answer as owner and supply its data too, where the block answers
+   HIT_CLEAN without data (Interface Specification, section 5.1).
 #. An install or reinstall that finds its line already valid in the set
    writes no new way. Both copies are then shared.
 #. A cancelled entry answers snoops as the owner until its reinstall is

@@ -233,20 +233,24 @@ queue of five entries fails the same proof.
 A demand that matches a castout entry whose first beat has not been granted to
 the castout-out bus cancels the castout at D and gets RETRY. Beat 0 is not
 granted in a cycle in which D holds an operation that matches the entry, so a
-cancel and the departure of the data never fall in one cycle. Once all
-four victim beats are in the outbound buffer, the castout tracker requests a
-reinstall, which the arbiter treats as an install. The reinstall chooses a
-victim at D, writes the tag with the entry's current coherence state and the
-lateral source qualifier, and sends the four beats from the outbound buffer on
-``south_install``. A reinstall whose entry has reached state I installs
-nothing.
+cancel and the departure of the data never fall in one cycle. Once all four
+victim beats are in the outbound buffer and the entry has no request
+outstanding, the castout tracker requests a reinstall, which the arbiter
+treats as an install. No request is outstanding once the response to the
+entry's CO_REQ has arrived and any RELEASE that the entry owes has been sent.
+The reinstall chooses a victim at D, writes the tag with the entry's current
+coherence state and the lateral source qualifier, and sends the four beats
+from the outbound buffer on ``south_install``. A reinstall whose entry has
+reached state I installs nothing.
 
 Until the reinstall passes D, snoops that match the cancelled entry are
-answered from it as from any entry whose data has not left. From then until
-its fourth install beat has been presented, snoops and demands that match it
-get RETRY, because the tag and the entry would otherwise both answer for the
-line. The entry is freed when the reinstall's beats have been read and the
-response to its request, if one was sent, has arrived (section 7.3).
+answered from it as from any entry whose data has not left. From then on,
+snoops and demands that match it get RETRY, because the tag and the entry
+would otherwise both answer for the line. The RETRY covers those decided at D
+up to the cycle in which the fourth install beat is granted to
+``south_install``, two cycles before that beat is presented. The entry is
+freed when the reinstall's beats have been read and the response to its
+request, if one was sent, has arrived (section 7.3).
 
 3.4 Initialization
 ~~~~~~~~~~~~~~~~~~
@@ -294,7 +298,7 @@ sources are grouped in four classes, and a higher class is served first.
    * - Snoop (snoop queue head)
      - 1, snoop
      - A tag write queue credit
-   * - Install (oldest owner slot)
+   * - Install (owner slots in turn)
      - 2, fabric
      - A castout entry and a tag write queue credit
    * - Reinstall (castout tracker)
@@ -323,6 +327,10 @@ Multi-Tb/s Packet Switches with Shared Memory Switching" (Bell Labs Technical
 Journal, 2009), section "The Packet Switch Arbitration: Distributed Versus
 Centralized Schemes".
 
+Owner slots are granted in turn by slot number. The lowest-numbered owner
+slot above the one granted last goes first, else the lowest, and the turn
+starts at slot 0 after a reset.
+
 4.2 Eligibility
 ~~~~~~~~~~~~~~~
 
@@ -341,7 +349,7 @@ old, and the mark is cleared when the source is granted. When the number of
 eligible old requests exceeds the drain threshold (register AGE, 0 after
 reset), only eligible old requests are granted, in class order and then least
 recently granted, until no eligible old request is left. An age period of 0
-stops the flips. The colors come from the anti-starvation scheme that the same
+gives 256 cycles. The colors come from the anti-starvation scheme that the same
 section of Mukherjee et al. names without detail, so the period, threshold and
 eligibility rules are this design's own.
 
@@ -435,7 +443,8 @@ it rewrites that way and chooses no victim.
 
 A castout is sent in two phases. The sender first sends CO_REQ with the line
 address, the entry's current state and the entry number. The receiver answers
-at once with ACCEPT, which reserves one of its inbound slots, or with REFUSE.
+with ACCEPT, which reserves one of its inbound slots, or with REFUSE, taking
+its requests in arrival order (Interface Specification, section 6.3).
 Only an accepted castout sends its four beats, so a refused line is not read
 from the data array again. After REFUSE a modified line is sent to memory with
 a new CO_REQ, and a clean line is dropped. Memory (target 16) always accepts
@@ -464,9 +473,11 @@ until beat 0 is granted to the castout-out bus. From then until COMPLETE
 arrives it answers RETRY, with neither ownership nor data, and the fabric
 repeats the snoop. An accepted slot that does not yet hold four beats is not
 the owner and ignores snoops. Once it holds four beats it answers RETRY to
-snoops and demands until its fourth install beat has been presented, after
-which the directory answers for the line. A modified line in transit is
-therefore not discarded by a snoop (Design Review, S1).
+snoops and demands granted at A up to the cycle in which its fourth install
+beat is presented on ``south_install``, so those decided at D up to four
+cycles later still get RETRY. The directory answers for the line after that.
+A modified line in transit is therefore not discarded by a snoop (Design
+Review, S1).
 
 A snoop on an owner entry changes the entry's state (Interface Specification,
 section 8), and beat 0 carries the entry's state as it is when the beat is
@@ -483,6 +494,10 @@ A cancelled entry that has already sent CO_REQ stays allocated until the
 response arrives. On ACCEPT it sends RELEASE with the receiver's slot, which
 frees that slot, and on REFUSE it sends nothing. A cancelled entry that has not
 yet sent CO_REQ does not send it (Design Review, S5).
+
+An entry that a snoop makes invalid before it has sent CO_REQ sends none and
+is freed once its victim beats are in. One that has already sent CO_REQ goes
+on, and beat 0 carries I.
 
 7.4 Responses matched by address
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,8 +552,9 @@ queues no other tag write. When several ways are corrected, the
 lowest-numbered one is written back. An uncorrectable way sets its bit in
 WAY_DISABLE at D, is treated as a miss and is excluded from the victim choice
 of the same operation. The results seen at the ports are given in the
-Interface Specification, section 9. ECC_COUNT counts at most one corrected and
-one uncorrectable error per lookup, since each counter gets one pulse a cycle.
+Interface Specification, section 9. ECC_COUNT counts every way in error that a
+lookup finds. Each counter takes one count per cycle, so the counts of a lookup
+with several errors are added over the following cycles.
 An error in read data that forwarding replaces is ignored. An install or
 reinstall that gets ERROR is issued again, with the failing way now disabled,
 until it finds a way or every way of its set is disabled (section 7.2).
