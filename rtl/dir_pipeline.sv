@@ -756,7 +756,7 @@ module dir_pipeline
   logic        core_read_excl;
   logic        core_install;
   logic        core_keeps;
-  logic [2:0]  reinstall_state;
+  logic [1:0]  reinstall_coherence;
   logic [3:0]  install_state;
 
   assign lookup          = is_lookup(decide_op.valid, decide_op.kind);
@@ -773,20 +773,20 @@ module dir_pipeline
   assign core_keeps      = decide_op.state[1:0] != COH_I;
 
   always_comb begin
-    reinstall_state = '0;
+    reinstall_coherence = '0;
     for (int entry = 0; entry < MAX_ENTRIES; entry++) begin
       if (decide_op.source == 4'(entry)) begin
-        reinstall_state = 3'(entry_state[entry]);
+        reinstall_coherence = entry_state[entry][1:0];
       end
     end
   end
 
   always_comb begin
     if (is_install) begin
-      install_state                     = decide_op.state;
+      install_state                     = {2'b00, decide_op.state[1:0]};
       install_state[STATE_LATERAL_COPY] = 1'b1;
     end else if (is_reinstall) begin
-      install_state                       = {1'b0, reinstall_state};
+      install_state                       = {2'b00, reinstall_coherence};
       install_state[STATE_LATERAL_SOURCE] = 1'b1;
     end else begin
       install_state = decide_op.state;
@@ -893,7 +893,7 @@ module dir_pipeline
   logic install_place;
 
   assign install_op    = is_install || is_reinstall;
-  assign install_go    = install_op && !(is_reinstall && reinstall_state[1:0] == COH_I) && any_usable;
+  assign install_go    = install_op && !(is_reinstall && reinstall_coherence == COH_I) && any_usable;
   assign install_hit   = install_go && hit_any;
   assign install_place = install_go && !hit_any && victim_found;
 
@@ -901,7 +901,7 @@ module dir_pipeline
   logic [3:0] decided_result_way;
 
   always_comb begin
-    if (is_reinstall && reinstall_state[1:0] == COH_I) begin
+    if (is_reinstall && reinstall_coherence == COH_I) begin
       decided_result_outcome = INSTALL_NOTHING;
     end else if (!any_usable) begin
       decided_result_outcome = INSTALL_NO_WAY;
@@ -1053,7 +1053,7 @@ module dir_pipeline
   logic        to_memory;
 
   assign source_one_hot = decode(decide_op.source);
-  assign to_memory      = decided_result_outcome == INSTALL_NO_WAY && reinstall_state[1:0] == COH_M;
+  assign to_memory      = decided_result_outcome == INSTALL_NO_WAY && reinstall_coherence == COH_M;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

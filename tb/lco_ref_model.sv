@@ -1375,7 +1375,7 @@ class lco_ref_model;
       inbound[record.key] = record_in;
       who = $sformatf("install of inbound line %h", record.addr);
     end else begin
-      state = entry[record.key].state | QUAL_SOURCE;
+      state = QUAL_SOURCE | {2'b00, entry[record.key].state[1:0]};
       who = $sformatf("reinstall of line %h from entry %0d", record.addr, record.key);
     end
     if (way_disable[way]) fail($sformatf("%s: way %0d is disabled", who, way));

@@ -674,6 +674,52 @@ class lco_run_races;
   endtask
 
   // ==========================================================================
+  // State of a reinstalled line
+  // ==========================================================================
+
+  // CO_REQ messages of the line to memory since a cycle
+  function int memory_requests(input logic [38:0] line, input int from);
+    int count;
+    count = 0;
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(CLS_REQ) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(REQ_CO_REQ) && env.fabric.tx_log[i].msg.addr == line &&
+          env.fabric.tx_log[i].msg.target == 5'(TARGET_MEMORY)) count++;
+    end
+    return count;
+  endfunction
+
+  // A modified lateral copy leaves for memory, and a READ cancels the
+  // castout while memory's ACCEPT is held.
+  task automatic reinstall_state();
+    logic [38:0] victim;
+    logic [3:0]  state;
+    int          set;
+    int          way;
+    int          from;
+    int          result;
+    env.begin_case("races.reinstall_state");
+    set    = fresh_set();
+    victim = env.new_line(set);
+    env.install(victim, 4'(COH_M) | QUAL_COPY, way);
+    env.fabric.hold_target[TARGET_MEMORY] = 1'b1;
+    from = env.vif.cycle;
+    void'(env.core.issue(CMD_INSTALL, env.new_line(set), 4'(COH_S), env.new_seed(), 0));
+    env.wait_cycles(60);
+    env.expect_true(memory_requests(victim, from) == 1, "bench: the castout of the lateral copy sent no CO_REQ to memory");
+    env.core_op(CMD_READ, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_RETRY, $sformatf("demand on a castout to memory answered %s", core_result_name(result)));
+    env.fabric.hold_target[TARGET_MEMORY] = 1'b0;
+    env.fabric.release_responses(TARGET_MEMORY);
+    env.wait_quiet("reinstall of a lateral copy", 3000);
+    env.core_op(CMD_PROBE, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_HIT && way == WAY && state == (4'(COH_M) | QUAL_SOURCE),
+                    $sformatf("PROBE of a line reinstalled from state %h: %s way %0d state %h (expected state %h)",
+                              4'(COH_M) | QUAL_COPY, core_result_name(result), way, state, 4'(COH_M) | QUAL_SOURCE));
+    env.end_case("a reinstall writes the coherence state with the lateral source mark alone");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -698,6 +744,7 @@ class lco_run_races;
     install_beats_pending();
     installs_wait_for_credits();
     reinstall_sweep();
+    reinstall_state();
   endtask
 
 endclass
