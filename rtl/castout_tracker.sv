@@ -529,7 +529,8 @@ module castout_tracker
         // The cases below exclude one another by request phase, so they
         // are ordered with the latest inputs, the bus grants, last.
 
-        // Responses
+        // Responses, against the state with this cycle's snoop command
+        // applied
         if (rsp_here) begin
           if (rsp_cmd == RSP_ACCEPT && request[e] == REQUEST_WAIT) begin
             next_peer_slot = rsp_slot;
@@ -537,7 +538,7 @@ module castout_tracker
           end else if (rsp_cmd == RSP_REFUSE && request[e] == REQUEST_WAIT) begin
             if (cancelled_now) begin
               next_request = REQUEST_IDLE;
-            end else if (state[1:0] == COH_M) begin
+            end else if (entry_state[e][1:0] == COH_M) begin
               next_request = REQUEST_SEND;
               next_target  = TARGET_MEMORY;
             end else begin

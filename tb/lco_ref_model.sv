@@ -1058,6 +1058,18 @@ class lco_ref_model;
     end
     if (result == SRES_BUFFER_DATA) expect_snoop_data(record.tag, record.addr, entry[e].seed);
     check_deferred_beat0(e);
+
+    // A snoop decides two cycles before its response, and a refusal is used
+    // the cycle after it arrives. A refusal used after the snoop finds the
+    // state that the snoop left, and a line no longer modified is dropped.
+    if (entry[e].response == RESP_REFUSE && entry[e].refuse_open && vif.cycle <= entry[e].response_cycle + 2 &&
+        !is_modified(entry[e].state) && !demand_in_flight(entry[e].addr)) begin
+      if (entry[e].requests > 1) begin
+        fail($sformatf("%s: entry %0d sent its line to memory, although the snoop left it %h before the refusal",
+                       who, e, entry[e].state));
+      end
+      retire_entry(e, 1'b0);
+    end
   endfunction
 
   // Returns 1 when the answer is explained by the inbound slot alone

@@ -720,6 +720,88 @@ class lco_run_races;
   endtask
 
   // ==========================================================================
+  // Refusals against the decide stage
+  // ==========================================================================
+
+  // An uncontended snoop or core request sent in cycle 0 is decided in 5.
+  localparam int DECIDE = 5;
+
+  localparam int REFUSE_SENT    = 0;
+  localparam int REFUSE_DROPPED = 1;
+
+  // Pin cycle of the first REFUSE for the line since a cycle
+  function int refuse_cycle(input logic [38:0] line, input int from);
+    foreach (env.fabric.rx_log[i]) begin
+      if (env.fabric.rx_log[i].cycle >= from && env.fabric.rx_log[i].msg.cls == 2'(CLS_RSP) &&
+          env.fabric.rx_log[i].msg.cmd == 3'(RSP_REFUSE) && env.fabric.rx_log[i].msg.addr == line) begin
+        return env.fabric.rx_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The peer's answer to the castout of a new line is a REFUSE that the
+  // fabric holds until release_refusal.
+  task automatic refused_castout(input logic [3:0] state, output logic [38:0] victim);
+    env.fabric.accept_percent[PEER] = 0;
+    env.fabric.hold_target[PEER]    = 1'b1;
+    start_castout(state, victim);
+    env.wait_cycles(60);
+    env.fabric.accept_percent[PEER] = 100;
+  endtask
+
+  // The REFUSE reaches the pins in the cycle after the call.
+  function void release_refusal();
+    env.fabric.release_responses(PEER);
+    env.fabric.hold_target[PEER] = 1'b0;
+  endfunction
+
+  // A snoop READ on a modified castout is decided in cycle d, and the REFUSE
+  // reaches the pins in cycle d + offset. The relation is measured from the
+  // pins: the snoop is decided two cycles before its response.
+  task automatic refuse_snoop_point(input int offset, output int outcome);
+    logic [38:0] victim;
+    int          from;
+    int          start;
+    int          tag;
+    int          relation;
+    int          requests;
+    int          beats;
+    refused_castout(4'(COH_M), victim);
+    from  = env.vif.cycle;
+    start = from + 10;
+    tag   = env.snoop.issue(SNP_READ, victim, start, 0);
+    env.wait_until(start + DECIDE + offset - 1);
+    release_refusal();
+    env.snoop.wait_done(tag, 1000);
+    env.wait_quiet("refusal against a snoop", 3000);
+    relation = refuse_cycle(victim, from) - (env.snoop.sent_cycle[tag] + env.snoop.latency[tag] - 2);
+    requests = memory_requests(victim, from);
+    beats    = tx_count(CLS_DATA, DATA_CO_DATA, victim, from);
+    outcome  = requests == 1 && beats == 4 ? REFUSE_SENT : requests == 0 && beats == 0 ? REFUSE_DROPPED : -1;
+    env.expect_true(env.snoop.result[tag] == SRES_BUFFER_DATA,
+                    $sformatf("snoop READ on a modified castout waiting for its answer got %s",
+                              snoop_result_name(env.snoop.result[tag])));
+    env.expect_true(outcome >= 0 && (relation >= 0 ? outcome == REFUSE_DROPPED : relation < -1 ? outcome == REFUSE_SENT : 1'b1),
+                    $sformatf("REFUSE at the pins %0d cycles after the snoop READ was decided: %0d CO_REQ to memory, %0d CO_DATA beats",
+                              relation, requests, beats));
+  endtask
+
+  task automatic refuse_snoop_sweep();
+    int counts [2];
+    int outcome;
+    env.begin_case("races.refuse_vs_snoop");
+    counts = '{default: 0};
+    for (int k = -4; k <= 2; k++) begin
+      refuse_snoop_point(k, outcome);
+      if (outcome >= 0) counts[outcome]++;
+    end
+    $display("REFUSE against a snoop READ: %0d sent to memory, %0d dropped", counts[REFUSE_SENT], counts[REFUSE_DROPPED]);
+    env.expect_true(counts[REFUSE_SENT] > 0 && counts[REFUSE_DROPPED] > 0, "bench: the refusal sweep did not reach both outcomes");
+    env.end_case("a REFUSE used after the snoop was decided drops the cleaned line");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -745,6 +827,7 @@ class lco_run_races;
     installs_wait_for_credits();
     reinstall_sweep();
     reinstall_state();
+    refuse_snoop_sweep();
   endtask
 
 endclass
