@@ -235,7 +235,9 @@ queue of five entries fails the same proof.
 A demand that matches a castout entry whose first beat has not been granted to
 the castout-out bus cancels the castout at D and gets RETRY. Beat 0 is not
 granted in a cycle in which D holds an operation that matches the entry, so a
-cancel and the departure of the data never fall in one cycle. Once all
+cancel and the departure of the data never fall in one cycle. For the same
+reason a REFUSE drops a clean line only in a cycle in which D holds no such
+operation, and a cancel applied meanwhile keeps it for its reinstall. Once all
 four victim beats are in the outbound buffer, the castout tracker requests a
 reinstall, which the arbiter treats as an install. The reinstall chooses a
 victim at D, writes the tag with the entry's current coherence state and the

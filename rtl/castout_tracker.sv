@@ -440,6 +440,7 @@ module castout_tracker
       logic                 copy_pending;
       logic                 copy_wait;
       logic [3:0]           copy_wait_entry;
+      logic                 dropping;
 
       logic                 next_valid;
       logic                 next_live;
@@ -461,6 +462,7 @@ module castout_tracker
       logic                 next_copy_wait;
       logic [3:0]           next_copy_wait_entry;
       logic [1:0]           next_copy_beat;
+      logic                 next_dropping;
 
       logic                 alloc_here;
       logic                 snoop_here;
@@ -502,7 +504,7 @@ module castout_tracker
       // done, and never while a decide command for it is being applied
       assign free_now[e] = valid[e] && request[e] == REQUEST_IDLE && !read_pending && beats_in == 4'hF
                         && !snoop_pending && !reinstall_pending && !reinstall_busy && !copy_pending
-                        && !commanded[e];
+                        && !dropping && !commanded[e];
 
       always_comb begin
         next_valid             = valid[e];
@@ -525,6 +527,7 @@ module castout_tracker
         next_copy_wait         = copy_wait;
         next_copy_wait_entry   = copy_wait_entry;
         next_copy_beat         = copy_beat[e];
+        next_dropping          = dropping;
 
         // The cases below exclude one another by request phase, so they
         // are ordered with the latest inputs, the bus grants, last.
@@ -542,8 +545,8 @@ module castout_tracker
               next_request = REQUEST_SEND;
               next_target  = TARGET_MEMORY;
             end else begin
-              next_request = REQUEST_IDLE;
-              next_live    = 1'b0;
+              next_request  = REQUEST_IDLE;
+              next_dropping = 1'b1;
             end
           end else if (rsp_cmd == RSP_COMPLETE && request[e] == REQUEST_DONE) begin
             next_request = REQUEST_IDLE;
@@ -557,6 +560,7 @@ module castout_tracker
         if (cancel_here) begin
           next_cancelled         = 1'b1;
           next_reinstall_pending = 1'b1;
+          next_dropping          = 1'b0;
           if (request[e] == REQUEST_SEND && !(req_grant && req_index == INDEX)) begin
             next_request = REQUEST_IDLE;
           end else if (request[e] == REQUEST_DATA) begin
@@ -605,6 +609,14 @@ module castout_tracker
               next_live = 1'b0;
             end
           endcase
+        end
+
+        // A refused clean line is dropped only in a cycle in which no
+        // operation in the decide stage matches the entry. A cancel decided
+        // there is applied a cycle later and keeps the line to reinstall it.
+        if (next_dropping && !decide_entry_match[e]) begin
+          next_dropping = 1'b0;
+          next_live     = 1'b0;
         end
 
         // A line invalidated by a snoop before it was sent or reinstalled
@@ -675,6 +687,7 @@ module castout_tracker
           next_reinstall_busy    = 1'b0;
           next_copy_pending      = 1'b0;
           next_copy_wait         = 1'b0;
+          next_dropping          = 1'b0;
         end
       end
 
@@ -692,6 +705,7 @@ module castout_tracker
           reinstall_busy    <= 1'b0;
           copy_pending      <= 1'b0;
           copy_wait         <= 1'b0;
+          dropping          <= 1'b0;
         end else begin
           valid_q        <= next_valid;
           live              <= next_live;
@@ -705,6 +719,7 @@ module castout_tracker
           reinstall_busy    <= next_reinstall_busy;
           copy_pending      <= next_copy_pending;
           copy_wait         <= next_copy_wait;
+          dropping          <= next_dropping;
         end
       end
 

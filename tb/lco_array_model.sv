@@ -24,6 +24,7 @@ class lco_array_model;
   int write_delay;
   bit hold_reads;
   bit hold_installs;
+  int install_credit_budget;
   bit junk;
 
   // ==========================================================================
@@ -87,13 +88,14 @@ class lco_array_model;
   function new(input virtual lco_pins_if pins, input lco_ref_model reference_model);
     vif           = pins;
     model         = reference_model;
-    array_depth   = 4;
-    install_depth = 4;
-    read_delay    = 2;
-    write_delay   = 1;
-    hold_reads    = 1'b0;
-    hold_installs = 1'b0;
-    junk          = 1'b0;
+    array_depth           = 4;
+    install_depth         = 4;
+    read_delay            = 2;
+    write_delay           = 1;
+    hold_reads            = 1'b0;
+    hold_installs         = 1'b0;
+    install_credit_budget = -1;
+    junk                  = 1'b0;
     link_down();
   endfunction
 
@@ -278,9 +280,11 @@ class lco_array_model;
       array_credits++;
       vif.south_array_credit = 1'b1;
     end
-    if (active && install_owed > 0) begin
+    // A budget of 0 or more caps the install credits still returned.
+    if (active && install_owed > 0 && install_credit_budget != 0) begin
       install_owed--;
       install_credits++;
+      if (install_credit_budget > 0) install_credit_budget--;
       vif.south_install_credit = 1'b1;
     end
   endfunction

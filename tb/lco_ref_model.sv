@@ -296,6 +296,7 @@ class lco_ref_model;
     int          cancel_cycle;
     bit          release_seen;
     bit          reinstall_seen;
+    int          reinstall_cycle;
     bit          memory_expected;
     bit          refuse_open;
   } entry_t;
@@ -790,7 +791,8 @@ class lco_ref_model;
                                    input string who);
     int e;
     e = entry_of[op.addr];
-    if (result == RES_MISS && entry[e].response == RESP_REFUSE && entry[e].refuse_open && !is_modified(entry[e].state)) begin
+    if (result == RES_MISS && entry[e].response == RESP_REFUSE && entry[e].refuse_open && !is_modified(entry[e].state) &&
+        !entry[e].cancelled) begin
       // The refusal dropped the clean line before the demand reached it.
       retire_entry(e, 1'b0);
       return;
@@ -1028,8 +1030,13 @@ class lco_ref_model;
     if (entry[e].snoop_retry_seen) begin
       fail($sformatf("%s: owner answer %s after an earlier snoop found the data left", who, snoop_result_name(result)));
     end
+    if (entry[e].reinstall_cycle >= 0 && entry[e].reinstall_cycle <= record.sent_cycle && !entry[e].reinstall_seen) begin
+      fail($sformatf("%s: got %s while entry %0d presented its reinstall beats (beat 0 in %0d; expected RETRY)",
+                     who, snoop_result_name(result), e, entry[e].reinstall_cycle));
+      return;
+    end
     state = entry[e].state;
-    if (result == SRES_MISS && entry[e].response == RESP_REFUSE && entry[e].refuse_open) begin
+    if (result == SRES_MISS && entry[e].response == RESP_REFUSE && entry[e].refuse_open && !entry[e].cancelled) begin
       // The refusal freed the clean line before the snoop reached the tracker.
       return;
     end
@@ -1278,7 +1285,8 @@ class lco_ref_model;
                     requests: 0, target: -1, request_cycle: -1, response: RESP_NONE, response_cycle: -1,
                     peer_slot: -1, beats: 0, beat0_cycle: -1, beat0_state: 4'd0, beat0_pending: 1'b0,
                     pending_snoops: 0, snoop_retry_seen: 1'b0, cancelled: 1'b0, cancel_cycle: -1,
-                    release_seen: 1'b0, reinstall_seen: 1'b0, memory_expected: 1'b0, refuse_open: 1'b0};
+                    release_seen: 1'b0, reinstall_seen: 1'b0, reinstall_cycle: -1, memory_expected: 1'b0,
+                    refuse_open: 1'b0};
     entry[slot].state_history[data[31:28]] = 1'b1;
     entry_of[addr] = slot;
     if (retired_line.exists(addr)) retired_line.delete(addr);
@@ -1388,6 +1396,7 @@ class lco_ref_model;
       who = $sformatf("install of inbound line %h", record.addr);
     end else begin
       state = QUAL_SOURCE | {2'b00, entry[record.key].state[1:0]};
+      entry[record.key].reinstall_cycle = vif.cycle;
       who = $sformatf("reinstall of line %h from entry %0d", record.addr, record.key);
     end
     if (way_disable[way]) fail($sformatf("%s: way %0d is disabled", who, way));

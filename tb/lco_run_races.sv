@@ -726,8 +726,9 @@ class lco_run_races;
   // An uncontended snoop or core request sent in cycle 0 is decided in 5.
   localparam int DECIDE = 5;
 
-  localparam int REFUSE_SENT    = 0;
-  localparam int REFUSE_DROPPED = 1;
+  localparam int REFUSE_SENT      = 0;
+  localparam int REFUSE_DROPPED   = 1;
+  localparam int REFUSE_CANCELLED = 2;
 
   // Pin cycle of the first REFUSE for the line since a cycle
   function int refuse_cycle(input logic [38:0] line, input int from);
@@ -801,6 +802,96 @@ class lco_run_races;
     env.end_case("a REFUSE used after the snoop was decided drops the cleaned line");
   endtask
 
+  // Install beats to the line's set since a cycle
+  function int line_set_beats(input logic [38:0] line, input int from);
+    return set_beats(set_of(line), from);
+  endfunction
+
+  // The block spends its install credits on a line from another peer, and
+  // the array then returns one of them.
+  task automatic leave_one_install_credit();
+    env.array.install_credit_budget = 0;
+    void'(env.fabric.inbound_send(9, env.new_line(fresh_set()), 4'(COH_E), 4'(COH_E), env.new_seed(), 4, 1'b0));
+    env.wait_cycles(150);
+    env.expect_true(env.array.install_credits == 0,
+                    $sformatf("bench: the block holds %0d install credits", env.array.install_credits));
+    env.array.install_credit_budget = 1;
+    env.wait_cycles(10);
+  endtask
+
+  // The reinstall has presented its first beat and waits for credits.
+  // Demands, a PROBE and a snoop on the line must get RETRY.
+  task automatic reinstall_waiting(input logic [38:0] victim, input int from);
+    logic [3:0] state;
+    int         result;
+    int         way;
+    int         latency;
+    env.expect_true(line_set_beats(victim, from) == 1,
+                    $sformatf("bench: %0d reinstall beats with one install credit", line_set_beats(victim, from)));
+    env.core_op(CMD_READ_EXCL, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_RETRY, $sformatf("READ_EXCL of a line with three reinstall beats to come got %s way %0d",
+                                                   core_result_name(result), way));
+    env.core_op(CMD_PROBE, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_RETRY, $sformatf("PROBE of a line with three reinstall beats to come got %s way %0d",
+                                                   core_result_name(result), way));
+    env.snoop_op(SNP_PROBE, victim, result, latency);
+    env.expect_true(result == SRES_RETRY, $sformatf("snoop PROBE of a line with three reinstall beats to come got %s",
+                                                    snoop_result_name(result)));
+  endtask
+
+  // A READ of a clean castout is decided in cycle d, and the REFUSE reaches
+  // the pins in cycle d - 1 + offset, so at offset 0 the REFUSE is used in
+  // the READ's decide cycle. The block holds one install credit.
+  task automatic refuse_cancel_point(input int offset, output int outcome);
+    logic [38:0] victim;
+    logic [3:0]  state;
+    int          from;
+    int          start;
+    int          id;
+    int          result;
+    int          way;
+    refused_castout(4'(COH_E), victim);
+    leave_one_install_credit();
+    from  = env.vif.cycle;
+    start = from + 10;
+    id    = env.core.issue(CMD_READ, victim, 4'd0, 0, start);
+    env.wait_until(start + DECIDE + offset - 2);
+    release_refusal();
+    env.core.wait_done(id, 1000);
+    env.expect_true(env.core.accept_cycle[id] == start, "bench: the READ was not accepted in the cycle it was sent");
+    env.wait_cycles(80);
+    result  = env.core.result[id];
+    outcome = result == RES_RETRY ? REFUSE_CANCELLED : result == RES_MISS ? REFUSE_DROPPED : -1;
+    env.expect_true(outcome >= 0 && (offset >= 0 ? outcome == REFUSE_CANCELLED : outcome == REFUSE_DROPPED),
+                    $sformatf("READ of a clean castout decided %0d cycles after the REFUSE was used got %s",
+                              -offset, core_result_name(result)));
+    if (outcome == REFUSE_CANCELLED) reinstall_waiting(victim, from);
+    env.array.install_credit_budget = -1;
+    env.wait_quiet("refusal against a cancel", 3000);
+    env.core_op(CMD_PROBE, victim, 4'd0, result, way, state);
+    env.expect_true(outcome == REFUSE_CANCELLED ? result == RES_HIT && way == WAY && state == (4'(COH_E) | QUAL_SOURCE)
+                                                : result == RES_MISS && line_set_beats(victim, from) == 0,
+                    $sformatf("PROBE after the READ got %s: %s way %0d state %h, %0d install beats to the set",
+                              core_result_name(env.core.result[id]), core_result_name(result), way, state,
+                              line_set_beats(victim, from)));
+  endtask
+
+  task automatic refuse_cancel_sweep();
+    int counts [3];
+    int outcome;
+    env.begin_case("races.refuse_vs_cancel");
+    counts = '{default: 0};
+    for (int k = -3; k <= 2; k++) begin
+      refuse_cancel_point(k, outcome);
+      if (outcome >= 0) counts[outcome]++;
+    end
+    $display("REFUSE against a READ of a clean castout: %0d cancelled, %0d dropped", counts[REFUSE_CANCELLED],
+             counts[REFUSE_DROPPED]);
+    env.expect_true(counts[REFUSE_CANCELLED] > 0 && counts[REFUSE_DROPPED] > 0,
+                    "bench: the refusal sweep did not reach both outcomes");
+    env.end_case("a READ decided with the REFUSE cancels and the line is reinstalled");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -828,6 +919,7 @@ class lco_run_races;
     reinstall_sweep();
     reinstall_state();
     refuse_snoop_sweep();
+    refuse_cancel_sweep();
   endtask
 
 endclass
