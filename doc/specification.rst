@@ -196,8 +196,10 @@ bypasses of the pipeline.
 
 5. Tracker state. D reads a matched entry's or slot's state as it is in that
    cycle. Peer responses and data departures change that state directly.
-   Freeing an entry clears its bit in every match in flight, and an entry is
-   freed only after its pending buffer reads have finished.
+   D's own changes reach the trackers in the next cycle, and a response used
+   in that cycle acts on the state with them applied. Freeing an entry clears
+   its bit in every match in flight, and an entry is freed only after its
+   pending buffer reads have finished.
 
 6. Snoops ahead of writes. Snoops are granted ahead of queued tag writes,
    which rule 2 makes safe. A snoop waits for a grant only in the cases that
@@ -233,8 +235,10 @@ queue of five entries fails the same proof.
 A demand that matches a castout entry whose first beat has not been granted to
 the castout-out bus cancels the castout at D and gets RETRY. Beat 0 is not
 granted in a cycle in which D holds an operation that matches the entry, so a
-cancel and the departure of the data never fall in one cycle. Once all four
-victim beats are in the outbound buffer and the entry has no request
+cancel and the departure of the data never fall in one cycle. For the same
+reason a REFUSE drops a clean line only in a cycle in which D holds no such
+operation, and a cancel applied meanwhile keeps it for its reinstall. Once all
+four victim beats are in the outbound buffer and the entry has no request
 outstanding, the castout tracker requests a reinstall, which the arbiter
 treats as an install. No request is outstanding once the response to the
 entry's CO_REQ has arrived and any RELEASE that the entry owes has been sent.

@@ -674,6 +674,225 @@ class lco_run_races;
   endtask
 
   // ==========================================================================
+  // State of a reinstalled line
+  // ==========================================================================
+
+  // CO_REQ messages of the line to memory since a cycle
+  function int memory_requests(input logic [38:0] line, input int from);
+    int count;
+    count = 0;
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(CLS_REQ) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(REQ_CO_REQ) && env.fabric.tx_log[i].msg.addr == line &&
+          env.fabric.tx_log[i].msg.target == 5'(TARGET_MEMORY)) count++;
+    end
+    return count;
+  endfunction
+
+  // A modified lateral copy leaves for memory, and a READ cancels the
+  // castout while memory's ACCEPT is held.
+  task automatic reinstall_state();
+    logic [38:0] victim;
+    logic [3:0]  state;
+    int          set;
+    int          way;
+    int          from;
+    int          result;
+    env.begin_case("races.reinstall_state");
+    set    = fresh_set();
+    victim = env.new_line(set);
+    env.install(victim, 4'(COH_M) | QUAL_COPY, way);
+    env.fabric.hold_target[TARGET_MEMORY] = 1'b1;
+    from = env.vif.cycle;
+    void'(env.core.issue(CMD_INSTALL, env.new_line(set), 4'(COH_S), env.new_seed(), 0));
+    env.wait_cycles(60);
+    env.expect_true(memory_requests(victim, from) == 1, "bench: the castout of the lateral copy sent no CO_REQ to memory");
+    env.core_op(CMD_READ, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_RETRY, $sformatf("demand on a castout to memory answered %s", core_result_name(result)));
+    env.fabric.hold_target[TARGET_MEMORY] = 1'b0;
+    env.fabric.release_responses(TARGET_MEMORY);
+    env.wait_quiet("reinstall of a lateral copy", 3000);
+    env.core_op(CMD_PROBE, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_HIT && way == WAY && state == (4'(COH_M) | QUAL_SOURCE),
+                    $sformatf("PROBE of a line reinstalled from state %h: %s way %0d state %h (expected state %h)",
+                              4'(COH_M) | QUAL_COPY, core_result_name(result), way, state, 4'(COH_M) | QUAL_SOURCE));
+    env.end_case("a reinstall writes the coherence state with the lateral source mark alone");
+  endtask
+
+  // ==========================================================================
+  // Refusals against the decide stage
+  // ==========================================================================
+
+  // An uncontended snoop or core request sent in cycle 0 is decided in 5.
+  localparam int DECIDE = 5;
+
+  localparam int REFUSE_SENT      = 0;
+  localparam int REFUSE_DROPPED   = 1;
+  localparam int REFUSE_CANCELLED = 2;
+
+  // Pin cycle of the first REFUSE for the line since a cycle
+  function int refuse_cycle(input logic [38:0] line, input int from);
+    foreach (env.fabric.rx_log[i]) begin
+      if (env.fabric.rx_log[i].cycle >= from && env.fabric.rx_log[i].msg.cls == 2'(CLS_RSP) &&
+          env.fabric.rx_log[i].msg.cmd == 3'(RSP_REFUSE) && env.fabric.rx_log[i].msg.addr == line) begin
+        return env.fabric.rx_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The peer's answer to the castout of a new line is a REFUSE that the
+  // fabric holds until release_refusal.
+  task automatic refused_castout(input logic [3:0] state, output logic [38:0] victim);
+    env.fabric.accept_percent[PEER] = 0;
+    env.fabric.hold_target[PEER]    = 1'b1;
+    start_castout(state, victim);
+    env.wait_cycles(60);
+    env.fabric.accept_percent[PEER] = 100;
+  endtask
+
+  // The REFUSE reaches the pins in the cycle after the call.
+  function void release_refusal();
+    env.fabric.release_responses(PEER);
+    env.fabric.hold_target[PEER] = 1'b0;
+  endfunction
+
+  // A snoop READ on a modified castout is decided in cycle d, and the REFUSE
+  // reaches the pins in cycle d + offset. The relation is measured from the
+  // pins: the snoop is decided two cycles before its response.
+  task automatic refuse_snoop_point(input int offset, output int outcome);
+    logic [38:0] victim;
+    int          from;
+    int          start;
+    int          tag;
+    int          relation;
+    int          requests;
+    int          beats;
+    refused_castout(4'(COH_M), victim);
+    from  = env.vif.cycle;
+    start = from + 10;
+    tag   = env.snoop.issue(SNP_READ, victim, start, 0);
+    env.wait_until(start + DECIDE + offset - 1);
+    release_refusal();
+    env.snoop.wait_done(tag, 1000);
+    env.wait_quiet("refusal against a snoop", 3000);
+    relation = refuse_cycle(victim, from) - (env.snoop.sent_cycle[tag] + env.snoop.latency[tag] - 2);
+    requests = memory_requests(victim, from);
+    beats    = tx_count(CLS_DATA, DATA_CO_DATA, victim, from);
+    outcome  = requests == 1 && beats == 4 ? REFUSE_SENT : requests == 0 && beats == 0 ? REFUSE_DROPPED : -1;
+    env.expect_true(env.snoop.result[tag] == SRES_BUFFER_DATA,
+                    $sformatf("snoop READ on a modified castout waiting for its answer got %s",
+                              snoop_result_name(env.snoop.result[tag])));
+    env.expect_true(outcome >= 0 && (relation >= 0 ? outcome == REFUSE_DROPPED : relation < -1 ? outcome == REFUSE_SENT : 1'b1),
+                    $sformatf("REFUSE at the pins %0d cycles after the snoop READ was decided: %0d CO_REQ to memory, %0d CO_DATA beats",
+                              relation, requests, beats));
+  endtask
+
+  task automatic refuse_snoop_sweep();
+    int counts [2];
+    int outcome;
+    env.begin_case("races.refuse_vs_snoop");
+    counts = '{default: 0};
+    for (int k = -4; k <= 2; k++) begin
+      refuse_snoop_point(k, outcome);
+      if (outcome >= 0) counts[outcome]++;
+    end
+    $display("REFUSE against a snoop READ: %0d sent to memory, %0d dropped", counts[REFUSE_SENT], counts[REFUSE_DROPPED]);
+    env.expect_true(counts[REFUSE_SENT] > 0 && counts[REFUSE_DROPPED] > 0, "bench: the refusal sweep did not reach both outcomes");
+    env.end_case("a REFUSE used after the snoop was decided drops the cleaned line");
+  endtask
+
+  // Install beats to the line's set since a cycle
+  function int line_set_beats(input logic [38:0] line, input int from);
+    return set_beats(set_of(line), from);
+  endfunction
+
+  // The block spends its install credits on a line from another peer, and
+  // the array then returns one of them.
+  task automatic leave_one_install_credit();
+    env.array.install_credit_budget = 0;
+    void'(env.fabric.inbound_send(9, env.new_line(fresh_set()), 4'(COH_E), 4'(COH_E), env.new_seed(), 4, 1'b0));
+    env.wait_cycles(150);
+    env.expect_true(env.array.install_credits == 0,
+                    $sformatf("bench: the block holds %0d install credits", env.array.install_credits));
+    env.array.install_credit_budget = 1;
+    env.wait_cycles(10);
+  endtask
+
+  // The reinstall has presented its first beat and waits for credits.
+  // Demands, a PROBE and a snoop on the line must get RETRY.
+  task automatic reinstall_waiting(input logic [38:0] victim, input int from);
+    logic [3:0] state;
+    int         result;
+    int         way;
+    int         latency;
+    env.expect_true(line_set_beats(victim, from) == 1,
+                    $sformatf("bench: %0d reinstall beats with one install credit", line_set_beats(victim, from)));
+    env.core_op(CMD_READ_EXCL, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_RETRY, $sformatf("READ_EXCL of a line with three reinstall beats to come got %s way %0d",
+                                                   core_result_name(result), way));
+    env.core_op(CMD_PROBE, victim, 4'd0, result, way, state);
+    env.expect_true(result == RES_RETRY, $sformatf("PROBE of a line with three reinstall beats to come got %s way %0d",
+                                                   core_result_name(result), way));
+    env.snoop_op(SNP_PROBE, victim, result, latency);
+    env.expect_true(result == SRES_RETRY, $sformatf("snoop PROBE of a line with three reinstall beats to come got %s",
+                                                    snoop_result_name(result)));
+  endtask
+
+  // A READ of a clean castout is decided in cycle d, and the REFUSE reaches
+  // the pins in cycle d - 1 + offset, so at offset 0 the REFUSE is used in
+  // the READ's decide cycle. The block holds one install credit.
+  task automatic refuse_cancel_point(input int offset, output int outcome);
+    logic [38:0] victim;
+    logic [3:0]  state;
+    int          from;
+    int          start;
+    int          id;
+    int          result;
+    int          way;
+    refused_castout(4'(COH_E), victim);
+    leave_one_install_credit();
+    from  = env.vif.cycle;
+    start = from + 10;
+    id    = env.core.issue(CMD_READ, victim, 4'd0, 0, start);
+    env.wait_until(start + DECIDE + offset - 2);
+    release_refusal();
+    env.core.wait_done(id, 1000);
+    env.expect_true(env.core.accept_cycle[id] == start, "bench: the READ was not accepted in the cycle it was sent");
+    env.wait_cycles(80);
+    result  = env.core.result[id];
+    outcome = result == RES_RETRY ? REFUSE_CANCELLED : result == RES_MISS ? REFUSE_DROPPED : -1;
+    env.expect_true(outcome >= 0 && (offset >= 0 ? outcome == REFUSE_CANCELLED : outcome == REFUSE_DROPPED),
+                    $sformatf("READ of a clean castout decided %0d cycles after the REFUSE was used got %s",
+                              -offset, core_result_name(result)));
+    if (outcome == REFUSE_CANCELLED) reinstall_waiting(victim, from);
+    env.array.install_credit_budget = -1;
+    env.wait_quiet("refusal against a cancel", 3000);
+    env.core_op(CMD_PROBE, victim, 4'd0, result, way, state);
+    env.expect_true(outcome == REFUSE_CANCELLED ? result == RES_HIT && way == WAY && state == (4'(COH_E) | QUAL_SOURCE)
+                                                : result == RES_MISS && line_set_beats(victim, from) == 0,
+                    $sformatf("PROBE after the READ got %s: %s way %0d state %h, %0d install beats to the set",
+                              core_result_name(env.core.result[id]), core_result_name(result), way, state,
+                              line_set_beats(victim, from)));
+  endtask
+
+  task automatic refuse_cancel_sweep();
+    int counts [3];
+    int outcome;
+    env.begin_case("races.refuse_vs_cancel");
+    counts = '{default: 0};
+    for (int k = -3; k <= 2; k++) begin
+      refuse_cancel_point(k, outcome);
+      if (outcome >= 0) counts[outcome]++;
+    end
+    $display("REFUSE against a READ of a clean castout: %0d cancelled, %0d dropped", counts[REFUSE_CANCELLED],
+             counts[REFUSE_DROPPED]);
+    env.expect_true(counts[REFUSE_CANCELLED] > 0 && counts[REFUSE_DROPPED] > 0,
+                    "bench: the refusal sweep did not reach both outcomes");
+    env.end_case("a READ decided with the REFUSE cancels and the line is reinstalled");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -698,6 +917,9 @@ class lco_run_races;
     install_beats_pending();
     installs_wait_for_credits();
     reinstall_sweep();
+    reinstall_state();
+    refuse_snoop_sweep();
+    refuse_cancel_sweep();
   endtask
 
 endclass
