@@ -262,7 +262,7 @@ module dir_arbiter
       write_before          <= (WRITE_CREDITS + 1)'(1) << WRITE_CREDITS;
       write_freed           <= 1'b0;
       write_taken           <= 1'b0;
-      response_before       <= 4'd8;
+      response_before       <= 4'(RESPONSE_PLACES);
       response_freed        <= 1'b0;
       response_taken_before <= 1'b0;
       response_left_one     <= 1'b1;

@@ -17,6 +17,7 @@ package l3_lco_pkg;
   localparam int BEAT_BITS   = 256;
   localparam int WRITE_DEPTH = 6;
   localparam int WRITE_CREDITS = 8;
+  localparam int RESPONSE_PLACES = 8;
   localparam int HOLD_BEATS  = 4;
 
   // ==========================================================================

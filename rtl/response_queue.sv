@@ -29,7 +29,9 @@ module response_queue
   output logic [3:0]             north_resp_state
 );
 
-  localparam int DEPTH = 7;
+  // Every response place is an entry, because a head entry that waits for
+  // its victim read leaves the pin register empty.
+  localparam int DEPTH = RESPONSE_PLACES;
 
   // ==========================================================================
   // Queue
@@ -131,7 +133,7 @@ module response_queue
 
   // Entries and the pin register together
   assign count_next = count + 4'(push) - 4'(taken);
-  assign full_next  = count_next == 4'(DEPTH + 1);
+  assign full_next  = count_next == 4'(RESPONSE_PLACES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

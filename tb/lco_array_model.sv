@@ -24,6 +24,9 @@ class lco_array_model;
   int write_delay;
   bit hold_reads;
   bit hold_installs;
+  bit hold_credits;
+  int credit_limit;
+  int credit_delay;
   bit junk;
 
   // ==========================================================================
@@ -36,6 +39,7 @@ class lco_array_model;
     int           slot;
     int           cycle;
     bit           done;
+    bit           credit_early;
     int           beats;
     logic [255:0] data [4];
   } read_t;
@@ -76,6 +80,7 @@ class lco_array_model;
   read_log_t    read_log [$];
   install_log_t install_log [$];
   victim_log_t  victim_log [$];
+  int           credit_due [$];
 
   int array_credits;
   int install_credits;
@@ -93,6 +98,9 @@ class lco_array_model;
     write_delay   = 1;
     hold_reads    = 1'b0;
     hold_installs = 1'b0;
+    hold_credits  = 1'b0;
+    credit_limit  = 0;
+    credit_delay  = 0;
     junk          = 1'b0;
     link_down();
   endfunction
@@ -101,6 +109,7 @@ class lco_array_model;
   function void link_down();
     reads.delete();
     writes.delete();
+    credit_due.delete();
     array_credits   = 0;
     install_credits = 0;
     victim_credits  = 0;
@@ -177,6 +186,8 @@ class lco_array_model;
     read.cycle = vif.cycle;
     read.done  = 1'b0;
     read.beats = 0;
+    read.credit_early = credit_delay > 0;
+    if (read.credit_early) credit_due.push_back(vif.cycle + lco_random::range(1, credit_delay));
     reads.push_back(read);
     model.array_read(read.set, read.way, read.slot);
   endfunction
@@ -235,7 +246,7 @@ class lco_array_model;
           if (reads[i].cycle + read_delay <= vif.cycle && victim_credits > 0) begin
             for (int b = 0; b < 4; b++) reads[i].data[b] = stored(reads[i].set, reads[i].way, b);
             reads[i].done = 1'b1;
-            array_owed++;
+            if (!reads[i].credit_early) array_owed++;
           end
           break;
         end
@@ -270,10 +281,16 @@ class lco_array_model;
       if (reads[0].beats == 4) void'(reads.pop_front());
     end
 
+    // A credit may come back after a delay of its own, ahead of its read
+    foreach (credit_due[i]) begin
+      if (credit_due[i] <= vif.cycle) array_owed++;
+    end
+    credit_due = credit_due.find(due) with (due > vif.cycle);
+
     // credits back to the block, one per cycle each
     vif.south_array_credit   = 1'b0;
     vif.south_install_credit = 1'b0;
-    if (active && array_owed > 0) begin
+    if (active && array_owed > 0 && !hold_credits && (credit_limit == 0 || array_credits < credit_limit)) begin
       array_owed--;
       array_credits++;
       vif.south_array_credit = 1'b1;

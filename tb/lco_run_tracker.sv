@@ -29,12 +29,13 @@ class lco_run_tracker;
     return next_set;
   endfunction
 
-  // Fills new sets with modified lines and returns the sets
-  task automatic fill(input int count, output int sets [$]);
+  // Fills new sets with lines of one state, modified unless given, and
+  // returns the sets
+  task automatic fill(input int count, output int sets [$], input logic [3:0] state = 4'(COH_M));
     int way;
     sets.delete();
     for (int i = 0; i < count; i++) sets.push_back(fresh_set());
-    foreach (sets[i]) env.install(env.new_line(sets[i]), 4'(COH_M), way);
+    foreach (sets[i]) env.install(env.new_line(sets[i]), state, way);
   endtask
 
   function int evict(input int set, input int at_cycle);
@@ -239,6 +240,127 @@ class lco_run_tracker;
   endtask
 
   // ==========================================================================
+  // Answers held behind victim reads
+  // ==========================================================================
+
+  // The array keeps every request credit, and the block spends the ones it
+  // holds on the victims of spare sets, so that no further victim read can
+  // be issued.
+  task automatic starve_array();
+    int spare [$];
+    env.array.hold_credits = 1'b1;
+    fill(env.array.array_credits, spare);
+    foreach (spare[i]) void'(evict(spare[i], 0));
+    env.wait_quiet("victim reads on the last credits", 3000);
+    env.expect_true(env.array.array_credits == 0,
+                    $sformatf("bench: the block still holds %0d array credits", env.array.array_credits));
+  endtask
+
+  // Each request must be answered once with its expected result. A lost
+  // answer is reported here, ahead of the drain check that ends the run.
+  task automatic expect_answers(input int ids [$], input int expected [$], input int limit);
+    int start;
+    int missing;
+    start = env.vif.cycle;
+    missing = ids.size();
+    while (missing > 0 && env.vif.cycle - start < limit) begin
+      @(negedge env.vif.core_clk);
+      missing = 0;
+      foreach (ids[i]) missing += int'(!env.core.done[ids[i]]);
+    end
+    foreach (ids[i]) begin
+      if (!env.core.done[ids[i]]) begin
+        env.model.fail($sformatf("request %0d of %0d (core id %0d) has no answer after %0d cycles",
+                                 i, ids.size(), ids[i], limit));
+      end else if (env.core.result[ids[i]] != expected[i]) begin
+        env.model.fail($sformatf("request %0d of %0d (core id %0d) answered %s (expected %s)", i, ids.size(), ids[i],
+                                 core_result_name(env.core.result[ids[i]]), core_result_name(expected[i])));
+      end
+    end
+  endtask
+
+  // Four INSTALLs wait for their victim reads, and a READ of each victim
+  // cancels its castout. The eight answers fill the response queue while
+  // its head waits, so nothing is in the pin register.
+  task automatic answers_behind_cancels();
+    int          sets [$];
+    logic [38:0] victims [$];
+    int          ids [$];
+    int          expected [$];
+    env.begin_case("tracker.answers_behind_cancels");
+    fill(4, sets);
+    foreach (sets[i]) victims.push_back(env.model.line_in_way(sets[i], WAY));
+    starve_array();
+    foreach (sets[i]) begin
+      ids.push_back(evict(sets[i], 0));
+      expected.push_back(RES_INSTALLED);
+    end
+    wait_entries(4, 500);
+    env.wait_cycles(10);
+    foreach (victims[i]) begin
+      ids.push_back(env.core.issue(CMD_READ, victims[i], 4'd0, 0, 0));
+      expected.push_back(RES_RETRY);
+    end
+    env.wait_cycles(100);
+    env.expect_true(env.core.outstanding() == 8,
+                    $sformatf("bench: %0d requests open while the victim reads wait (expected 8)", env.core.outstanding()));
+    env.array.hold_credits = 1'b0;
+    expect_answers(ids, expected, 500);
+    env.wait_quiet("answers behind cancels", 4000);
+    env.end_case("every INSTALL answered after its victim read");
+  endtask
+
+  // Eight INSTALLs, of which the first five evict modified lines and wait
+  // for their victim reads, and the last three drop clean victims
+  task automatic answers_behind_victim_reads();
+    int modified [$];
+    int clean [$];
+    int ids [$];
+    int expected [$];
+    env.begin_case("tracker.answers_behind_victim_reads");
+    fill(5, modified);
+    fill(3, clean, 4'(COH_E));
+    starve_array();
+    foreach (modified[i]) ids.push_back(evict(modified[i], 0));
+    foreach (clean[i]) ids.push_back(evict(clean[i], 0));
+    foreach (ids[i]) expected.push_back(RES_INSTALLED);
+    env.wait_cycles(100);
+    env.expect_true(env.core.outstanding() == 8,
+                    $sformatf("bench: %0d INSTALLs open while the victim reads wait (expected 8)", env.core.outstanding()));
+    env.array.hold_credits = 1'b0;
+    expect_answers(ids, expected, 500);
+    env.wait_quiet("answers behind victim reads", 4000);
+    env.end_case("no answer lost with five victim reads held");
+  endtask
+
+  // One INSTALL after another, each sent once the last has been accepted
+  task automatic steady_installs(input int limit, input int sets [$], ref int ids [$]);
+    env.array.credit_limit = limit;
+    foreach (sets[i]) begin
+      ids.push_back(evict(sets[i], 0));
+      while (env.core.queue.size() > 0) @(negedge env.vif.core_clk);
+    end
+  endtask
+
+  // Steady INSTALLs with modified victims while the array lets the block
+  // hold 1 to 4 credits and returns each one 1 to 40 cycles after its read
+  task automatic answers_with_slow_credits();
+    int sets [$];
+    int ids [$];
+    int expected [$];
+    env.begin_case("tracker.answers_with_slow_credits");
+    fill(64, sets);
+    env.array.credit_delay = 40;
+    for (int limit = 1; limit <= 4; limit++) steady_installs(limit, sets[(limit - 1) * 16 : limit * 16 - 1], ids);
+    foreach (ids[i]) expected.push_back(RES_INSTALLED);
+    expect_answers(ids, expected, 2000);
+    env.wait_quiet("answers with slow credits", 4000);
+    env.array.credit_delay = 0;
+    env.array.credit_limit = 0;
+    env.end_case("every INSTALL answered while credits trickle back");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -257,6 +379,9 @@ class lco_run_tracker;
     completion_during_snoop_read(SNP_READ, 1);
     completion_during_snoop_read(SNP_READ_EXCL, 6);
     write_queue_full();
+    answers_behind_cancels();
+    answers_behind_victim_reads();
+    answers_with_slow_credits();
   endtask
 
 endclass
