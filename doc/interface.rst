@@ -471,6 +471,13 @@ Install victim read and install beats        The victim read is issued before th
                                              finish a read before writing any install beat
                                              presented in the same or a later cycle to that
                                              set and way.
+INSTALL data and install beats               An install or reinstall placed in the set and
+                                             way of an INSTALLED response not yet taken
+                                             presents its beats only after the cycle in
+                                             which the core takes that response. The
+                                             core's write of the INSTALL's data must be
+                                             performed before any install beat to that set
+                                             and way presented after that cycle.
 Snoop and core request arriving together     Snoop first (Rotary Rule), unless the core
                                              request is old-color and the drain is on
 Responses on north to different ids          Order is free

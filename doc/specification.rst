@@ -275,6 +275,17 @@ INSTALL is written by the core and not seen by the block, which relies on that
 data reaching the array before the array serves a later read of that set and
 way.
 
+The core writes that data only after taking the INSTALLED response, and the
+way can meanwhile be invalidated or evicted and chosen by a castout install or
+reinstall. The response queue therefore compares each install and reinstall
+that places a line, in the cycle after its decide stage, with the set and way
+of every INSTALLED response that it still holds, the pin register included. A
+match holds the install beats of that slot or entry until the core has taken
+every matching response. No later response can name the set and way while
+those beats are pending, because the way is busy and a demand for its line
+gets RETRY. A held response waits only for earlier victim reads and for
+``north_resp_ready``, never for an install beat, so the hold cannot deadlock.
+
 4. Arbiter
 ----------
 
@@ -408,7 +419,9 @@ uncorrectable by this lookup, nor busy. A way is busy while an older operation
 has chosen it and the data array has not yet been given the matching work,
 which is until its victim read has been issued on ``south_array`` and, for a
 castout install or reinstall, until its fourth install beat has been
-presented on ``south_install``. If a candidate way is invalid, the
+presented on ``south_install``. An install beat also waits for the core to
+take any INSTALLED response that names its set and way (section 3.5), and the
+way stays busy meanwhile. If a candidate way is invalid, the
 lowest-numbered invalid candidate is the victim. Otherwise the walk starts at
 the root and follows each node's bit, except that it takes the other child
 when the subtree that the bit points to holds no candidate. With all bits 0

@@ -34,6 +34,7 @@ module castout_tracker
   input  logic [3:0]                            result_way,
   input  logic                                  result_wait,
   input  logic [3:0]                            result_wait_entry,
+  input  logic [MAX_ENTRIES-1:0]                copy_hold,
   input  logic [MAX_ENTRIES-1:0]                decide_entry_match,
   input  logic [MAX_ENTRIES-1:0]                coming_entry_match,
 
@@ -496,7 +497,7 @@ module castout_tracker
                                    && !(tx_beat[e] == 3'd0 && beat0_coming[e]));
       assign reinstall_ready[e] = valid[e] && reinstall_pending && !reinstall_busy
                                && request[e] == REQUEST_IDLE && beats_in == 4'hF && state[1:0] != COH_I;
-      assign copy_ready[e]      = valid[e] && copy_pending && !copy_wait;
+      assign copy_ready[e]      = valid[e] && copy_pending && !copy_wait && !copy_hold[e];
 
       // An entry frees once its protocol, buffer reads and victim data are
       // done, and never while a decide command for it is being applied

@@ -80,6 +80,8 @@ module dir_pipeline
   output logic [SLOTS-1:0]                      install_copies,
   output logic [SLOTS-1:0]                      install_drops,
   output logic [1:0]                            result_outcome,
+  output logic [3:0]                            result_source,
+  output logic [SET_BITS-1:0]                   result_set,
   output logic [3:0]                            result_way,
   output logic                                  result_wait,
   output logic [3:0]                            result_wait_entry,
@@ -1091,6 +1093,8 @@ module dir_pipeline
     snoop_update_state <= decided_snoop_update_state;
     snoop_data_id      <= decide_op.id;
     result_sources     <= source_one_hot;
+    result_source      <= decide_op.source;
+    result_set         <= decide_op.addr[SET_BITS-1:0];
     result_outcome     <= decided_result_outcome;
     result_way         <= decided_result_way;
     result_wait        <= decided_alloc;

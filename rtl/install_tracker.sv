@@ -58,6 +58,7 @@ module install_tracker
   input  logic [3:0]                            result_way,
   input  logic                                  result_wait,
   input  logic [3:0]                            result_wait_entry,
+  input  logic [SLOTS-1:0]                      copy_hold,
   input  logic [MAX_ENTRIES-1:0]                entry_read_issued,
 
   // Slot state seen by the directory
@@ -163,7 +164,7 @@ module install_tracker
       free_slots[slot]        = phase[slot] == SLOT_FREE;
       finished[slot]          = phase[slot] == SLOT_DONE && !accept_pending[slot] && !complete_pending[slot];
       install_ready[slot]     = phase[slot] == SLOT_OWNER && !install_busy[slot];
-      copy_ready[slot]        = phase[slot] == SLOT_WRITING && !wait_read[slot];
+      copy_ready[slot]        = phase[slot] == SLOT_WRITING && !wait_read[slot] && !copy_hold[slot];
       message_ready[slot]     = accept_pending[slot] || complete_pending[slot];
       memory_req_ready[slot]  = phase[slot] == SLOT_MEMORY && memory_phase[slot] == MEMORY_SEND;
       memory_data_ready[slot] = phase[slot] == SLOT_MEMORY && memory_phase[slot] == MEMORY_DATA;

@@ -498,6 +498,8 @@ module l3_lco
   logic [SLOTS-1:0]                      install_copies;
   logic [SLOTS-1:0]                      install_drops;
   logic [1:0]                            result_outcome;
+  logic [3:0]                            result_source;
+  logic [SET_BITS-1:0]                   result_set;
   logic [3:0]                            result_way;
   logic                                  result_wait;
   logic [3:0]                            result_wait_entry;
@@ -513,6 +515,8 @@ module l3_lco
   logic [3:0]                            core_resp_state;
   logic                                  core_resp_wait;
   logic [3:0]                            core_resp_wait_entry;
+  logic [SLOTS-1:0]                      install_hold;
+  logic [MAX_ENTRIES-1:0]                reinstall_hold;
   logic [15:0]                           ecc_corrected_ways;
   logic [15:0]                           ecc_uncorrectable_ways;
 
@@ -579,6 +583,8 @@ module l3_lco
     .install_copies         (install_copies),
     .install_drops          (install_drops),
     .result_outcome         (result_outcome),
+    .result_source          (result_source),
+    .result_set             (result_set),
     .result_way             (result_way),
     .result_wait            (result_wait),
     .result_wait_entry      (result_wait_entry),
@@ -702,6 +708,7 @@ module l3_lco
     .result_way         (result_way),
     .result_wait        (result_wait),
     .result_wait_entry  (result_wait_entry),
+    .copy_hold          (reinstall_hold),
     .decide_entry_match (decide_entry_match),
     .coming_entry_match (coming_entry_match),
     .entry_addr         (entry_addr),
@@ -863,6 +870,7 @@ module l3_lco
     .result_way           (result_way),
     .result_wait          (result_wait),
     .result_wait_entry    (result_wait_entry),
+    .copy_hold            (install_hold),
     .entry_read_issued    (entry_read_issued),
     .slot_addr            (slot_addr),
     .slot_set             (slot_set),
@@ -1046,17 +1054,30 @@ module l3_lco
     south_snoop_resp_way    <= snoop_resp_way;
   end
 
+  // Lines placed by installs and reinstalls
+  logic result_placed;
+
+  assign result_placed = (install_result_valid || reinstall_result_valid) && result_outcome == INSTALL_DONE;
+
   response_queue u_response (
     .clk               (core_clk),
     .rst_n             (rst_n),
     .push              (core_resp_valid),
     .push_id           (core_resp_id),
     .push_result       (core_resp_result),
+    .push_set          (result_set),
     .push_way          (core_resp_way),
     .push_state        (core_resp_state),
     .push_wait         (core_resp_wait),
     .push_wait_entry   (core_resp_wait_entry),
     .entry_read_issued (entry_read_issued),
+    .place_valid       (result_placed),
+    .place_reinstall   (reinstall_result_valid),
+    .place_source      (result_source),
+    .place_set         (result_set),
+    .place_way         (result_way),
+    .install_hold      (install_hold),
+    .reinstall_hold    (reinstall_hold),
     .full_next         (response_full_next),
     .north_resp_valid  (north_resp_valid),
     .north_resp_ready  (north_resp_ready),

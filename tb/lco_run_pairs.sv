@@ -445,6 +445,191 @@ class lco_run_pairs;
   endtask
 
   // ==========================================================================
+  // Castout in behind an INSTALL answer that the core holds
+  // ==========================================================================
+
+  // The core writes an INSTALL's data once it has taken the answer. Polled
+  // at the falling edge ahead of the array model, the write is queued
+  // before any install beat presented after the cycle of the take.
+  task automatic write_on_answer(input int id, input int set, input int unsigned seed);
+    while (!env.core.done[id]) @(negedge env.vif.core_clk);
+    env.array.core_write(set, env.core.result_way[id], seed);
+  endtask
+
+  // Line X takes the one enabled way of a set of clean lines while the core
+  // holds north_resp_ready low. A snoop READ_EXCL of X, or the core's own
+  // READ_EXCL two cycles behind the INSTALL, invalidates the way, and a
+  // peer's modified line Y is then installed there. Y's beats must wait for
+  // the core to take X's answer, and Y's later castout must carry Y's data.
+  task automatic answer_before_install_beats(input bit by_snoop);
+    int          set;
+    logic [38:0] old;
+    int unsigned old_seed;
+    logic [38:0] line;
+    int unsigned seed;
+    logic [38:0] incoming;
+    int unsigned incoming_seed;
+    logic [38:0] last;
+    int unsigned last_seed;
+    int          id;
+    int          excl;
+    int          tag;
+    int          key;
+    int          evict_id;
+    int          start;
+    int          early;
+    int          beats;
+    env.begin_case(by_snoop ? "pairs.held_answer_snoop" : "pairs.held_answer_read_excl");
+    line_alone(4'(COH_E), set, old, old_seed);
+    line          = env.new_line(set);
+    seed          = env.new_seed();
+    incoming      = env.new_line(set);
+    incoming_seed = env.new_seed();
+    last          = env.new_line(set);
+    last_seed     = env.new_seed();
+    pair_begin();
+    env.core.ready_mode = 1;
+    start = env.vif.cycle + 6;
+    id    = env.core.issue(CMD_INSTALL, line, 4'(COH_E), seed, start);
+    excl  = by_snoop ? -1 : env.core.issue(CMD_READ_EXCL, line, 4'd0, 0, start + 2);
+    tag   = by_snoop ? env.snoop.issue(SNP_READ_EXCL, line, start + 8, 0) : -1;
+    fork
+      write_on_answer(id, set, seed);
+    join_none
+    env.wait_cycles(40);
+    key = env.fabric.inbound_send(3, incoming, 4'(COH_M), 4'(COH_M), incoming_seed, 4, 1'b0);
+    env.wait_cycles(300);
+    env.core.ready_mode = 0;
+    pair_end();
+    check_distance(-1, id, 0, start);
+    check_distance(tag, excl, start + 8, start + 2);
+
+    env.expect_true(env.core.result[id] == RES_INSTALLED && env.core.result_way[id] == WAY_A,
+                    $sformatf("INSTALL of X answered %s way %0d", core_result_name(env.core.result[id]),
+                              env.core.result_way[id]));
+    if (by_snoop) begin
+      env.expect_true(env.snoop.result[tag] == SRES_HIT_CLEAN,
+                      $sformatf("snoop READ_EXCL of X answered %s", snoop_result_name(env.snoop.result[tag])));
+    end else begin
+      env.expect_true(env.core.result[excl] == RES_HIT && env.core.result_way[excl] == WAY_A,
+                      $sformatf("READ_EXCL of X answered %s way %0d", core_result_name(env.core.result[excl]),
+                                env.core.result_way[excl]));
+    end
+    early = 0;
+    beats = 0;
+    foreach (env.array.install_log[i]) begin
+      if (env.array.install_log[i].cycle >= pair_start && env.array.install_log[i].set == set &&
+          env.array.install_log[i].way == WAY_A) begin
+        beats++;
+        early += int'(env.array.install_log[i].cycle <= env.core.response_cycle[id]);
+      end
+    end
+    env.expect_true(beats == 4, $sformatf("%0d install beats of Y to way %0d (expected 4)", beats, WAY_A));
+    env.expect_true(early == 0, $sformatf("%0d install beats of Y presented by cycle %0d, in which the core took X's answer",
+                                          early, env.core.response_cycle[id]));
+
+    // Y is evicted to memory with the data that the array holds for it
+    start    = env.vif.cycle;
+    evict_id = env.core.issue(CMD_INSTALL, last, 4'(COH_E), last_seed, 0);
+    pair_end();
+    env.expect_true(env.core.result[evict_id] == RES_INSTALLED,
+                    $sformatf("INSTALL evicting Y answered %s", core_result_name(env.core.result[evict_id])));
+    void'(line_sent(incoming, incoming_seed, start, DATA_CO_DATA, "CO_DATA of Y"));
+
+    env.model.forget_inbound(key);
+    env.model.force_way(set, WAY_A, 4'(COH_E), tag_of(last), last_seed);
+    env.array.core_write(set, WAY_A, last_seed);
+    pair_resume();
+    env.end_case("install beats wait for the INSTALL answer, Y's data kept");
+  endtask
+
+  // Modified line R sits in the one enabled way. The INSTALL of X evicts it
+  // with the answer held at the core, behind the answer to a PROBE of
+  // another set. A READ of R cancels R's castout while the array holds the
+  // victim read, and a snoop READ_EXCL invalidates X. R's reinstall then
+  // takes the way, and its beats must wait for the core to take X's answer.
+  // The core takes the PROBE's answer alone first, so that X's answer moves
+  // to the pins and is held there as well.
+  task automatic answer_before_reinstall_beats();
+    int          set;
+    logic [38:0] victim;
+    int unsigned victim_seed;
+    logic [38:0] line;
+    int unsigned seed;
+    logic [38:0] last;
+    int unsigned last_seed;
+    int          probe;
+    int          id;
+    int          read;
+    int          tag;
+    int          evict_id;
+    int          start;
+    int          early;
+    int          beats;
+    env.begin_case("pairs.held_answer_reinstall");
+    line_alone(4'(COH_M), set, victim, victim_seed);
+    line      = env.new_line(set);
+    seed      = env.new_seed();
+    last      = env.new_line(set);
+    last_seed = env.new_seed();
+    pair_begin();
+    env.core.ready_mode  = 1;
+    env.array.hold_reads = 1'b1;
+    start = env.vif.cycle + 6;
+    probe = env.core.issue(CMD_PROBE, env.new_line(fresh_set()), 4'd0, 0, start - 2);
+    id    = env.core.issue(CMD_INSTALL, line, 4'(COH_E), seed, start);
+    read  = env.core.issue(CMD_READ, victim, 4'd0, 0, start + 12);
+    tag   = env.snoop.issue(SNP_READ_EXCL, line, start + 20, 0);
+    fork
+      write_on_answer(id, set, seed);
+    join_none
+    env.wait_cycles(60);
+    env.array.hold_reads = 1'b0;
+    env.wait_cycles(300);
+    env.core.ready_mode = 0;
+    while (!env.core.done[probe]) @(negedge env.vif.core_clk);
+    env.core.ready_mode = 1;
+    env.wait_cycles(100);
+    env.expect_true(!env.core.done[id], "bench: the core took X's answer with the PROBE's");
+    env.core.ready_mode = 0;
+    pair_end();
+    check_distance(tag, read, start + 20, start + 12);
+
+    env.expect_true(env.core.result[id] == RES_INSTALLED && env.core.result_way[id] == WAY_A,
+                    $sformatf("INSTALL of X answered %s way %0d", core_result_name(env.core.result[id]),
+                              env.core.result_way[id]));
+    env.expect_true(env.core.result[read] == RES_RETRY,
+                    $sformatf("READ of R answered %s (expected RETRY)", core_result_name(env.core.result[read])));
+    env.expect_true(env.snoop.result[tag] == SRES_HIT_CLEAN,
+                    $sformatf("snoop READ_EXCL of X answered %s", snoop_result_name(env.snoop.result[tag])));
+    early = 0;
+    beats = 0;
+    foreach (env.array.install_log[i]) begin
+      if (env.array.install_log[i].cycle >= pair_start && env.array.install_log[i].set == set &&
+          env.array.install_log[i].way == WAY_A) begin
+        beats++;
+        early += int'(env.array.install_log[i].cycle <= env.core.response_cycle[id]);
+      end
+    end
+    env.expect_true(beats == 4, $sformatf("%0d reinstall beats of R to way %0d (expected 4)", beats, WAY_A));
+    env.expect_true(early == 0, $sformatf("%0d reinstall beats of R presented by cycle %0d, in which the core took X's answer",
+                                          early, env.core.response_cycle[id]));
+
+    // R is evicted to memory with the data that the array holds for it
+    start    = env.vif.cycle;
+    evict_id = env.core.issue(CMD_INSTALL, last, 4'(COH_E), last_seed, 0);
+    pair_end();
+    env.expect_true(env.core.result[evict_id] == RES_INSTALLED,
+                    $sformatf("INSTALL evicting R answered %s", core_result_name(env.core.result[evict_id])));
+    void'(line_sent(victim, victim_seed, start, DATA_CO_DATA, "CO_DATA of R"));
+
+    env.model.force_way(set, WAY_A, 4'(COH_E), tag_of(last), last_seed);
+    env.array.core_write(set, WAY_A, last_seed);
+    pair_resume();
+    env.end_case("reinstall beats wait for the INSTALL answer, R's data kept");
+  endtask
+
+  // ==========================================================================
   // A line placed, then evicted from the same way
   // ==========================================================================
 
@@ -750,6 +935,13 @@ class lco_run_pairs;
     env.end_case("distances -1 to 6, the snoop sees the new entry [finding S2]");
 
     install_victim_read_order();
+    env.write_register(3, 32'd0);
+
+    env.configure(1'b0, 1'b1, 16'hFFFF);
+    answer_before_install_beats(1'b1);
+    answer_before_install_beats(1'b0);
+    answer_before_reinstall_beats();
+    env.configure(1'b0, 1'b0, 16'hFFFF);
     env.write_register(3, 32'd0);
 
     env.begin_case("pairs.install_then_evict");
