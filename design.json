@@ -71,6 +71,7 @@
       "tb/lco_run_pairs.sv",
       "tb/lco_run_peers.sv",
       "tb/lco_run_races.sv",
+      "tb/lco_run_drain.sv",
       "tb/l3_lco_tb.sv"
     ],
     "inc": [],
@@ -88,7 +89,8 @@
       "+test=peers",
       "+test=races",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,6 +107,7 @@ module dir_arbiter
   logic [4:0] old;
   logic [4:0] old_eligible;
   logic [3:0] old_at_least;
+  logic       drain_held;
   logic       drain;
   logic [7:0] age_timer;
   logic       age_flip;
@@ -147,18 +148,30 @@ module dir_arbiter
     end
   end
 
-  assign drain = old_at_least[age_threshold];
+  // The drain's start is registered to keep the threshold compare off the
+  // grant path. A request that is still old at the next flip starts a drain
+  // whatever the threshold, which bounds the wait of every source.
+  assign drain = drain_held && old_at_least[0];
 
-  // The color flips every age_period cycles, and a source waiting at the
-  // flip holds an old request until it is granted
-  assign age_flip = age_timer == age_period - 8'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_held <= 1'b0;
+    end else begin
+      drain_held <= drain || old_at_least[age_threshold] || (age_flip && old_at_least[0]);
+    end
+  end
+
+  // The timer stands still during a drain, so that no source is marked again
+  // before the old requests have been granted. The compare is >= so that a
+  // shorter period written mid-count takes effect at once.
+  assign age_flip = !drain && age_timer >= age_period - 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age_timer <= '0;
     end else if (age_flip) begin
       age_timer <= '0;
-    end else begin
+    end else if (!drain) begin
       age_timer <= age_timer + 8'd1;
     end
   end

@@ -15,6 +15,7 @@ module l3_lco_tb;
   import lco_run_pairs_pkg::*;
   import lco_run_peers_pkg::*;
   import lco_run_races_pkg::*;
+  import lco_run_drain_pkg::*;
   import lco_run_random_pkg::*;
 
   real   period_ns;
@@ -173,6 +174,7 @@ module l3_lco_tb;
     lco_run_pairs    pairs;
     lco_run_peers    peers;
     lco_run_races    races;
+    lco_run_drain    drain;
     lco_run_random   random_traffic;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -194,6 +196,7 @@ module l3_lco_tb;
     pairs          = new(env);
     peers          = new(env);
     races          = new(env);
+    drain          = new(env);
     random_traffic = new(env);
     case (test_name)
       "workload":   workload.run();
@@ -205,6 +208,7 @@ module l3_lco_tb;
       "pairs":      pairs.run();
       "peers":      peers.run();
       "races":      races.run();
+      "drain":      drain.run();
       "random":     random_traffic.run();
       default:      env.model.fail($sformatf("no run named %s", test_name));
     endcase
