@@ -24,6 +24,8 @@ class lco_run_drain;
   localparam int SNOOP_FIRST = 1200;
   localparam int READ_FIRST  = 1300;
   localparam int LINES       = 12;
+  localparam int KILL_FIRST  = 200;
+  localparam int KILL_LINES  = 1000;
 
   // A waiting request is granted within 2P + 8 cycles of reaching the head
   // of its source (Design Specification, section 4.3)
@@ -31,6 +33,7 @@ class lco_run_drain;
 
   logic [38:0] snoop_lines [$];
   logic [38:0] read_lines [$];
+  logic [38:0] kill_lines [$];
   int          idle_latency;
 
   // Read and snoop counts of the running case
@@ -39,6 +42,8 @@ class lco_run_drain;
   int          read_worst;
   int          read_next;
   int          snoop_next;
+  int          kill_next;
+  bit          kills;
   int          snoops_at_start;
   int          bound;
   bit          late_seen;
@@ -50,6 +55,11 @@ class lco_run_drain;
   function logic [38:0] snoop_line();
     snoop_next++;
     return snoop_next % 3 == 0 ? env.new_line(SNOOP_FIRST + snoop_next % LINES) : snoop_lines[snoop_next % LINES];
+  endfunction
+
+  function logic [38:0] kill_line();
+    kill_next++;
+    return kill_lines[kill_next % KILL_LINES];
   endfunction
 
   function logic [38:0] read_line();
@@ -81,9 +91,12 @@ class lco_run_drain;
     late_seen = 1'b1;
   endfunction
 
-  // Snoops on every credit, and one READ at a time
+  // Snoops on every credit, one READ at a time. A KILL stream keeps the tag
+  // write queue busy, so that writes contend as well.
   function void step();
-    if (env.snoop.queue.size() < 2) void'(env.snoop.issue(SNP_PROBE, snoop_line(), 0, 0));
+    if (env.snoop.queue.size() < 2) begin
+      void'(env.snoop.issue(kills ? SNP_KILL : SNP_PROBE, kills ? kill_line() : snoop_line(), 0, 0));
+    end
     if (read_id >= 0 && env.core.done[read_id]) read_answered();
     if (read_id < 0) read_id = env.core.issue(CMD_READ, read_line(), 4'd0, 0, 0);
     else if (!late_seen && env.core.queue.size() == 0 && env.vif.cycle - env.core.accept_cycle[read_id] > bound) begin
@@ -91,12 +104,15 @@ class lco_run_drain;
     end
   endfunction
 
-  task automatic stream(input int period, input int threshold, input int cycles);
-    int snoops;
-    env.begin_case($sformatf("drain.period_%0d_threshold_%0d", period, threshold));
+  task automatic stream(input int period, input int threshold, input int cycles, input bit kill_stream);
+    int    snoops;
+    string kind;
+    kind = kill_stream ? "kill" : "probe";
+    env.begin_case($sformatf("drain.%s_period_%0d_threshold_%0d", kind, period, threshold));
     env.write_register(5, {22'd0, 2'(threshold), 8'(period)});
     env.wait_cycles(4);
     bound           = 2 * period_cycles(period) + GRANT_SLACK + idle_latency;
+    kills           = kill_stream;
     read_id         = -1;
     read_count      = 0;
     read_worst      = 0;
@@ -114,16 +130,30 @@ class lco_run_drain;
       read_answered();
     end
     env.wait_quiet("snoop stream", 2000);
-    $display("drain period %0d threshold %0d: %0d snoops, %0d reads, worst read latency %0d (bound %0d)",
-             period_cycles(period), threshold, snoops, read_count, read_worst, bound);
-    env.expect_true(snoops * 10 >= cycles * 9, $sformatf("bench: %0d snoops in %0d cycles", snoops, cycles));
-    env.expect_true(read_count * bound >= cycles, $sformatf("only %0d READs answered in %0d cycles", read_count, cycles));
+    $display("drain %s period %0d threshold %0d: %0d snoops, %0d reads, worst read latency %0d (bound %0d)",
+             kind, period_cycles(period), threshold, snoops, read_count, read_worst, bound);
+    env.expect_true(snoops * 10 >= cycles * (kill_stream ? 4 : 9),
+                    $sformatf("bench: %0d snoops in %0d cycles", snoops, cycles));
+    env.expect_true(read_count * bound >= cycles, $sformatf("%0d READ answers in %0d cycles", read_count, cycles));
     env.end_case("every READ answered within the drain bound");
   endtask
 
   // ==========================================================================
   // Run
   // ==========================================================================
+
+  task automatic install_clean(input int set);
+    while (!queue_install(set)) @(negedge env.vif.core_clk);
+  endtask
+
+  function bit queue_install(input int set);
+    logic [38:0] line;
+    int          id;
+    line = env.new_line(set);
+    id   = env.core.issue(CMD_INSTALL, line, 4'(COH_E), env.new_seed(), 0);
+    if (id >= 0) kill_lines.push_back(line);
+    return id >= 0;
+  endfunction
 
   task automatic setup();
     int way;
@@ -132,7 +162,8 @@ class lco_run_drain;
     for (int i = 0; i < LINES; i++) read_lines.push_back(env.new_line(READ_FIRST + i));
     foreach (snoop_lines[i]) env.install(snoop_lines[i], 4'(COH_E), way);
     foreach (read_lines[i]) env.install(read_lines[i], 4'(COH_S), way);
-    env.wait_quiet("lines installed", 2000);
+    for (int set = KILL_FIRST; set < KILL_FIRST + KILL_LINES; set++) install_clean(set);
+    env.wait_quiet("lines installed", 4000);
     id = env.core.issue(CMD_READ, read_lines[0], 4'd0, 0, 0);
     env.core.wait_done(id, 200);
     idle_latency = env.core.response_cycle[id] - env.core.accept_cycle[id];
@@ -143,16 +174,19 @@ class lco_run_drain;
     env.watchdog_cycles = 80000;
     snoop_next = 0;
     read_next  = 0;
+    kill_next  = 0;
     env.power_up();
     env.configure(1'b1, 1'b0, 16'hFFFF);
     for (int p = 0; p < 16; p++) env.fabric.set_hint(p, 0);
     env.settle();
     setup();
-    for (int threshold = 0; threshold < 4; threshold++) stream(64, threshold, 6000);
-    stream(0, 3, 3000);
-    stream(1, 3, 2000);
-    stream(255, 1, 3000);
-    stream(5, 2, 2000);
+    for (int threshold = 0; threshold < 4; threshold++) stream(64, threshold, 6000, 1'b0);
+    stream(0, 3, 3000, 1'b0);
+    stream(1, 3, 2000, 1'b0);
+    stream(255, 1, 3000, 1'b0);
+    stream(5, 2, 2000, 1'b0);
+    stream(1, 0, 600, 1'b1);
+    stream(2, 2, 600, 1'b1);
   endtask
 
 endclass
