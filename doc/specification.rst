@@ -335,15 +335,31 @@ waiting reinstall therefore gets an entry as castouts complete.
 4.3 Age-color drain
 ~~~~~~~~~~~~~~~~~~~
 
-The age color flips every age period (register AGE, 64 cycles after reset).
-When it flips, every source that holds a waiting request marks that request
-old, and the mark is cleared when the source is granted. When the number of
-eligible old requests exceeds the drain threshold (register AGE, 0 after
-reset), only eligible old requests are granted, in class order and then least
-recently granted, until no eligible old request is left. An age period of 0
-stops the flips. The colors come from the anti-starvation scheme that the same
-section of Mukherjee et al. names without detail, so the period, threshold and
+The age color flips every age period (register AGE, 64 cycles after reset,
+and 256 cycles for a period of 0). The period counts only cycles without a
+drain, and a new period takes effect at once, even when the count has passed
+it. When the color flips, every source that holds a waiting request marks
+that request old, and the mark is cleared when the source is granted. A drain
+starts in the cycle after the number of eligible old requests exceeds the
+drain threshold (register AGE, 0 after reset), or in the cycle after a flip at
+which an eligible request is still old from an earlier flip. During a drain
+only eligible old requests are granted, in class order and then least recently
+granted, and the drain ends in the first cycle in which no eligible old request
+is left. The colors come from the anti-starvation scheme that the same section
+of Mukherjee et al. names without detail, so the period, threshold and
 eligibility rules are this design's own.
+
+A source whose request is eligible in every cycle is granted within 2P + 8
+cycles of the request reaching the head of the source, for every threshold,
+where P is the age period in cycles. Each source holds at most one old request
+and none is marked during a drain, so every drain cycle grants an old request
+of a different source. The request is marked at a flip at most P + 3 cycles
+after reaching the head (P - 1 cycles of the timer and at most four drain
+cycles for the other sources). Any drain that starts after that flip includes
+the request and holds until it is granted. If none starts earlier, the next
+flip, P cycles later, starts one, and that drain grants the request within 5
+cycles (one for the registered start and at most four other old requests
+ahead of it).
 
 A snoop is contended when it waits for the drain, for a full tag write queue,
 or behind an older snoop that was contended. Only an uncontended snoop
