@@ -349,17 +349,20 @@ is left. The colors come from the anti-starvation scheme that the same section
 of Mukherjee et al. names without detail, so the period, threshold and
 eligibility rules are this design's own.
 
-A source whose request is eligible in every cycle is granted within 2P + 8
-cycles of the request reaching the head of the source, for every threshold,
-where P is the age period in cycles. Each source holds at most one old request
-and none is marked during a drain, so every drain cycle grants an old request
-of a different source. The request is marked at a flip at most P + 3 cycles
-after reaching the head (P - 1 cycles of the timer and at most four drain
-cycles for the other sources). Any drain that starts after that flip includes
-the request and holds until it is granted. If none starts earlier, the next
-flip, P cycles later, starts one, and that drain grants the request within 5
-cycles (one for the registered start and at most four other old requests
-ahead of it).
+A source whose request is eligible in every cycle is granted within P + 9
+cycles of the request reaching the head of the source with a threshold of 0,
+and within 2P + 8 cycles with any other threshold, where P is the age period
+in cycles. Each source holds at most one old request and none is marked during
+a drain, so every drain cycle grants an old request of a different source. The
+request is marked at a flip at most P + 3 cycles after reaching the head (P - 1
+cycles of the timer and at most four drain cycles for the other sources). A
+drain that starts after that flip includes the request, holds until the
+request is granted and grants it in its first five cycles, because at most
+four other old requests go first. With a threshold of 0 the first drain cycle
+is the second after the flip, because the mark and the start are both
+registered, which gives P + 9. With any other threshold the next flip, P
+cycles later, starts a drain in the cycle after it at the latest, which gives
+2P + 8.
 
 A snoop is contended when it waits for the drain, for a full tag write queue,
 or behind an older snoop that was contended. Only an uncontended snoop

@@ -27,10 +27,6 @@ class lco_run_drain;
   localparam int KILL_FIRST  = 200;
   localparam int KILL_LINES  = 1000;
 
-  // A waiting request is granted within 2P + 8 cycles of reaching the head
-  // of its source (Design Specification, section 4.3)
-  localparam int GRANT_SLACK = 8;
-
   logic [38:0] snoop_lines [$];
   logic [38:0] read_lines [$];
   logic [38:0] kill_lines [$];
@@ -50,6 +46,12 @@ class lco_run_drain;
 
   function int period_cycles(input int period);
     return period == 0 ? 256 : period;
+  endfunction
+
+  // Grant within P + 9 cycles of reaching the head of the source with a
+  // threshold of 0, and 2P + 8 otherwise (Design Specification, section 4.3)
+  function int grant_bound(input int period, input int threshold);
+    return threshold == 0 ? period_cycles(period) + 9 : 2 * period_cycles(period) + 8;
   endfunction
 
   function logic [38:0] snoop_line();
@@ -111,7 +113,7 @@ class lco_run_drain;
     env.begin_case($sformatf("drain.%s_period_%0d_threshold_%0d", kind, period, threshold));
     env.write_register(5, {22'd0, 2'(threshold), 8'(period)});
     env.wait_cycles(4);
-    bound           = 2 * period_cycles(period) + GRANT_SLACK + idle_latency;
+    bound           = grant_bound(period, threshold) + idle_latency;
     kills           = kill_stream;
     read_id         = -1;
     read_count      = 0;
@@ -182,6 +184,7 @@ class lco_run_drain;
     setup();
     for (int threshold = 0; threshold < 4; threshold++) stream(64, threshold, 6000, 1'b0);
     stream(0, 3, 3000, 1'b0);
+    stream(0, 0, 2000, 1'b0);
     stream(1, 3, 2000, 1'b0);
     stream(255, 1, 3000, 1'b0);
     stream(5, 2, 2000, 1'b0);
