@@ -778,7 +778,7 @@ module dir_pipeline
     reinstall_coherence = '0;
     for (int entry = 0; entry < MAX_ENTRIES; entry++) begin
       if (decide_op.source == 4'(entry)) begin
-        reinstall_coherence = entry_state[entry][1:0];
+        reinstall_coherence = 2'(entry_state[entry]);
       end
     end
   end
