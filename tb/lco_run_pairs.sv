@@ -630,6 +630,322 @@ class lco_run_pairs;
   endtask
 
   // ==========================================================================
+  // Held INSTALL answer at each place of the response queue
+  // ==========================================================================
+
+  // The queue writes its eight places in turn from reset and keeps each
+  // answer where it was written. Each pass first brings the block's answer
+  // count to a fixed remainder modulo 8, so that the number of answers
+  // ahead of X's also sets the place X's answer is written to.
+
+  localparam int WAY_LOW = WAY_A ^ 4;
+
+  int probe_set;
+  int ahead [8];
+  int other_way_early;
+
+  // PROBEs of lines never installed, one per cycle from a given cycle
+  function void answers_ahead(input int count, input int from);
+    for (int i = 0; i < count; i++) ahead[i] = env.core.issue(CMD_PROBE, env.new_line(probe_set), 4'd0, 0, from + i);
+  endfunction
+
+  task automatic align_answers(input int remainder);
+    int count;
+    count = (remainder - env.core.responses % 8 + 8) % 8;
+    answers_ahead(count, 0);
+    if (count > 0) env.core.wait_done(ahead[count - 1], 1000);
+  endtask
+
+  // Lets the core take answers up to and including the one given
+  task automatic take_through(input int id);
+    env.core.ready_mode = 0;
+    while (!env.core.done[id]) @(negedge env.vif.core_clk);
+    env.core.ready_mode = 1;
+  endtask
+
+  // The answers ahead of X's are taken, and X's is then held at the pins
+  task automatic take_answers_ahead(input int count, input int id);
+    if (count > 0) take_through(ahead[count - 1]);
+    env.wait_cycles(40);
+    env.expect_true(!env.core.done[id], "bench: the core took X's answer with those ahead of it");
+  endtask
+
+  function int answered_before(input int count, input int id);
+    int earlier;
+    earlier = 0;
+    for (int i = 0; i < count; i++) begin
+      earlier += int'(env.core.done[ahead[i]] && env.core.response_cycle[ahead[i]] < env.core.response_cycle[id]);
+    end
+    return earlier;
+  endfunction
+
+  function int install_beats(input int set, input int way, input int last_cycle);
+    int count;
+    count = 0;
+    foreach (env.array.install_log[i]) begin
+      if (env.array.install_log[i].cycle >= pair_start && env.array.install_log[i].cycle <= last_cycle &&
+          env.array.install_log[i].set == set && env.array.install_log[i].way == way) count++;
+    end
+    return count;
+  endfunction
+
+  function int accepted_slot(input logic [38:0] line);
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= pair_start && env.fabric.tx_log[i].msg.cls == 2'(CLS_RSP) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(RSP_ACCEPT) && env.fabric.tx_log[i].msg.addr == line) begin
+        return int'(env.fabric.tx_log[i].msg.slot);
+      end
+    end
+    return -1;
+  endfunction
+
+  // As pairs.held_answer_snoop, with X's answer written behind a number of
+  // PROBE answers. Another peer's line keeps the first free slot without
+  // sending beats, so that Y's hold names a slot other than 0, the value
+  // that a stale or zeroed hold record would also give.
+  task automatic queued_answer_install(input int count);
+    int          set;
+    logic [38:0] old;
+    int unsigned old_seed;
+    logic [38:0] line;
+    int unsigned seed;
+    logic [38:0] incoming;
+    int unsigned incoming_seed;
+    logic [38:0] last;
+    int unsigned last_seed;
+    int          id;
+    int          tag;
+    int          keeper;
+    int          key;
+    int          slot;
+    int          evict_id;
+    int          start;
+    int          taken;
+    align_answers(0);
+    line_alone(4'(COH_E), set, old, old_seed);
+    line          = env.new_line(set);
+    seed          = env.new_seed();
+    incoming      = env.new_line(set);
+    incoming_seed = env.new_seed();
+    last          = env.new_line(set);
+    last_seed     = env.new_seed();
+    pair_begin();
+    env.core.ready_mode = 1;
+    keeper = env.fabric.inbound_send(7, env.new_line(fresh_set()), 4'(COH_M), 4'(COH_M), env.new_seed(), 0, 1'b0);
+    start  = env.vif.cycle + 6 + count;
+    answers_ahead(count, start - count);
+    id  = env.core.issue(CMD_INSTALL, line, 4'(COH_E), seed, start);
+    tag = env.snoop.issue(SNP_READ_EXCL, line, start + 8, 0);
+    fork
+      write_on_answer(id, set, seed);
+    join_none
+    env.wait_cycles(40);
+    key = env.fabric.inbound_send(3, incoming, 4'(COH_M), 4'(COH_M), incoming_seed, 4, 1'b0);
+    env.wait_cycles(160);
+    if (env.fabric.inbound_open(keeper)) env.fabric.inbound_release(keeper);
+    take_answers_ahead(count, id);
+    env.core.ready_mode = 0;
+    pair_end();
+    check_distance(tag, id, start + 8, start);
+    taken = env.core.response_cycle[id];
+    slot  = accepted_slot(incoming);
+
+    env.expect_true(answered_before(count, id) == count,
+                    $sformatf("bench: %0d of %0d PROBE answers taken ahead of X's", answered_before(count, id), count));
+    env.expect_true(slot > 0, $sformatf("bench: Y accepted into slot %0d, expected a slot above 0", slot));
+    env.expect_true(env.core.result[id] == RES_INSTALLED && env.core.result_way[id] == WAY_A,
+                    $sformatf("%0d answers ahead: INSTALL of X answered %s way %0d", count,
+                              core_result_name(env.core.result[id]), env.core.result_way[id]));
+    env.expect_true(env.snoop.result[tag] == SRES_HIT_CLEAN,
+                    $sformatf("%0d answers ahead: snoop READ_EXCL of X answered %s", count,
+                              snoop_result_name(env.snoop.result[tag])));
+    env.expect_true(install_beats(set, WAY_A, env.vif.cycle) == 4,
+                    $sformatf("%0d answers ahead: %0d install beats of Y to way %0d (expected 4)", count,
+                              install_beats(set, WAY_A, env.vif.cycle), WAY_A));
+    env.expect_true(install_beats(set, WAY_A, taken) == 0,
+                    $sformatf("%0d answers ahead: %0d install beats of Y presented by cycle %0d, in which the core took X's answer",
+                              count, install_beats(set, WAY_A, taken), taken));
+
+    // Y is evicted to memory with the data that the array holds for it
+    start    = env.vif.cycle;
+    evict_id = env.core.issue(CMD_INSTALL, last, 4'(COH_E), last_seed, 0);
+    pair_end();
+    env.expect_true(env.core.result[evict_id] == RES_INSTALLED,
+                    $sformatf("INSTALL evicting Y answered %s", core_result_name(env.core.result[evict_id])));
+    void'(line_sent(incoming, incoming_seed, start, DATA_CO_DATA, $sformatf("%0d answers ahead: CO_DATA of Y", count)));
+
+    env.model.forget_inbound(keeper);
+    env.model.forget_inbound(key);
+    env.model.force_way(set, WAY_A, 4'(COH_E), tag_of(last), last_seed);
+    env.array.core_write(set, WAY_A, last_seed);
+    pair_resume();
+  endtask
+
+  // As pairs.held_answer_reinstall, with X's answer written behind a number
+  // of PROBE answers. Seven of them and X's fill the queue, so the core
+  // takes the first before the READ of R, which then finds a place.
+  task automatic queued_answer_reinstall(input int count);
+    int          set;
+    logic [38:0] victim;
+    int unsigned victim_seed;
+    logic [38:0] line;
+    int unsigned seed;
+    logic [38:0] last;
+    int unsigned last_seed;
+    int          id;
+    int          read;
+    int          tag;
+    int          evict_id;
+    int          start;
+    int          taken;
+    align_answers(1);
+    line_alone(4'(COH_M), set, victim, victim_seed);
+    line      = env.new_line(set);
+    seed      = env.new_seed();
+    last      = env.new_line(set);
+    last_seed = env.new_seed();
+    pair_begin();
+    env.core.ready_mode  = 1;
+    env.array.hold_reads = 1'b1;
+    start = env.vif.cycle + 6 + count;
+    answers_ahead(count, start - count);
+    id   = env.core.issue(CMD_INSTALL, line, 4'(COH_E), seed, start);
+    read = env.core.issue(CMD_READ, victim, 4'd0, 0, start + 12);
+    tag  = env.snoop.issue(SNP_READ_EXCL, line, start + 20, 0);
+    fork
+      write_on_answer(id, set, seed);
+    join_none
+    env.wait_until(start + 8);
+    if (count == 7) take_through(ahead[0]);
+    env.wait_until(start + 54);
+    env.array.hold_reads = 1'b0;
+    env.wait_cycles(200);
+    take_answers_ahead(count, id);
+    env.core.ready_mode = 0;
+    pair_end();
+    check_distance(tag, read, start + 20, start + 12);
+    check_distance(-1, id, 0, start);
+    taken = env.core.response_cycle[id];
+
+    env.expect_true(answered_before(count, id) == count,
+                    $sformatf("bench: %0d of %0d PROBE answers taken ahead of X's", answered_before(count, id), count));
+    env.expect_true(env.core.result[id] == RES_INSTALLED && env.core.result_way[id] == WAY_A,
+                    $sformatf("%0d answers ahead: INSTALL of X answered %s way %0d", count,
+                              core_result_name(env.core.result[id]), env.core.result_way[id]));
+    env.expect_true(env.core.result[read] == RES_RETRY,
+                    $sformatf("%0d answers ahead: READ of R answered %s (expected RETRY)", count,
+                              core_result_name(env.core.result[read])));
+    env.expect_true(env.snoop.result[tag] == SRES_HIT_CLEAN,
+                    $sformatf("%0d answers ahead: snoop READ_EXCL of X answered %s", count,
+                              snoop_result_name(env.snoop.result[tag])));
+    env.expect_true(install_beats(set, WAY_A, env.vif.cycle) == 4,
+                    $sformatf("%0d answers ahead: %0d reinstall beats of R to way %0d (expected 4)", count,
+                              install_beats(set, WAY_A, env.vif.cycle), WAY_A));
+    env.expect_true(install_beats(set, WAY_A, taken) == 0,
+                    $sformatf("%0d answers ahead: %0d reinstall beats of R presented by cycle %0d, in which the core took X's answer",
+                              count, install_beats(set, WAY_A, taken), taken));
+
+    // R is evicted to memory with the data that the array holds for it
+    start    = env.vif.cycle;
+    evict_id = env.core.issue(CMD_INSTALL, last, 4'(COH_E), last_seed, 0);
+    pair_end();
+    env.expect_true(env.core.result[evict_id] == RES_INSTALLED,
+                    $sformatf("INSTALL evicting R answered %s", core_result_name(env.core.result[evict_id])));
+    void'(line_sent(victim, victim_seed, start, DATA_CO_DATA, $sformatf("%0d answers ahead: CO_DATA of R", count)));
+
+    env.model.force_way(set, WAY_A, 4'(COH_E), tag_of(last), last_seed);
+    env.array.core_write(set, WAY_A, last_seed);
+    pair_resume();
+  endtask
+
+  // Ways WAY_LOW and WAY_A, which differ in bit 2 alone, are enabled. Line V
+  // is in WAY_LOW and X in WAY_A, and the core's INSTALL of X hits with its
+  // answer held behind a number of PROBE answers. A snoop READ_EXCL
+  // invalidates V, and a peer's modified line Y is installed in WAY_LOW.
+  // Nothing ties Y's beats to X's answer, but no rule bounds when install
+  // beats are presented either, so only the way and data of Y are checked.
+  // The passes in which Y's beats came ahead of the take are counted.
+  task automatic queued_answer_other_way(input int count);
+    int          set;
+    logic [38:0] other;
+    logic [38:0] line;
+    int unsigned seed;
+    logic [38:0] incoming;
+    int unsigned incoming_seed;
+    logic [38:0] last;
+    int unsigned last_seed;
+    int          other_way;
+    int          line_way;
+    int          id;
+    int          tag;
+    int          key;
+    int          evict_id;
+    int          start;
+    int          taken;
+    align_answers(2);
+    env.write_register(3, ~((32'd1 << WAY_LOW) | (32'd1 << WAY_A)));
+    set   = fresh_set();
+    other = env.new_line(set);
+    line  = env.new_line(set);
+    env.install(other, 4'(COH_E), other_way);
+    env.install(line, 4'(COH_E), line_way);
+    env.expect_true(other_way == WAY_LOW && line_way == WAY_A,
+                    $sformatf("bench: V placed in way %0d and X in way %0d", other_way, line_way));
+    seed          = env.new_seed();
+    incoming      = env.new_line(set);
+    incoming_seed = env.new_seed();
+    last          = env.new_line(set);
+    last_seed     = env.new_seed();
+    pair_begin();
+    env.core.ready_mode = 1;
+    start = env.vif.cycle + 6 + count;
+    answers_ahead(count, start - count);
+    id  = env.core.issue(CMD_INSTALL, line, 4'(COH_E), seed, start);
+    tag = env.snoop.issue(SNP_READ_EXCL, other, start + 8, 0);
+    fork
+      write_on_answer(id, set, seed);
+    join_none
+    env.wait_cycles(40);
+    key = env.fabric.inbound_send(3, incoming, 4'(COH_M), 4'(COH_M), incoming_seed, 4, 1'b0);
+    env.wait_cycles(160);
+    take_answers_ahead(count, id);
+    env.core.ready_mode = 0;
+    pair_end();
+    check_distance(tag, id, start + 8, start);
+    taken = env.core.response_cycle[id];
+    other_way_early += int'(install_beats(set, WAY_LOW, taken) == 4);
+
+    env.expect_true(answered_before(count, id) == count,
+                    $sformatf("bench: %0d of %0d PROBE answers taken ahead of X's", answered_before(count, id), count));
+    env.expect_true(env.core.result[id] == RES_INSTALLED && env.core.result_way[id] == WAY_A,
+                    $sformatf("%0d answers ahead: INSTALL hit of X answered %s way %0d", count,
+                              core_result_name(env.core.result[id]), env.core.result_way[id]));
+    env.expect_true(env.snoop.result[tag] == SRES_HIT_CLEAN,
+                    $sformatf("%0d answers ahead: snoop READ_EXCL of V answered %s", count,
+                              snoop_result_name(env.snoop.result[tag])));
+    env.expect_true(install_beats(set, WAY_LOW, env.vif.cycle) == 4 && install_beats(set, WAY_A, env.vif.cycle) == 0,
+                    $sformatf("%0d answers ahead: %0d install beats of Y to way %0d and %0d to way %0d (expected 4 and 0)",
+                              count, install_beats(set, WAY_LOW, env.vif.cycle), WAY_LOW,
+                              install_beats(set, WAY_A, env.vif.cycle), WAY_A));
+
+    // Y is evicted to memory with WAY_A disabled
+    env.write_register(3, ~(32'd1 << WAY_LOW));
+    start    = env.vif.cycle;
+    evict_id = env.core.issue(CMD_INSTALL, last, 4'(COH_E), last_seed, 0);
+    pair_end();
+    env.expect_true(env.core.result[evict_id] == RES_INSTALLED && env.core.result_way[evict_id] == WAY_LOW,
+                    $sformatf("INSTALL evicting Y answered %s way %0d", core_result_name(env.core.result[evict_id]),
+                              env.core.result_way[evict_id]));
+    void'(line_sent(incoming, incoming_seed, start, DATA_CO_DATA, $sformatf("%0d answers ahead: CO_DATA of Y", count)));
+
+    env.model.forget_inbound(key);
+    env.model.force_way(set, WAY_LOW, 4'(COH_E), tag_of(last), last_seed);
+    env.model.force_way(set, WAY_A, 4'(COH_E), tag_of(line), seed);
+    env.array.core_write(set, WAY_LOW, last_seed);
+    pair_resume();
+  endtask
+
+  // ==========================================================================
   // A line placed, then evicted from the same way
   // ==========================================================================
 
@@ -941,6 +1257,21 @@ class lco_run_pairs;
     answer_before_install_beats(1'b1);
     answer_before_install_beats(1'b0);
     answer_before_reinstall_beats();
+
+    probe_set = fresh_set();
+    env.begin_case("pairs.held_answer_queued_install");
+    for (int k = 0; k <= 7; k++) queued_answer_install(k);
+    env.end_case("0 to 7 answers ahead, install beats wait for the INSTALL answer, Y's data kept");
+
+    env.begin_case("pairs.held_answer_queued_reinstall");
+    for (int k = 0; k <= 7; k++) queued_answer_reinstall(k);
+    env.end_case("0 to 7 answers ahead, reinstall beats wait for the INSTALL answer, R's data kept");
+
+    env.begin_case("pairs.held_answer_other_way");
+    other_way_early = 0;
+    for (int k = 0; k <= 7; k++) queued_answer_other_way(k);
+    env.end_case($sformatf("0 to 7 answers ahead, Y's data kept, Y's beats ahead of the take in %0d of 8 passes",
+                           other_way_early));
     env.configure(1'b0, 1'b0, 16'hFFFF);
     env.write_register(3, 32'd0);
 
