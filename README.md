@@ -18,87 +18,71 @@ GDS is run v8h's record for record, dates aside.
 
 ## Status
 
-**Rev A: SIGNOFF PASS** from `make signoff` on a clean checkout of commit
-3c0dba6 (the release run, runs/release.rst; check lines in
-runs/release_signoff.txt), with 29 checks passing and the figures of
-`runs/signoff.csv`: setup +2.4 ps, hold +3.1 ps, slew and capacitance,
-port skew, clock slew, static drop (1.99% on VDD, 1.98% on VSS), routing,
-DRC and LVS all pass. The release run rebuilt run v8h's layout exactly
-(the same DEF and netlist, the same GDS apart from its dates), so the
-figures below that name run v8h are the release run's too. The project's
-own checks all pass in the release run: scan shift, four-state, core-domain
-skew 62.2 ps at SS and 72.6 ps at FF against 80 ps, SLVT 9.3%, outline,
-south ports (150.4 ps of least slack at 470 ps). Rev A therefore meets
-every target of the requirements.
+**Round 1 of issue 24 is in the RTL, its bench and its constraints, and
+its layout is being built.** Six RTL defects are mended at their cause,
+each with a bench case that fails on the RTL before the mend and passes
+after it (tb/README.rst, section 4):
 
-**Rev B: SIGNOFF PASS** in the same release run, with 30 checks passing
-(runs/release_revb_signoff.txt), its figures in `runs/signoff.csv` equal to
-those of rev B on run v8h (runs/revb_v8h.rst), and the ECO's own lines the
-same: 685 south pins moved and their nets routed again in a cut of the
-layout, a repair of 2 hold buffers, 1 threshold-voltage swap and 1 pin
-swap (3 of 84,204 standard cells changed against 2,526 allowed), setup
-+9.9 ps, hold +6.1 ps, routing, DRC and LVS clean. On rev B on run v8h,
-the clock diff against rev A was empty, every other net's wire unchanged,
-and its own checks all passed (`make revb-own-checks`): core-domain skew
-62.2 ps at SS and 72.4 ps at FF, the south ports at 588 ps with 14.5 ps of
-least slack, scan shift 17 of 17; in the release run these had not ended
-when this record was written. Both revisions' hand-off views build and
-pass their check on run v8h's databases (`make views`, 18 of 18 each); they
-were not built in the release run.
+- The response queue holds all 8 responses as entries, so an INSTALLED
+  answer that waits for its victim read is no longer overwritten.
+- A REFUSE acts on the state that a snoop decided in the cycle before it.
+- A reinstall writes the coherence state with the lateral source mark
+  alone (state 7 comes back as 11).
+- A clean castout refused in the cycle that D cancels it is kept for its
+  reinstall, so the line answers RETRY until its install beats are out.
+- Install and reinstall beats to a set and way wait until the core has
+  taken the INSTALLED response naming it (Interface Specification,
+  section 8).
+- The age-color drain holds until no eligible old request is left, starts
+  at the next flip for any threshold, and bounds every source's wait
+  (Design Specification, section 4.3); run `drain` checks the bound.
 
-**Run `v8`** (runs/v8.rst) rebuilds rev A from an empty build folder with
-run v7's flow: VSS straps beside their VDD straps, the skew ECO made inside
-the ECO's repair, and the ECO's route of every net (0 markers after 14
-passes). Its whole sign-off (signoff 1.6d, commit 4cb1edb's scripts at the
-swap stage) ended **SIGNOFF FAIL with 28 checks passing and only slack
-failing**, on hold: -1.6 ps at FF on a scan shift path and -0.9 ps at SS
-on a victim port path, 7 endpoints in all, where no combinational cell can
-be slowed. Every other class of the closure passes there: setup +2.4 ps,
-slew and capacitance, port skew 23.3 ps, clock pin slew 51.4 ps, static
-drop 1.99% on VDD and 1.98% on VSS, routing, DRC and LVS. The project's own
-checks all pass on run v8, core-domain skew at **62.2 ps at SS and 72.6 ps
-at FF**, so skew has left `signoff/pending`. The swap stage now slows the
-launching register too, and run v8h (commit 9665728), run v8 with that
-stage alone run again, passes.
+Sign-off's shift mode now leaves `scan_en` free, so the registers behind
+the clock gates, the gates' checks and `scan_en` itself are timed at the
+test clock in both revisions, and rev A's south-port check reads the
+extracted SPEF. The function checks pass on commit 959a235: `make test`
+(12 runs), coverage, mutants 30 of 30 and 20 of 20, four-state. The layout
+of this RTL (run v9, runs/v9.rst) was in detailed routing when this was
+written. Neither revision of the present RTL has been signed off yet.
 
-Run `v5` is run v4's route (runs/v4.rst) with the full ECO: a repair of
-hold, slew and setup on the extracted route (920 HB delay cells, 11 slew
-buffers), every net routed again from its guides (0 markers after nine
-passes), and a swap stage that fixed the last setup path and two slew
-misses by sizing three cells within their outlines, whose six nets were
-routed alone in a cut. Why routing only the changed nets had run away in
-runs v3 and v4 is in runs/v5.rst, section 1.
+The layout figures in the table are those of the RTL before round 1
+(commit 3c0dba6), which passed both whole sign-offs in the release run
+(runs/release.rst: rev A SIGNOFF PASS with 29 checks, rev B with 30) and
+whose own checks passed on run v8h. They stand until run v9 replaces
+them. That sign-off timed shift with `scan_en` held at the port, which left
+3,328 endpoints behind the clock gates untimed, and rev A's south-port
+figure of 150.4 ps came from placement estimates, so those rows are open
+for the present RTL.
 
 Targets against measured results. Function figures come from `make test`,
-`make coverage` and `make mutants` and the whole sign-off of run v8h
-(RTL cbd1f84); rev A's layout figures from run `v8h` (commit 9665728), rev
-B's from the rev B ECO on run v8h (ECO scripts of commit fa88207, sign-off
-with the configuration of commit e44933d, which compares rev B's pin
-file).
+`make coverage`, `make mutants` and `make four-state` on commit 959a235;
+the layout figures of rev A from run `v8h` (commit 9665728, the release
+run's layout), rev B's from the rev B ECO on run v8h.
 
 | Target | Limit | Rev A (run v8h) | Rev B (on run v8h) | Source | State |
 |---|---|---|---|---|---|
-| Setup, routed, every corner and mode | 0 ps | +2.4 ps | +9.9 ps | whole sign-off | met |
-| Hold, routed, every corner and mode | 0 ps | +3.1 ps | +6.1 ps | whole sign-off | met |
-| Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | met |
-| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 150.4 ps at 470 ps (150 ps asked) | met; least slack 14.5 ps at 588 ps, registers up to 64.2 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | met |
-| Core-domain skew | 80 ps | 62.2 ps SS, 72.6 ps FF | 62.2 ps SS, 72.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | met |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.4 ps at TT; port skew 18.6 ps SS, 23.3 ps FF | 51.4 ps at TT; port skew 18.9 ps SS, 22.8 ps FF | whole sign-off, clocks | met |
-| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 1.98% | VDD 1.99%, VSS 1.98% | whole sign-off, ir | met |
-| Rev B changed cells | 3% of 84,204 (2,526) | not applicable | 3: 2 added (hold buffers), 1 resized (LVT to RVT), 0 moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen and goals | met |
-| Rev B clock diff | empty | not applicable | empty (3,135 clock cells, 11,018 sink pins) | `make revb-clock-diff` | met |
+| Setup, routed, every corner and mode | 0 ps | +2.4 ps | +9.9 ps | whole sign-off | open (met before round 1) |
+| Hold, routed, every corner and mode | 0 ps | +3.1 ps | +6.1 ps | whole sign-off | open (met before round 1) |
+| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | not timed before round 1 | not timed before round 1 | whole sign-off, shift mode | open |
+| Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | open (met before round 1) |
+| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 150.4 ps at 470 ps (150 ps asked) | met; least slack 14.5 ps at 588 ps, registers up to 64.2 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | open (met before round 1) |
+| Core-domain skew | 80 ps | 62.2 ps SS, 72.6 ps FF | 62.2 ps SS, 72.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | open (met before round 1) |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.4 ps at TT; port skew 18.6 ps SS, 23.3 ps FF | 51.4 ps at TT; port skew 18.9 ps SS, 22.8 ps FF | whole sign-off, clocks | open (met before round 1) |
+| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 1.98% | VDD 1.99%, VSS 1.98% | whole sign-off, ir | open (met before round 1) |
+| Rev B changed cells | 3% of 84,204 (2,526) | not applicable | 3: 2 added (hold buffers), 1 resized (LVT to RVT), 0 moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen and goals | open (met before round 1) |
+| Rev B clock diff | empty | not applicable | empty (3,135 clock cells, 11,018 sink pins) | `make revb-clock-diff` | open (met before round 1) |
 | Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
-| Directory throughput | 1,000 cycles per 1,000 ops | 999 | same RTL | bench, workload | met |
-| Castout out | 800 cycles per 100 lines | 672 (640 reordered) | same RTL | bench | met |
-| Castout in | 800 cycles per 100 lines | 621 (606 reordered) | same RTL | bench | met |
+| Directory throughput | 1,000 cycles per 1,000 ops | 1,000 (998 reordered) | same RTL | bench, workload | met |
+| Castout out | 800 cycles per 100 lines | 634 (692 reordered) | same RTL | bench | met |
+| Castout in | 800 cycles per 100 lines | 619 (612 reordered) | same RTL | bench | met |
 | Mutants | 85% all, 70% control | 30 of 30, 20 of 20 | same RTL | `make mutants` | met |
-| Coverage | 90% of lines and branches | 99.44% lines, 98.35% branches | same RTL | `make coverage` | met |
+| Coverage | 90% of lines and branches | 99.46% lines, 98.14% branches | same RTL | `make coverage` | met |
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
-| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | met |
-| SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,206 | `make slvt-share` | met |
-| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline` | met |
-| Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline (12 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | met |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | clean (same sampled windows) | whole sign-off | met |
+| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | open (met before round 1) |
+| SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,206 | `make slvt-share` | open (met before round 1) |
+| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline` | open (met before round 1) |
+| Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline (12 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | open (met before round 1) |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | clean (same sampled windows) | whole sign-off | open (met before round 1) |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
 | Power | reported | 111.0 mW with the bench workload's activity | 111.1 mW | whole sign-off | reported |
 | Cells | about 67,000 planned | 72,087 after synthesis, 84,204 routed | 84,206 | sign-off, `make revb-diff` | reported |
@@ -111,15 +95,21 @@ count by half.
 
 Open items that are known now:
 
-- The release run (`make signoff` on a clean checkout of commit 3c0dba6,
-  runs/release.rst) gave SIGNOFF PASS for both revisions and rev A's own
-  checks passed, but rev B's own checks, the clock diff and the wire check
-  had not ended when the session's time ran out; release 1.0 waits on
-  them. Rerun in the same clone, `make signoff` finds every stage's
-  stamp current and runs the two sign-offs and the own checks (about 70
-  minutes). The run took 5 h 45 min, alone on the machine: rev A's
-  detailed route holds 30 GB at 12 threads and the check of rev B's
-  repair cut 45 GB of the 47 GB.
+- The layout of the round 1 RTL (run v9) and both sign-offs of it. A
+  whole `make signoff` from an empty build folder took 5 h 45 min in the
+  release run, alone on the machine: rev A's detailed route holds 30 GB at
+  12 threads and the check of rev B's repair cut 45 GB of the 47 GB.
+- Rev B's own checks, the clock diff and the wire check had not ended in
+  the release run; they passed on run v8h's layout, which the release run
+  rebuilt exactly. Release 1.0 (issue 11) now waits on the round 1 layout.
+- `make lint` stops on 10 unused-signal warnings: the bits of the tracker
+  interfaces above 8 entries, the unread address bits and ports that the
+  sign-off configuration lists, and `scan_in`, which scan stitching uses.
+- The drain bound is checked at the pins for core READs only (run
+  `drain`); how long installs, reinstalls and tag writes wait is not
+  checked. A hold of install beats to a way that was not asked for would
+  only delay them, and no case can catch it, since the specification
+  bounds no install beat's latency.
 - Hold passes with 3.1 ps in run v8h, after 22 register swaps; run v8,
   without them, missed by 1.6 ps on 7 endpoints.
 - Rev B's check rounds in full context (`eco/cut_round.tcl`) were not
@@ -139,8 +129,6 @@ Open items that are known now:
 - Two `make` runs at once in one build folder race on the stages' stamps
   (seen once, with no damage); run one at a time. Rev A's results were
   held with `make -o` while rev B ran on them this session.
-- The bench takes the directory's answer for a reinstalled line one cycle
-  earlier than for an inbound line (tb/README.rst, section 8).
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Tools
