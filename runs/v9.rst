@@ -1,0 +1,58 @@
+.. ----------------------------------------------------------------------------
+.. v9.rst  Layout of the round 1 RTL, rev A
+.. ----------------------------------------------------------------------------
+
+=========================================
+Run v9: layout of the round 1 RTL, rev A
+=========================================
+
+Run v9 builds rev A from an empty build folder with the RTL of round 1
+(issue 24; commit b802d72, whose RTL commit 959a235 keeps) and the flow of
+run v8h unchanged, at 12 threads. Bench and mutation runs at 3 threads
+shared the machine until synthesis and placement had ended. The RTL
+changes are the six mends listed in the README: an eighth response queue
+entry, install beats held behind untaken INSTALLED answers (about 190 flops
+and nine 15-bit compares), the REFUSE and cancel races of the castout
+tracker (8 flops), the reinstall state, and the drain's held start in the
+arbiter. The SDC's shift branch no longer holds ``scan_en``, which changes
+sign-off's shift mode only. The flow's own mode is as before, so the flow
+times and repairs what it did in run v8h.
+
+1. Stages
+---------
+
+::
+
+   synthesis              73,214 cells (72,087 before round 1), 67,339 um2
+   floorplan to place     design area 69,229 um2, 53% utilization
+   clock tree             slow setup +30.1 ps, hold +11.6 ps; fast hold +3.3 ps
+   global route           0 overflow on M2 to M7; setup +48.9 ps, hold -52.1 ps
+                          (hold is repaired by the ECO on the extracted route)
+   detailed route         42,635 markers after the first pass (release run
+                          42,025), then 9,481, 7,503, 285, 25, 2, 2 and 0
+                          after eight passes; 3 h 43 min, 34 GB
+
+Setup at global route is within 1.2 ps of run v8's (+50.1 ps there), and
+hold 9 ps worse (-43.0 ps there). The detailed route took 3 h 43 min
+against the release run's 91 minutes for the same flow, most of it in its
+first three passes (the first alone 57 minutes), with about ten cores busy
+throughout. Why it ran so much slower was not found.
+
+2. Early sign-off of the shift mode
+-----------------------------------
+
+A placement of the same flow in a variant of its own, with the SDC of
+commit fec51b0 and the RTL before the mends, passed ``signoff run --early``: sdc 21 of 21, constrained 19 of 19,
+exceptions 3 of 3. With ``scan_en`` free in shift the run timed 60,269
+endpoints against 49,572 in the release run's whole sign-off, and counted
+11 exceptions (12 before, the case analysis on ``scan_en`` in shift being
+the one gone).
+
+3. Not run yet
+--------------
+
+The session ended with the detailed route saved (``5_2_drt.odb``). The
+ECO on the routed database, final, GDS, the rev B ECO, both whole
+sign-offs and the project's own checks had not run, so no routed slack,
+drop, DRC or LVS figure of the round 1 RTL exists yet. ``make signoff``
+resumes from the saved stage while the build folder stands.

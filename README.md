@@ -42,8 +42,9 @@ the clock gates, the gates' checks and `scan_en` itself are timed at the
 test clock in both revisions, and rev A's south-port check reads the
 extracted SPEF. The function checks pass on commit 959a235: `make test`
 (12 runs), coverage, mutants 30 of 30 and 20 of 20, four-state. The layout
-of this RTL (run v9, runs/v9.rst) was in detailed routing when this was
-written. Neither revision of the present RTL has been signed off yet.
+of this RTL (run v9, runs/v9.rst) has reached the end of detailed routing
+(0 markers after eight passes); its ECO, GDS, the rev B ECO and both
+sign-offs have not run. Neither revision of the present RTL has been signed off yet.
 
 The layout figures in the table are those of the RTL before round 1
 (commit 3c0dba6), which passed both whole sign-offs in the release run
