@@ -31,6 +31,10 @@ times and repairs what it did in run v8h.
    detailed route         42,635 markers after the first pass (release run
                           42,025), then 9,481, 7,503, 285, 25, 2, 2 and 0
                           after eight passes; 3 h 43 min, 34 GB
+   detailed route timing  extracted, both corners: setup -24.3 ps (TNS
+                          -113.4 ps), hold -40.3 ps, least south port
+                          setup slack 246.4 ps (south_lco_rx_class[0]);
+                          the ECO's repair is to fix these
 
 Setup at global route is within 1.2 ps of run v8's (+50.1 ps there), and
 hold 9 ps worse (-43.0 ps there). The detailed route took 3 h 43 min
@@ -51,8 +55,8 @@ the one gone).
 3. Not run yet
 --------------
 
-The session ended with the detailed route saved (``5_2_drt.odb``). The
-ECO on the routed database, final, GDS, the rev B ECO, both whole
+The session ended with the detailed route and its extraction saved
+(``5_2_drt.odb``, ``5_2_drt.spef``). The ECO on the routed database, final, GDS, the rev B ECO, both whole
 sign-offs and the project's own checks had not run, so no routed slack,
 drop, DRC or LVS figure of the round 1 RTL exists yet. ``make signoff``
 resumes from the saved stage while the build folder stands.
