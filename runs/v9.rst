@@ -52,11 +52,18 @@ endpoints against 49,572 in the release run's whole sign-off, and counted
 11 exceptions (12 before, the case analysis on ``scan_en`` in shift being
 the one gone).
 
+The skew plan on the extracted route (``clock_plan.log``) found 126.7 ps
+of core-domain skew at SS and 129.4 ps at FF, and plans 23 delay buffers
+for 73.4 ps and 79.1 ps against the 80 ps limit and the plan's target of
+66 ps. Run v8's plan left 62.2 and 72.6 ps, so the fast corner has little
+room this time.
+
 3. Not run yet
 --------------
 
 The session ended with the detailed route and its extraction saved
-(``5_2_drt.odb``, ``5_2_drt.spef``). The ECO on the routed database, final, GDS, the rev B ECO, both whole
+(``5_2_drt.odb``, ``5_2_drt.spef``) and the skew plan written; the ECO's
+repair had started and was stopped at the session's end. The ECO on the routed database, final, GDS, the rev B ECO, both whole
 sign-offs and the project's own checks had not run, so no routed slack,
 drop, DRC or LVS figure of the round 1 RTL exists yet. ``make signoff``
 resumes from the saved stage while the build folder stands.
