@@ -89,8 +89,9 @@ puts [format "outline: synthesized cells %.1f um2, macros %.1f um2, core %.1f um
   $cell_area $macro_area [expr {$core_width * $core_height}]]
 verdict [expr {abs($measured - $start) <= 0.05}] stored_utilization \
   [format "stored %.2f%%, from the core area %.2f%% (within 0.05)" $start $measured]
-verdict [expr {$measured >= 51.0 && $measured <= 53.0}] start_utilization \
-  [format "%.2f%% (51 to 53%%)" $measured]
+# 52% read to its stated whole percent, as the floorplan check reads it
+verdict [expr {$measured >= 51.5 && $measured <= 52.5}] start_utilization \
+  [format "%.2f%% (51.5 to 52.5%%)" $measured]
 
 # ============================================================================
 # Verdict

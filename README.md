@@ -81,7 +81,7 @@ run's layout), rev B's from the rev B ECO on run v8h.
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
 | Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | open (met before round 1) |
 | SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,206 | `make slvt-share` | open (met before round 1) |
-| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline` | open (met before round 1) |
+| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline`, floorplan check | missed for the round 1 RTL: 52.54% on the same outline (listed in `signoff/pending`) |
 | Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline (12 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | open (met before round 1) |
 | DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | clean (same sampled windows) | whole sign-off | open (met before round 1) |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
@@ -103,6 +103,13 @@ Open items that are known now:
 - Rev B's own checks, the clock diff and the wire check had not ended in
   the release run; they passed on run v8h's layout, which the release run
   rebuilt exactly. Release 1.0 (issue 11) now waits on the round 1 layout.
+- Starting utilization is missed: the round 1 RTL has 10,356 um2 of
+  synthesized cells, and on the outline frozen at RTL freeze that gives
+  52.54%, against 52% read to its whole percent (51.5 to 52.5%, in both the
+  floorplan check and `make outline`). One more site in each of the eight
+  tag pair channels would give 52.50%, two 52.45% (die 134,479 um2), but
+  either needs a new layout of both revisions. Both checks pass only while
+  `signoff/pending` lists them.
 - `make lint` stops on 10 unused-signal warnings: the bits of the tracker
   interfaces above 8 entries, the unread address bits and ports that the
   sign-off configuration lists, and `scan_in`, which scan stitching uses.
