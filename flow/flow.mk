@@ -253,12 +253,14 @@ flow-check:
 	  $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 # Each case damages the placed design as loaded, and the check or the flow's
-# stage check must then reject it.
+# stage check must then reject it. A floorplan miss that signoff/pending lists
+# fails on the undamaged design too, so it does not count as a rejection.
 FLOW_CHECK_CASES = $(wildcard tests/cases/check_floorplan/*.tcl)
 FLOW_STAGE_CASES = $(filter-out %/load.tcl,$(wildcard tests/cases/flow_checks/*.tcl))
 
 flow-check-cases:
 	@mkdir -p $(FLOW_REPORTS)/cases
+	@sed -n 's/^floorplan_\([a-z_]*\) .*/^FAIL \1 /p' signoff/pending > $(FLOW_REPORTS)/cases/listed.txt
 	@for case in $(FLOW_CHECK_CASES) $(FLOW_STAGE_CASES); do \
 	  log=$(FLOW_REPORTS)/cases/$$(basename $$case .tcl).log; \
 	  case $$case in \
@@ -269,10 +271,11 @@ flow-check-cases:
 	     $(FLOW_OPENROAD) $$script > $$log 2>&1; then \
 	    echo "FAIL $$case: accepted"; exit 1; \
 	  fi; \
-	  if ! grep -q '^FAIL [a-z_]* \|^Error: .*\(case: \|l3_lco.sdc: \)' $$log || grep -q '^FAIL setup' $$log; then \
+	  if ! grep '^FAIL [a-z_]* \|^Error: .*\(case: \|l3_lco.sdc: \)' $$log | grep -qv -f $(FLOW_REPORTS)/cases/listed.txt \
+	     || grep -q '^FAIL setup' $$log; then \
 	    echo "FAIL $$case: stopped for another reason, see $$log"; exit 1; \
 	  fi; \
-	  echo "ok   $$case: rejected"; grep -m 3 '^FAIL\|^Error' $$log | sed 's/^/       /'; \
+	  echo "ok   $$case: rejected"; grep '^FAIL\|^Error' $$log | grep -v -f $(FLOW_REPORTS)/cases/listed.txt | head -3 | sed 's/^/       /'; \
 	done
 
 FLOW_LEF_DIR = $(FLOW_ORFS)/platforms/asap7/lef

@@ -73,7 +73,7 @@ own-check-cases:
 	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_ODB) FLOW_DAMAGE=$$case $(OWN_OPENROAD) scripts/slvt_share.tcl,^slvt_share: FAIL above); \
 	done; \
 	for case in $(if $(filter outline,$(OWN_CASES)),$(wildcard tests/cases/outline/*.tcl)); do \
-	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_ODB) FLOW_DAMAGE=$$case $(OWN_OPENROAD) scripts/outline_check.tcl,^outline: FAIL (aspect|stored_utilization|start_utilization) ); \
+	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_ODB) FLOW_DAMAGE=$$case $(OWN_OPENROAD) scripts/outline_check.tcl,^outline: FAIL (aspect|stored_utilization) ); \
 	done; \
 	for case in $(if $(filter clock_skew,$(OWN_CASES)),$(wildcard tests/cases/clock_skew/*.tcl)); do \
 	  $(call own_case,$$case,FLOW_ODB=$(OWN_CASE_CTS_ODB) FLOW_DAMAGE=$$case CLOCK_SKEW_OUT=$(OWN_OUT)/cases $(OWN_OPENROAD) scripts/clock_skew.tcl,^clock_skew: max .* u_core_reset\.sync_stage_first); \
