@@ -83,13 +83,16 @@ proc slew_violators {} {
 set drivers [dict create]
 foreach pin [slew_violators] {
   foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction==output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    # The database's name, which findInst takes, beside the timer's, which
+    # drops the escapes of bracketed names and which replace_cell takes
+    set cell [get_cells -of_objects $driver]
+    dict set drivers [[sta::sta_to_db_inst $cell] getName] [get_full_name $cell]
   }
 }
 utl::report "eco: [sta::max_slew_violation_count] pins over their slew limit, [dict size $drivers] drivers"
 set db [ord::get_db]
-foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
+dict for {db_name name} $drivers {
+  set inst [$block findInst $db_name]
   set own [$inst getMaster]
   set candidates {}
   set own_cell [lindex [get_lib_cells */[$own getName]] 0]
