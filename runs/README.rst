@@ -162,12 +162,12 @@ overflow is the global router's, and area is the standard-cell area.
      - rev A's DEF and GDS equal run v8h's; ECO route 0 markers; sign-off routing and DRC pass
      - 11,770 (sign-off)
    * - v9 (round 1 RTL, commit b802d72; flow of run v8h)
-     - detailed route, 0 markers after eight passes (first pass 42,635); ECO, GDS, rev B and sign-off not run
-     - +48.9 at global route; +30.1 after the tree
-     - 0 at global route
-     - -52.1 at global route (repaired by the ECO)
+     - GDS after the ECO (route of every net, 0 markers; swap stage after commit d95e6b4); rev B and sign-off not run
+     - +2.19 after the swaps (flow's timing); +48.9 at global route
+     - 0.00 after the swaps
+     - -5.48 after the swaps (12 endpoints below 0); 39 pins over the slew limit
      - 0
-     - 0 router markers after eight passes; sign-off DRC not run
+     - 0 router markers after the ECO's route; sign-off DRC not run
      - 67,339 at synthesis (73,214 cells)
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check

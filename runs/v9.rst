@@ -58,12 +58,50 @@ for 73.4 ps and 79.1 ps against the 80 ps limit and the plan's target of
 66 ps. Run v8's plan left 62.2 and 72.6 ps, so the fast corner has little
 room this time.
 
-3. Not run yet
+3. ECO on the routed database
+-----------------------------
+
+The ECO's repair (``5_2_eco_repair.log``) started from the extracted
+detailed route at setup -24.32 ps (TNS -113.44 ps) and hold -40.30 ps,
+with 15 pins over the 320 ps slew limit. It inserted the skew plan's 23
+delay buffers and repaired to +10.29 ps setup and +10.00 ps hold on its
+own estimate; 2,926 nets had changed pins. The route of every net then
+took about 4 h, with 43,493 markers after the first pass and 0 after the
+last (``eco: 0 markers after the detailed route``).
+
+The swap stage first stopped (``Error: eco_swap.tcl, 115 invalid command
+name "NULL"``) at the fifth of 13 slew drivers: the timer's full name of
+``u_pipe.install_drops[10]$_SDFF_PN0_`` drops the escapes of the database's
+name, so ``findInst`` found nothing. Commit d95e6b4 looks drivers up by
+their database name, and the stage was run again from the routed database.
+On the extraction of the ECO's route it read setup -72.72 ps (TNS
+-940.82 ps) and hold -14.19 ps, made 29 setup swaps and 227 hold swaps
+(256 in all, one with other pin shapes), and left::
+
+   eco: after the swaps
+   worst slack max 2.19
+   worst slack min -5.48
+   eco: 227 hold swaps, 137 endpoints still under 6 ps
+
+Twelve endpoints stay below 0 ps of hold in the flow's timing, the worst
+``u_stage.u_rx_queue.gen_entry[2].u_data.q[97]$_DFF_P_/D`` at -5.48 ps.
+39 pins stay over the 320 ps slew limit at SS (17 at FF), and no swap
+within a cell's outline clears any of them; the worst is
+``u_pipe.decide_same_set_prev$_DFF_P_/D`` at 513.6 ps, then inputs driven
+by the repair's wire buffers (BUFx2) and hold buffers (HB4xp67), and a run
+of AND inputs ``_0838xx_/A2`` up to 9 ps over. The repair's estimate did
+not foresee these wires. Final and GDS were written (``6_final.gds``).
+
+4. Not run yet
 --------------
 
-The session ended with the detailed route and its extraction saved
-(``5_2_drt.odb``, ``5_2_drt.spef``) and the skew plan written; the ECO's
-repair had started and was stopped at the session's end. The ECO on the routed database, final, GDS, the rev B ECO, both whole
-sign-offs and the project's own checks had not run, so no routed slack,
-drop, DRC or LVS figure of the round 1 RTL exists yet. ``make signoff``
-resumes from the saved stage while the build folder stands.
+Neither whole sign-off nor the project's own checks have run on this
+layout, and the rev B ECO has not run. With 39 pins over the slew limit
+and hold below 0 ps in the flow's timing, rev A is expected to fail
+sign-off's electrical and slack checks; the slew drivers need sizing
+beyond their outline or new buffers in a cut route, and the hold
+endpoints another round, before sign-off. ``make signoff`` resumes from
+the saved GDS while the build folder stands.
+
+The picture ``v9_routed.png`` is this run's rev A GDS after the ECO
+(``flow/image_routed.py``), M2 to M7 with rails and straps.

@@ -42,9 +42,11 @@ the clock gates, the gates' checks and `scan_en` itself are timed at the
 test clock in both revisions, and rev A's south-port check reads the
 extracted SPEF. The function checks pass on commit 959a235: `make test`
 (12 runs), coverage, mutants 30 of 30 and 20 of 20, four-state. The layout
-of this RTL (run v9, runs/v9.rst) has reached the end of detailed routing
-(0 markers after eight passes); its ECO, GDS, the rev B ECO and both
-sign-offs have not run. Neither revision of the present RTL has been signed off yet.
+of this RTL (run v9, runs/v9.rst) has reached rev A's GDS after the ECO
+on the routed database (0 router markers), but in the flow's timing it
+leaves hold at -5.48 ps on 12 endpoints and 39 pins over the 320 ps slew
+limit, which no swap within a cell's outline clears; the rev B ECO and
+both sign-offs have not run. Neither revision of the present RTL has been signed off yet.
 
 The layout figures in the table are those of the RTL before round 1
 (commit 3c0dba6), which passed both whole sign-offs in the release run
@@ -103,6 +105,11 @@ Open items that are known now:
 - Rev B's own checks, the clock diff and the wire check had not ended in
   the release run; they passed on run v8h's layout, which the release run
   rebuilt exactly. Release 1.0 (issue 11) now waits on the round 1 layout.
+- Run v9's rev A GDS misses in the flow's timing: 39 pins over the 320 ps
+  slew limit (up to 513.6 ps at SS, nets of the ECO's wire and hold
+  buffers among them) and hold at -5.48 ps on 12 endpoints after 227 hold
+  swaps. The next step is sizing beyond the outline or buffering in a cut
+  route, then both sign-offs (runs/v9.rst, section 4).
 - Starting utilization is missed: the round 1 RTL has 10,356 um2 of
   synthesized cells, and on the outline frozen at RTL freeze that gives
   52.54%, against 52% read to its whole percent (51.5 to 52.5%, in both the
