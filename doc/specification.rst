@@ -197,9 +197,10 @@ bypasses of the pipeline.
 5. Tracker state. D reads a matched entry's or slot's state as it is in that
    cycle. Peer responses and data departures change that state directly.
    D's own changes reach the trackers in the next cycle, and a response used
-   in that cycle acts on the state with them applied. Freeing an entry clears
-   its bit in every match in flight, and an entry is freed only after its
-   pending buffer reads have finished.
+   in that cycle acts on the state with them applied. Freeing an entry or a
+   slot clears its bit in every match in flight, whether a slot is freed at
+   the end of its install or writeback or by a RELEASE, and an entry is
+   freed only after its pending buffer reads have finished.
 
 6. Snoops ahead of writes. Snoops are granted ahead of queued tag writes,
    which rule 2 makes safe. A snoop waits for a grant only in the cases that

@@ -174,7 +174,6 @@ module install_tracker
                                  || phase[slot] == SLOT_SENT || phase[slot] == SLOT_MEMORY) && !result_drops[slot];
       slot_writing[slot]      = phase[slot] == SLOT_WRITING || phase[slot] == SLOT_SENT || result_copies[slot];
       slot_way[slot]          = result_copies[slot] ? result_way : written_way[slot];
-      slot_freed[slot]        = finished[slot];
     end
   end
 
@@ -226,6 +225,14 @@ module install_tracker
   assign release_slot = request_valid && request_cmd == REQ_RELEASE
                      && phase[request_slot] == SLOT_ACCEPTED && beats_in[request_slot] == 4'h0
                      && slot_addr[request_slot] == request_addr;
+
+  // A slot becomes free from SLOT_DONE, or from SLOT_ACCEPTED by a RELEASE.
+  // Either way the directory's slot matches in flight lose it.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_freed[slot] = finished[slot] || (release_slot && request_slot == 4'(slot));
+    end
+  end
 
   // ==========================================================================
   // Response messages

@@ -574,12 +574,16 @@ class lco_ref_model;
     return count;
   endfunction
 
-  // Record of a line that is still in some inbound phase, or -1
+  // Record of a line that is still in some inbound phase, or -1. A slot
+  // freed by its install or by a RELEASE stays on record for FREE_WINDOW
+  // cycles, since a demand decided before the block freed it may still get
+  // RETRY from it.
   function int inbound_key(input logic [38:0] addr, input int since);
     int key;
     if (!inbound_of.exists(addr)) return -1;
     key = inbound_of[addr];
-    if (inbound[key].phase == CI_DONE && inbound[key].done_cycle + FREE_WINDOW < since) begin
+    if ((inbound[key].phase == CI_DONE || inbound[key].phase == CI_RELEASED) &&
+        inbound[key].done_cycle + FREE_WINDOW < since) begin
       inbound_of.delete(addr);
       return -1;
     end
@@ -1747,7 +1751,6 @@ class lco_ref_model;
           record.phase      = CI_RELEASED;
           record.done_cycle = vif.cycle;
           inbound[key] = record;
-          inbound_of.delete(record.addr);
           set_users[set_of(record.addr)]--;
         end
       end

@@ -893,6 +893,105 @@ class lco_run_races;
   endtask
 
   // ==========================================================================
+  // A released slot taken by another line while demands are in flight
+  // ==========================================================================
+
+  // Cycle and slot of the block's answer of one command to a line sent in
+  function int answer_cycle(input int cmd, input logic [38:0] line, input int from);
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(CLS_RSP) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(cmd) && env.fabric.tx_log[i].msg.addr == line) begin
+        return env.fabric.tx_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function int answer_slot(input int cmd, input logic [38:0] line, input int from);
+    foreach (env.fabric.tx_log[i]) begin
+      if (env.fabric.tx_log[i].cycle >= from && env.fabric.tx_log[i].msg.cls == 2'(CLS_RSP) &&
+          env.fabric.tx_log[i].msg.cmd == 3'(cmd) && env.fabric.tx_log[i].msg.addr == line) begin
+        return int'(env.fabric.tx_log[i].msg.slot);
+      end
+    end
+    return -1;
+  endfunction
+
+  function int release_cycle(input logic [38:0] line, input int from);
+    foreach (env.fabric.rx_log[i]) begin
+      if (env.fabric.rx_log[i].cycle >= from && env.fabric.rx_log[i].msg.cls == 2'(CLS_REQ) &&
+          env.fabric.rx_log[i].msg.cmd == 3'(REQ_RELEASE) && env.fabric.rx_log[i].msg.addr == line) begin
+        return env.fabric.rx_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Peer 7 sends line L and releases its slot as soon as it is accepted.
+  // The core sends READ two cycles after the CO_REQ, READ_EXCL after six
+  // and a second READ after `offset`. With `reuse` set, peer 10 sends a
+  // line of another set two cycles after the second READ, and it takes the
+  // slot that the RELEASE freed. Returns the three results, and whether
+  // the other line was accepted into L's slot before the second READ was
+  // answered.
+  task automatic release_point(input int offset, input bit reuse, output int results [3], output bit reached);
+    logic [38:0] line;
+    logic [38:0] other;
+    int          start;
+    int          ids [3];
+    int          line_slot;
+    int          other_slot;
+    int          other_accept;
+    env.wait_quiet("before a release race", 3000);
+    line  = env.new_line(fresh_set());
+    other = env.new_line(fresh_set());
+    start = env.vif.cycle;
+    void'(env.fabric.inbound_send(7, line, 4'(COH_E), 4'(COH_E), env.new_seed(), 4, 1'b1));
+    ids[0] = env.core.issue(CMD_READ, line, 4'd0, env.new_seed(), start + 2);
+    ids[1] = env.core.issue(CMD_READ_EXCL, line, 4'd0, env.new_seed(), start + 6);
+    ids[2] = env.core.issue(CMD_READ, line, 4'd0, env.new_seed(), start + offset);
+    env.wait_until(start + offset + 2);
+    if (reuse) void'(env.fabric.inbound_send(10, other, 4'(COH_E), 4'(COH_E), env.new_seed(), 4, 1'b0));
+    env.wait_quiet("release race", 3000);
+    foreach (ids[i]) results[i] = env.core.result[ids[i]];
+    line_slot    = answer_slot(RSP_ACCEPT, line, start);
+    other_slot   = answer_slot(RSP_ACCEPT, other, start);
+    other_accept = answer_cycle(RSP_ACCEPT, other, start);
+    reached      = reuse && other_slot == line_slot && other_accept >= 0
+                && other_accept < env.core.response_cycle[ids[2]];
+    $display("release race at %0d%s: ACCEPT %0d slot %0d, RELEASE %0d; READ %s (%0d), READ_EXCL %s (%0d), READ %s (%0d)%s",
+             offset, reuse ? " with reuse" : "", answer_cycle(RSP_ACCEPT, line, start) - start, line_slot,
+             release_cycle(line, start) - start,
+             core_result_name(results[0]), env.core.response_cycle[ids[0]] - start,
+             core_result_name(results[1]), env.core.response_cycle[ids[1]] - start,
+             core_result_name(results[2]), env.core.response_cycle[ids[2]] - start,
+             reuse ? $sformatf(", other line accepted %0d slot %0d", other_accept - start, other_slot) : "");
+  endtask
+
+  // Freeing a slot clears it from every match in flight (Design
+  // Specification 3.2, rule 5), and a slot answers RETRY only while it is
+  // not free (Interface Specification 8). Each demand must therefore get
+  // the same answer whether or not another line takes the freed slot.
+  task automatic release_reuse_sweep();
+    int  alone [3];
+    int  reused [3];
+    bit  reached [7];
+    bit  ignored;
+    env.begin_case("races.release_then_reuse");
+    for (int offset = 6; offset <= 12; offset++) begin
+      release_point(offset, 1'b0, alone, ignored);
+      release_point(offset, 1'b1, reused, reached[offset - 6]);
+      for (int i = 0; i < 3; i++) begin
+        env.expect_true(reused[i] == alone[i],
+                        $sformatf("demand %0d of the release race at %0d answered %s with the freed slot taken by another line, %s without",
+                                  i, offset, core_result_name(reused[i]), core_result_name(alone[i])));
+      end
+    end
+    env.expect_true(reached.or() != 1'b0, "bench: no point of the release race had the other line in the slot before the answer");
+    env.end_case("a demand is not answered RETRY by a released slot that another line took");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -920,6 +1019,7 @@ class lco_run_races;
     reinstall_state();
     refuse_snoop_sweep();
     refuse_cancel_sweep();
+    release_reuse_sweep();
   endtask
 
 endclass
