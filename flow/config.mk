@@ -65,12 +65,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # Outline, pins, macros and grid
 export FLOORPLAN_UTILIZATION = 52
 
-# Outline frozen at RTL freeze: core 511.488 x 255.960 um, tag pin channels
-# of 381 sites (20.574 um), from 52% of the synthesized area of run v3. The
-# last-beat holds added after freeze raise the starting utilization to about
-# 52.6% in the same die.
+# Core height frozen at RTL freeze (255.960 um), from 52% of the synthesized
+# area of run v3. Tag pin channels of 383 sites (20.682 um) give a core of
+# 512.352 x 255.960 um and a die of 516.672 x 260.280 um (134,479 um2): the
+# round 1 RTL fills it to 52.45% at the start, within 51.5 to 52.5%, where
+# the 381 sites of RTL freeze gave 52.54%.
 export LCO_CORE_HEIGHT       = 255.960
-export LCO_TAG_CHANNEL_SITES = 381
+export LCO_TAG_CHANNEL_SITES = 383
 
 export PIN_REVISION         ?= a
 export PRE_FLOORPLAN_TCL     = flow/pre_floorplan.tcl
