@@ -88,6 +88,7 @@ eco_rounds = $(1) $(foreach step,$(1),$(step)_r1 $(step)_r2 $(step)_r3)
 eco_root = $(patsubst %_r1,%,$(patsubst %_r2,%,$(patsubst %_r3,%,$(1))))
 CUT_BASE_eco_cut     = 5_2_drt
 CUT_BASE_eco_fix     = $(FLOW_ECO_BASE)
+CUT_BASE_eco_final   = 5_2_swapped
 CUT_BASE_revb_1      = reva_6_final
 CUT_BASE_revb_2_cut  = revb_1
 eco_next = $(if $(filter %_r3,$(1)),,$(if $(filter %_r2,$(1)),$(patsubst %_r2,%_r3,$(1)),$(if $(filter %_r1,$(1)),$(patsubst %_r1,%_r2,$(1)),$(1)_r1)))
@@ -181,7 +182,7 @@ $(foreach step,$(2),$(1)/$(step)_r1.odb $(1)/$(step)_r2.odb $(1)/$(step)_r3.odb)
 endef
 
 $(eval $(call eco_cut_rules,$(REVB_RESULTS),revb_1 revb_2_cut,$(REVB_LOGS),$(REVB_ORFS_MAKE)))
-$(eval $(call eco_cut_rules,$(FLOW_RESULTS),eco_cut eco_fix,$(FLOW_LOGS),$(FLOW_ORFS_MAKE)))
+$(eval $(call eco_cut_rules,$(FLOW_RESULTS),eco_cut eco_fix eco_final,$(FLOW_LOGS),$(FLOW_ORFS_MAKE)))
 
 # Pins and port registers
 revb-pins: $(REVB_RESULTS)/revb_1.odb

@@ -139,10 +139,15 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_MAKE) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-# Repair on the routed database and the detailed route after it (full ECO)
-$(FLOW_RESULTS)/5_2_eco_routed.odb: $(FLOW_RESULTS)/5_2_drt.spef $(FLOW_CLOCK_PLAN) $(FLOW_RESULTS)/eco_repair.stamp
+# Repair on the routed database (full ECO), and the detailed route after it
+# as a target of its own, so that a build can stop between the two
+$(FLOW_RESULTS)/5_2_eco_placed.odb: $(FLOW_RESULTS)/5_2_drt.spef $(FLOW_CLOCK_PLAN) $(FLOW_RESULTS)/eco_repair.stamp
 	rm -f $@ $(FLOW_RESULTS)/eco_cut*
 	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_repair LCO_CLOCK_PLAN=$(FLOW_CLOCK_PLAN)
+	@test -s $@ || { echo "eco: $@ was not written, see $(FLOW_LOGS)/5_2_eco_repair.log"; exit 1; }
+
+$(FLOW_RESULTS)/5_2_eco_routed.odb: $(FLOW_RESULTS)/5_2_eco_placed.odb
+	rm -f $@
 	if [ -s $(FLOW_RESULTS)/eco_cut_edit.odb ]; then $(MAKE) --no-print-directory $(FLOW_RESULTS)/eco_cut.odb; fi
 	$(FLOW_ORFS_MAKE) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	@test -s $@ || { echo "eco: $@ was not written, see $(FLOW_LOGS)/5_2_eco_route.log"; exit 1; }
@@ -163,6 +168,37 @@ else
 	@test -s $(FLOW_RESULTS)/5_2_route.odb || { echo "eco: 5_2_route.odb was not written, see $(FLOW_LOGS)/5_2_eco_apply.log"; exit 1; }
 endif
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# Last repair on the routed database (step eco_final), after the swaps: the
+# slew drivers that no swap within an outline clears and the hold endpoints
+# that the swaps leave (run v9: 39 pins over the slew limit, hold -5.48 ps
+# on 12 endpoints). eco/repair.tcl repairs slew, then setup and hold with
+# 5 ps in hand, on the swapped database's own extraction, places the new
+# and resized cells alone, and lists the nets whose pins changed; those are
+# routed in a cut of the layout and spliced back (eco/eco.mk), so that no
+# other wire moves.
+$(FLOW_RESULTS)/eco_final.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum eco/repair.tcl eco/legalize.tcl eco/revb_common.tcl eco/crop_def.py eco/release_nets.py \
+	     eco/revb_route.tcl eco/revb_splice.tcl eco/cut_check.tcl eco/cut_round.tcl eco/revb_timing.tcl flow/l3_lco.sdc; \
+	   echo "threads $(FLOW_THREADS)"; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_RESULTS)/5_2_swapped.spef: $(FLOW_RESULTS)/5_2_swapped.odb
+	rm -f $@
+	$(FLOW_TIMING) REVB_TIMING_ODB=5_2_swapped.odb REVB_TIMING_LABEL=5_2_swapped RUN_LOG_NAME_STEM=5_2_swapped_timing
+	@test -s $@ || { echo "eco: $@ was not written, see $(FLOW_LOGS)/5_2_swapped_timing.log"; exit 1; }
+
+$(FLOW_RESULTS)/5_2_fixed.odb: $(FLOW_RESULTS)/5_2_swapped.spef $(FLOW_RESULTS)/eco_final.stamp
+	rm -f $@ $(FLOW_RESULTS)/eco_final*.odb $(FLOW_RESULTS)/eco_final_*
+	ECO_REPAIR_INPUT=5_2_swapped ECO_REPAIR_SDC=5_1_grt.sdc ECO_REPAIR_STEP=eco_final \
+	  $(FLOW_ORFS_MAKE) run RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=eco_final_edit
+	@test -f $(FLOW_RESULTS)/eco_final_touched.txt || { echo "eco: the final repair listed no touched nets, see $(FLOW_LOGS)/eco_final_edit.log"; exit 1; }
+	if [ -s $(FLOW_RESULTS)/eco_final_touched.txt ]; then \
+	  $(MAKE) --no-print-directory $(FLOW_RESULTS)/eco_final.odb && cp $(FLOW_RESULTS)/eco_final.odb $@; \
+	else \
+	  cp $(FLOW_RESULTS)/5_2_swapped.odb $@; \
+	fi
 
 # Skew ECO (FLOW_CLOCK_ECO = 1), planned on the detailed route and applied
 # in the ECO's repair. flow/clock_plan.py chooses, from the extracted
@@ -199,7 +235,7 @@ $(FLOW_RESULTS)/clock_plan.txt: $(FLOW_RESULTS)/clock_arrivals_slow.txt $(FLOW_R
 	mv $@.new $@
 
 # Fill
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_swapped.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_fixed.odb
 	cp $< $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
