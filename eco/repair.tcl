@@ -7,8 +7,9 @@ set eco_dir [file dirname [info script]]
 source $eco_dir/revb_common.tcl
 source $eco_dir/legalize.tcl
 
-# The step's input database, its constraints as written and the step that
-# this repair makes
+# Rev B's step revb_2 (eco/eco.mk) and rev A's last step eco_final
+# (flow/flow.mk) run this repair. The step's input database, its
+# constraints as written and the step that this repair makes
 set input  $::env(ECO_REPAIR_INPUT)
 set output $::env(ECO_REPAIR_STEP)
 load_design $input.odb $::env(ECO_REPAIR_SDC)

@@ -18,10 +18,13 @@ GDS is run v8h's record for record, dates aside.
 
 ## Status
 
-**Round 1 of issue 24 is in the RTL, its bench and its constraints, and
-its layout is being built.** Six RTL defects are mended at their cause,
-each with a bench case that fails on the RTL before the mend and passes
-after it (tb/README.rst, section 4):
+**Round 2 (issue 28) is in the RTL, its bench and the flow, and its layout,
+run v10, is being built (runs/v10.rst).** A RELEASE from a peer now clears
+its inbound slot from the directory's matches in flight, as a slot that
+finishes its install always did, so a demand in flight no longer gets RETRY
+from the slot once another line has taken it. Bench case
+`races.release_then_reuse` fails on the RTL before the mend (3 errors) and
+passes after it. The six mends of round 1 stay (tb/README.rst, section 4):
 
 - The response queue holds all 8 responses as entries, so an INSTALLED
   answer that waits for its victim read is no longer overwritten.
@@ -37,28 +40,26 @@ after it (tb/README.rst, section 4):
   at the next flip for any threshold, and bounds every source's wait
   (Design Specification, section 4.3); run `drain` checks the bound.
 
-Sign-off's shift mode now leaves `scan_en` free, so the registers behind
-the clock gates, the gates' checks and `scan_en` itself are timed at the
-test clock in both revisions, and rev A's south-port check reads the
-extracted SPEF. The function checks pass on commit 959a235: `make test`
-(12 runs), coverage, mutants 30 of 30 and 20 of 20, four-state. The layout
-of this RTL (run v9, runs/v9.rst) has reached rev A's GDS after the ECO
-on the routed database (0 router markers), but in the flow's timing it
-leaves hold at -5.48 ps on 12 endpoints and 39 pins over the 320 ps slew
-limit, which no swap within a cell's outline clears; the rev B ECO and
-both sign-offs have not run. Neither revision of the present RTL has been signed off yet.
+The function checks pass on commit cff30b8: `make test` (16 items), coverage
+99.46% of lines and 98.13% of branches, mutants 100% and 100%, four-state.
+Run v10 lays out this RTL on a core two sites wider in each tag pair
+channel (512.352 x 255.960 um, die 134,479 um2), where the starting
+utilization is 52.41% and the floorplan check passes; it adds a last repair
+on the routed database (step `eco_final`) for the slew drivers and hold
+endpoints that run v9's swaps left. Neither revision of the present RTL has
+been signed off yet.
 
 The layout figures in the table are those of the RTL before round 1
 (commit 3c0dba6), which passed both whole sign-offs in the release run
 (runs/release.rst: rev A SIGNOFF PASS with 29 checks, rev B with 30) and
-whose own checks passed on run v8h. They stand until run v9 replaces
+whose own checks passed on run v8h. They stand until run v10 replaces
 them. That sign-off timed shift with `scan_en` held at the port, which left
 3,328 endpoints behind the clock gates untimed, and rev A's south-port
 figure of 150.4 ps came from placement estimates, so those rows are open
 for the present RTL.
 
 Targets against measured results. Function figures come from `make test`,
-`make coverage`, `make mutants` and `make four-state` on commit 959a235;
+`make coverage`, `make mutants` and `make four-state` on commit cff30b8;
 the layout figures of rev A from run `v8h` (commit 9665728, the release
 run's layout), rev B's from the rev B ECO on run v8h.
 
@@ -83,7 +84,7 @@ run's layout), rev B's from the rev B ECO on run v8h.
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
 | Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | open (met before round 1) |
 | SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,206 | `make slvt-share` | open (met before round 1) |
-| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 511.488 x 255.960 um, 52.42%; die 515.808 x 260.280 um | same | `make outline`, floorplan check | missed for the round 1 RTL: 52.54% on the same outline (listed in `signoff/pending`) |
+| Outline | 2:1, 52% utilization, die at most 135,000 um2 | run v10: core 512.352 x 255.960 um, 52.41%; die 516.672 x 260.280 um (134,479 um2) | same outline | `make outline`, floorplan check | met on run v10's placement (rev B not yet built) |
 | Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline (12 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | open (met before round 1) |
 | DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | clean (same sampled windows) | whole sign-off | open (met before round 1) |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
@@ -98,25 +99,21 @@ count by half.
 
 Open items that are known now:
 
-- The layout of the round 1 RTL (run v9) and both sign-offs of it. A
-  whole `make signoff` from an empty build folder took 5 h 45 min in the
-  release run, alone on the machine: rev A's detailed route holds 30 GB at
-  12 threads and the check of rev B's repair cut 45 GB of the 47 GB.
-- Rev B's own checks, the clock diff and the wire check had not ended in
-  the release run; they passed on run v8h's layout, which the release run
-  rebuilt exactly. Release 1.0 (issue 11) now waits on the round 1 layout.
-- Run v9's rev A GDS misses in the flow's timing: 39 pins over the 320 ps
-  slew limit (up to 513.6 ps at SS, nets of the ECO's wire and hold
-  buffers among them) and hold at -5.48 ps on 12 endpoints after 227 hold
-  swaps. The next step is sizing beyond the outline or buffering in a cut
-  route, then both sign-offs (runs/v9.rst, section 4).
-- Starting utilization is missed: the round 1 RTL has 10,356 um2 of
-  synthesized cells, and on the outline frozen at RTL freeze that gives
-  52.54%, against 52% read to its whole percent (51.5 to 52.5%, in both the
-  floorplan check and `make outline`). One more site in each of the eight
-  tag pair channels would give 52.50%, two 52.45% (die 134,479 um2), but
-  either needs a new layout of both revisions. Both checks pass only while
-  `signoff/pending` lists them.
+- The layout of the present RTL (run v10) and both sign-offs of it. Run
+  v10 had reached its first detailed route when this README was written;
+  the ECO on the routed database, the rev B ECO, both whole sign-offs and
+  the own checks (shift mode with the clock gates open, and rev A's south
+  port margin on the extracted SPEF among them) are still to run. Rev A's
+  detailed route holds about 30 GB at 12 threads and took 3 h 43 min in
+  run v9, and the ECO's route of every net about 4 h.
+- Release 1.0 (issue 11) waits on this layout.
+- The step `eco_final` was tried once on a copy of run v9's swapped
+  database: the repair cleared the 14 nets over the slew limit (9 buffers,
+  4 resized cells) and hold (93 buffers, +5.0 ps on its estimate), 224
+  nets in all, and the cut route of those nets went from 605 router
+  markers to 45 in five passes, at 23 GB with 3 threads; it was stopped
+  there, since the first detailed route of run v10 needed the memory. The
+  splice and the check in full context have not run on it.
 - `make lint` stops on 10 unused-signal warnings: the bits of the tracker
   interfaces above 8 entries, the unread address bits and ports that the
   sign-off configuration lists, and `scan_in`, which scan stitching uses.
@@ -188,7 +185,10 @@ by default since run v7 (a cut of the changed nets, checked in full context
 with rounds, is the other choice); then the swap stage),
 `swap` (the swap stage alone: cells swapped within their outlines for setup
 and slew; a swap that changes pin shapes sends its nets to a cut route of
-eco/eco.mk, and every other wire is checked unchanged), or `none`.
+eco/eco.mk, and every other wire is checked unchanged), or `none`. After the
+swaps, step `eco_final` repairs what they leave (slew, then setup and hold
+with 5 ps in hand) with new and resized cells, whose nets are routed in a
+cut and spliced back as in rev B's steps.
 
 Other targets: `make test` (lock, design and bench), `make coverage`,
 `make mutants`, `make lint`, `make model` (the two Murphi models, outside
