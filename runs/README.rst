@@ -169,10 +169,18 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - 0 router markers after the ECO's route; sign-off DRC not run
      - 67,339 at synthesis (73,214 cells)
+   * - v10 (round 2 RTL, commit cff30b8; outline of commit 2701416; flow 66362af)
+     - detailed route, running
+     - +50.2 at global route; +1.8 after the tree
+     - 0 at global route
+     - -43.15 at global route (repaired by the ECO)
+     - 0
+     - not reached
+     - 67,290 at synthesis (72,557 cells)
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
 lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``) and, on run v8h,
-``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``), the release run's ``release.rst`` (``release_signoff.txt``, ``release_revb_signoff.txt``, ``release_routed.png``), and the round 1 layout's ``v9.rst``. Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``), the release run's ``release.rst`` (``release_signoff.txt``, ``release_revb_signoff.txt``, ``release_routed.png``), the round 1 layout's ``v9.rst`` and the round 2 layout's ``v10.rst``. Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst``,
 ``route_449111b.rst``, ``v6.rst``, ``v7.rst`` and ``v8.rst`` (the rebuilds; ``v8.rst`` also holds run v8h) and ``ir_vss.rst`` (the cause of VSS's static drop
 offset, traced on a copy of rev A).

@@ -1,0 +1,56 @@
+.. ----------------------------------------------------------------------------
+.. v10.rst  Layout of the round 2 RTL, rev A
+.. ----------------------------------------------------------------------------
+
+==========================================
+Run v10: layout of the round 2 RTL, rev A
+==========================================
+
+Run v10 builds rev A from synthesis with the RTL of round 2 (issue 28;
+commit cff30b8: the RELEASE clears its slot from the matches in flight) on
+the outline of commit 2701416, at 12 threads. The core is two sites wider
+in each of the eight tag pair channels (383 sites, 20.682 um), so the core
+is 512.352 x 255.960 um and the die 516.672 x 260.280 um (134,479 um2,
+against the limit of 135,000). The flow is run v9's, with the full ECO's
+repair and route made targets of their own and a last repair after the
+swaps (step ``eco_final``, commit 66362af). Bench, coverage and mutation
+runs at 2 and 3 threads shared the machine until the detailed route
+started.
+
+1. Stages
+---------
+
+::
+
+   synthesis              72,557 cells, 67,290 um2 (run v9: 73,214 cells,
+                          67,339 um2); 6 min
+   outline                cell area 10,307.0 um2, macros 58,427.4 um2,
+                          starting utilization 52.41%
+   floorplan check        0 failed (start_utilization 52.41%, placed
+                          utilization 53.24%, SLVT 7.8% of 77,674 cells)
+   global placement       17 min; design area 69,179 um2
+   clock tree             slow setup +1.8 ps, hold +10.0 ps; fast hold
+                          +10.0 ps (run v9: +30.1, +11.6, +3.3); 16 min
+   global route           0 overflow on M2 to M7 (usage 13.97%); setup
+                          +50.2 ps, hold -43.15 ps (run v9: +48.9, -52.1);
+                          hold is repaired by the ECO on the extracted route
+
+The ten damaged floorplan and stage cases were all rejected on this
+placement (``make flow-check-cases``), and ``make outline`` on it passed
+(aspect 2.0017, stored and computed utilization 52.41%).
+
+2. The last repair, tried on run v9
+-----------------------------------
+
+Before this run reached it, step ``eco_final`` (``eco/repair.tcl``) ran on
+a copy of run v9's swapped database with run v9's final extraction, at 2
+threads. It read setup +2.2 ps and hold -5.5 ps, repaired 14 nets over the
+slew limit (9 buffers, 4 resized cells), 7 setup endpoints under its 5 ps
+margin (7 buffers, 1 resized) and 106 hold endpoints under it (93 hold
+buffers), to +5.9 ps setup and +5.0 ps hold on its own estimate; 109 cells
+were added, 5 resized, and 224 nets touched. The cut route of those nets
+at 3 threads left 605, 161, 100, 52, 45 and 45 router markers after its
+first six passes, and was stopped in its seventh and last at 23 GB, since
+run v10's detailed route had started beside it and the machine had 1 GB
+free.
+The splice and the check in full context were not run on it.

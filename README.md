@@ -111,8 +111,9 @@ Open items that are known now:
   database: the repair cleared the 14 nets over the slew limit (9 buffers,
   4 resized cells) and hold (93 buffers, +5.0 ps on its estimate), 224
   nets in all, and the cut route of those nets went from 605 router
-  markers to 45 in five passes, at 23 GB with 3 threads; it was stopped
-  there, since the first detailed route of run v10 needed the memory. The
+  markers to 45 in six passes; it was stopped in its seventh, at 23 GB
+  with 3 threads, since the first detailed route of run v10 needed the
+  memory. The
   splice and the check in full context have not run on it.
 - `make lint` stops on 10 unused-signal warnings: the bits of the tracker
   interfaces above 8 entries, the unread address bits and ports that the
