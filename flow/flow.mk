@@ -171,8 +171,7 @@ endif
 
 # Last repair on the routed database (step eco_final), after the swaps: the
 # slew drivers that no swap within an outline clears and the hold endpoints
-# that the swaps leave (run v9: 39 pins over the slew limit, hold -5.48 ps
-# on 12 endpoints). eco/repair.tcl repairs slew, then setup and hold with
+# that the swaps leave. eco/repair.tcl repairs slew, then setup and hold with
 # 5 ps in hand, on the swapped database's own extraction, places the new
 # and resized cells alone, and lists the nets whose pins changed; those are
 # routed in a cut of the layout and spliced back (eco/eco.mk), so that no
