@@ -158,10 +158,12 @@ export PRE_GLOBAL_ROUTE_TCL   = flow/route_layers.tcl
 # repair (LCO_ECO_REROUTE below) moves the changed nets' wires, or with
 # 'all' every wire within its guides, so hold and setup keep 10 ps each; the
 # threshold-voltage swaps after the route take what setup loses beyond that.
+# Slew and capacitance keep a fifth in hand, as at every stage before: the
+# new wire and hold buffers drive nets that the route may lengthen.
 export LCO_ECO_SETUP_MARGIN   = 10
 export LCO_ECO_HOLD_MARGIN    = 10
-export LCO_ECO_SLEW_MARGIN    = 10
-export LCO_ECO_CAP_MARGIN     = 10
+export LCO_ECO_SLEW_MARGIN    = 20
+export LCO_ECO_CAP_MARGIN     = 20
 
 # Nets that the detailed route after the repair takes: 'changed' (nets whose
 # pins the repair changed; the rest keep their wires), 'all' (every signal
