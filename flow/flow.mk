@@ -216,13 +216,19 @@ $(FLOW_RESULTS)/clock.stamp: FORCE
 	   echo "skew target $(FLOW_SKEW_TARGET)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# The detailed route extracted, and its timing on both corners
-$(FLOW_RESULTS)/5_2_drt.spef: $(FLOW_RESULTS)/5_2_drt.odb eco/revb_timing.tcl
+# The detailed route extracted, and its timing on both corners. The script
+# is stamped by content, so that a checkout laid anew reruns nothing.
+$(FLOW_RESULTS)/timing.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum eco/revb_timing.tcl eco/revb_common.tcl flow/l3_lco.sdc; echo "threads $(FLOW_THREADS)"; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_RESULTS)/5_2_drt.spef: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/timing.stamp
 	rm -f $@
 	$(FLOW_TIMING) REVB_TIMING_ODB=5_2_drt.odb REVB_TIMING_LABEL=5_2_drt RUN_LOG_NAME_STEM=5_2_drt_timing
 	@test -s $@ || { echo "eco: $@ was not written, see $(FLOW_LOGS)/5_2_drt_timing.log"; exit 1; }
 
-$(FLOW_RESULTS)/clock_arrivals_%.txt: $(FLOW_RESULTS)/5_2_drt.spef flow/clock_arrivals.tcl
+$(FLOW_RESULTS)/clock_arrivals_%.txt: $(FLOW_RESULTS)/5_2_drt.spef $(FLOW_RESULTS)/clock.stamp
 	FLOW_ODB=$(FLOW_RESULTS)/5_2_drt.odb FLOW_SPEF=$(FLOW_RESULTS)/5_2_drt.spef CLOCK_CORNER=$* \
 	  CLOCK_ARRIVALS=$@.new $(FLOW_OPENROAD) flow/clock_arrivals.tcl > $(FLOW_LOGS)/clock_arrivals_$*.log 2>&1
 	mv $@.new $@

@@ -169,13 +169,13 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - 0 router markers after the ECO's route; sign-off DRC not run
      - 67,339 at synthesis (73,214 cells)
-   * - v10 (round 2 RTL, commit cff30b8; outline of commit 2701416; flow 66362af)
-     - detailed route, running
-     - +50.2 at global route; +1.8 after the tree
-     - 0 at global route
-     - -43.15 at global route (repaired by the ECO)
+   * - v10 (round 2 RTL, commit cff30b8; outline of commit 2701416; flow 66362af, ECO margins 864fbdd)
+     - the ECO's repair on the detailed route; its route, the swaps, eco_final, rev B and sign-off not run yet
+     - +7.2 detailed route (extracted); +50.2 at global route; +1.8 after the tree
      - 0
-     - not reached
+     - -33.8 detailed route (extracted; repaired by the ECO); -43.15 at global route
+     - 0
+     - 0 router markers after six passes of the first detailed route
      - 67,290 at synthesis (72,557 cells)
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check

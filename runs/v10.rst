@@ -34,6 +34,18 @@ started.
    global route           0 overflow on M2 to M7 (usage 13.97%); setup
                           +50.2 ps, hold -43.15 ps (run v9: +48.9, -52.1);
                           hold is repaired by the ECO on the extracted route
+   detailed route         35,799 markers after the first pass (run v9:
+                          42,635), then 7,001, 5,115, 194, 12 and 0 after
+                          six passes; 3 h 14 min, 32 GB peak
+   detailed route timing  extracted, both corners: setup +7.2 ps (TNS 0),
+                          hold -33.8 ps, least south port setup slack
+                          203.6 ps (south_lco_rx_data[53]) (run v9: -24.3,
+                          -40.3, 246.4 ps)
+   skew plan              core-domain skew 119.0 ps at SS and 102.4 ps at
+                          FF on the extracted route; 8 of the tree's delay
+                          buffers out and 24 in, for 65.9 and 65.7 ps
+                          planned against the 80 ps limit (run v9: 73.4
+                          and 79.1 ps planned)
 
 The ten damaged floorplan and stage cases were all rejected on this
 placement (``make flow-check-cases``), and ``make outline`` on it passed
@@ -54,3 +66,25 @@ first six passes, and was stopped in its seventh and last at 23 GB, since
 run v10's detailed route had started beside it and the machine had 1 GB
 free.
 The splice and the check in full context were not run on it.
+
+3. ECO on the routed database: the repair
+-----------------------------------------
+
+The ECO's repair (``5_2_eco_repair.log``, margins of commit 864fbdd:
+setup and hold 10 ps, slew and capacitance 20%) started from the
+extracted detailed route at setup +7.20 ps and hold -33.78 ps. It made the
+skew plan's edits (8 delay buffers out, 24 in; setup +17.06 ps, hold
+-38.81 ps with the edited nets estimated), repaired 39 nets over the slew
+limit with its margin (46 buffers) and 1,002 hold endpoints (852 hold
+buffers, to +10.0 ps on its estimate); setup needed nothing. The 922 new
+cells were placed with every other cell locked (largest move 23.8 um), and
+1,813 nets have changed pins. The repair ran in about 9 minutes and wrote
+``5_2_eco_placed.odb``.
+
+4. Not run yet
+--------------
+
+The ECO's route of every net (about 4 h in run v9), the swap stage, step
+``eco_final``, the GDS, rev B's ECO, both whole sign-offs and the
+project's own checks. The build resumes with ``make signoff THREADS=12``
+while the build folder stands; ``5_2_eco_placed.odb`` is its next input.

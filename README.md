@@ -44,7 +44,9 @@ The function checks pass on commit cff30b8: `make test` (16 items), coverage
 99.46% of lines and 98.13% of branches, mutants 100% and 100%, four-state.
 Run v10 lays out this RTL on a core two sites wider in each tag pair
 channel (512.352 x 255.960 um, die 134,479 um2), where the starting
-utilization is 52.41% and the floorplan check passes; it adds a last repair
+utilization is 52.41% and the floorplan check passes. It has reached the
+ECO on its detailed route (the repair done, the route after it not yet
+run), and it adds a last repair
 on the routed database (step `eco_final`) for the slew drivers and hold
 endpoints that run v9's swaps left. Neither revision of the present RTL has
 been signed off yet.
@@ -100,12 +102,14 @@ count by half.
 Open items that are known now:
 
 - The layout of the present RTL (run v10) and both sign-offs of it. Run
-  v10 had reached its first detailed route when this README was written;
-  the ECO on the routed database, the rev B ECO, both whole sign-offs and
-  the own checks (shift mode with the clock gates open, and rev A's south
-  port margin on the extracted SPEF among them) are still to run. Rev A's
-  detailed route holds about 30 GB at 12 threads and took 3 h 43 min in
-  run v9, and the ECO's route of every net about 4 h.
+  v10's first detailed route ended with 0 markers (3 h 14 min, 32 GB),
+  at setup +7.2 ps and hold -33.8 ps extracted, least south port slack
+  203.6 ps in the flow's timing, and the ECO's repair on it is done (skew
+  plan 65.9 ps at SS and 65.7 ps at FF, 852 hold buffers). The ECO's route
+  of every net (about 4 h in run v9), the swaps, step `eco_final`, the
+  rev B ECO, both whole sign-offs and the own checks (shift mode with the
+  clock gates open, and rev A's south port margin on the extracted SPEF,
+  among them) are still to run.
 - Release 1.0 (issue 11) waits on this layout.
 - The step `eco_final` was tried once on a copy of run v9's swapped
   database: the repair cleared the 14 nets over the slew limit (9 buffers,
