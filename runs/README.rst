@@ -161,7 +161,7 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - rev A's DEF and GDS equal run v8h's; ECO route 0 markers; sign-off routing and DRC pass
      - 11,770 (sign-off)
-   * - v9 (round 1 RTL, commit b802d72; flow of run v8h)
+   * - v9 (RTL of commit b802d72; flow of run v8h)
      - GDS after the ECO (route of every net, 0 markers; swap stage after commit d95e6b4); rev B and sign-off not run
      - +2.19 after the swaps (flow's timing); +48.9 at global route
      - 0.00 after the swaps
@@ -169,7 +169,7 @@ overflow is the global router's, and area is the standard-cell area.
      - 0
      - 0 router markers after the ECO's route; sign-off DRC not run
      - 67,339 at synthesis (73,214 cells)
-   * - v10 (round 2 RTL, commit cff30b8; outline of commit 2701416; flow 66362af, ECO margins 864fbdd)
+   * - v10 (RTL of commit cff30b8; outline of commit 2701416; flow 66362af, ECO margins 864fbdd)
      - the ECO's repair on the detailed route; its route, the swaps, eco_final, rev B and sign-off not run yet
      - +7.2 detailed route (extracted); +50.2 at global route; +1.8 after the tree
      - 0
@@ -180,7 +180,7 @@ overflow is the global router's, and area is the standard-cell area.
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
 lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``) and, on run v8h,
-``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``), the release run's ``release.rst`` (``release_signoff.txt``, ``release_revb_signoff.txt``, ``release_routed.png``), the round 1 layout's ``v9.rst`` and the round 2 layout's ``v10.rst``. Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``), the release run's ``release.rst`` (``release_signoff.txt``, ``release_revb_signoff.txt``, ``release_routed.png``), run v9's ``v9.rst`` (RTL of commit b802d72) and run v10's ``v10.rst`` (RTL of commit cff30b8). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst``,
 ``route_449111b.rst``, ``v6.rst``, ``v7.rst`` and ``v8.rst`` (the rebuilds; ``v8.rst`` also holds run v8h) and ``ir_vss.rst`` (the cause of VSS's static drop
 offset, traced on a copy of rev A).

@@ -1,13 +1,13 @@
 .. ----------------------------------------------------------------------------
-.. v10.rst  Layout of the round 2 RTL, rev A
+.. v10.rst  Layout of the RTL of commit cff30b8, rev A
 .. ----------------------------------------------------------------------------
 
-==========================================
-Run v10: layout of the round 2 RTL, rev A
-==========================================
+==================================================
+Run v10: layout of the RTL of commit cff30b8, rev A
+==================================================
 
-Run v10 builds rev A from synthesis with the RTL of round 2 (issue 28;
-commit cff30b8: the RELEASE clears its slot from the matches in flight) on
+Run v10 builds rev A from synthesis with the RTL of commit cff30b8 (a
+RELEASE clears its slot from the directory's matches in flight) on
 the outline of commit 2701416, at 12 threads. The core is two sites wider
 in each of the eight tag pair channels (383 sites, 20.682 um), so the core
 is 512.352 x 255.960 um and the die 516.672 x 260.280 um (134,479 um2,

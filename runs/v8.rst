@@ -248,7 +248,8 @@ to fail when the expected counts were swapped.
 
 - Rev B was not signed off on run v8; its round's SDC and its 12 markers
   are open.
-- The ECO's route is still 'all' (issue of the ECO in fact).
+- The ECO's route is still 'all' (every net routed again), not an ECO in
+  fact.
 - Run v8 was not rebuilt from a clean checkout with ``make signoff``; its
   swap stage ran from later commits than its other stages, and run v8h is
   run v8's results with that stage run again.

@@ -1,16 +1,16 @@
 .. ----------------------------------------------------------------------------
-.. v9.rst  Layout of the round 1 RTL, rev A
+.. v9.rst  Layout of the RTL of commit b802d72, rev A
 .. ----------------------------------------------------------------------------
 
-=========================================
-Run v9: layout of the round 1 RTL, rev A
-=========================================
+=================================================
+Run v9: layout of the RTL of commit b802d72, rev A
+=================================================
 
-Run v9 builds rev A from an empty build folder with the RTL of round 1
-(issue 24; commit b802d72, whose RTL commit 959a235 keeps) and the flow of
-run v8h unchanged, at 12 threads. Bench and mutation runs at 3 threads
+Run v9 builds rev A from an empty build folder with the RTL of commit
+b802d72 (which commit 959a235 keeps) and the flow of run v8h unchanged, at
+12 threads. Bench and mutation runs at 3 threads
 shared the machine until synthesis and placement had ended. The RTL
-changes are the six mends listed in the README: an eighth response queue
+changes on run v8h's are six mends: an eighth response queue
 entry, install beats held behind untaken INSTALLED answers (about 190 flops
 and nine 15-bit compares), the REFUSE and cancel races of the castout
 tracker (8 flops), the reinstall state, and the drain's held start in the

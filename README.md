@@ -18,16 +18,22 @@ GDS is run v8h's record for record, dates aside.
 
 ## Status
 
-**Round 2 (issue 28) is in the RTL, its bench and the flow, and its layout,
-run v10, is being built (runs/v10.rst).** A RELEASE from a peer now clears
-its inbound slot from the directory's matches in flight, as a slot that
-finishes its install always did, so a demand in flight no longer gets RETRY
-from the slot once another line has taken it. Bench case
-`races.release_then_reuse` fails on the RTL before the mend (3 errors) and
-passes after it. The six mends of round 1 stay (tb/README.rst, section 4):
+**The present RTL (commit cff30b8) passes the function checks; its layout,
+run v10, is being built (runs/v10.rst), and neither revision of it has been
+signed off yet.** The layout figures in the table below come from run v8h,
+the layout of the RTL of commit 3c0dba6, which passed both whole sign-offs
+in the release run (runs/release.rst: rev A SIGNOFF PASS with 29 checks,
+rev B with 30). They stand until run v10 replaces them.
 
+The present RTL differs from that of commit 3c0dba6 in seven points, each
+with its bench case (tb/README.rst, section 4):
+
+- A RELEASE from a peer clears its inbound slot from the directory's
+  matches in flight, as a slot that finishes its install does, so a demand
+  in flight gets no RETRY from a slot that another line has taken
+  (`races.release_then_reuse`; Design Specification, section 3.2, rule 5).
 - The response queue holds all 8 responses as entries, so an INSTALLED
-  answer that waits for its victim read is no longer overwritten.
+  answer that waits for its victim read is not overwritten.
 - A REFUSE acts on the state that a snoop decided in the cycle before it.
 - A reinstall writes the coherence state with the lateral source mark
   alone (state 7 comes back as 11).
@@ -42,23 +48,18 @@ passes after it. The six mends of round 1 stay (tb/README.rst, section 4):
 
 The function checks pass on commit cff30b8: `make test` (16 items), coverage
 99.46% of lines and 98.13% of branches, mutants 100% and 100%, four-state.
-Run v10 lays out this RTL on a core two sites wider in each tag pair
-channel (512.352 x 255.960 um, die 134,479 um2), where the starting
-utilization is 52.41% and the floorplan check passes. It has reached the
-ECO on its detailed route (the repair done, the route after it not yet
-run), and it adds a last repair
-on the routed database (step `eco_final`) for the slew drivers and hold
-endpoints that run v9's swaps left. Neither revision of the present RTL has
-been signed off yet.
+Run v10 lays this RTL out on a core of 512.352 x 255.960 um (die 134,479
+um2), where the starting utilization is 52.41% and the floorplan check
+passes. Its first detailed route has 0 markers, and the ECO on it (skew
+edits, repair, route of every net, swaps, and step `eco_final`, a last
+repair after the swaps) is running.
 
-The layout figures in the table are those of the RTL before round 1
-(commit 3c0dba6), which passed both whole sign-offs in the release run
-(runs/release.rst: rev A SIGNOFF PASS with 29 checks, rev B with 30) and
-whose own checks passed on run v8h. They stand until run v10 replaces
-them. That sign-off timed shift with `scan_en` held at the port, which left
-3,328 endpoints behind the clock gates untimed, and rev A's south-port
-figure of 150.4 ps came from placement estimates, so those rows are open
-for the present RTL.
+The SDC leaves `scan_en` free in shift mode, so sign-off times the
+registers behind the 11 clock gates, the gates' checks and `scan_en` to its
+loads at the test clock; the release run held `scan_en` at the port and
+left 3,328 endpoints behind the gates untimed. Rev A's south-port check
+reads the extracted SPEF; the release run's 150.4 ps came from placement
+estimates. Both rows are open until run v10 is signed off.
 
 Targets against measured results. Function figures come from `make test`,
 `make coverage`, `make mutants` and `make four-state` on commit cff30b8;
@@ -67,16 +68,16 @@ run's layout), rev B's from the rev B ECO on run v8h.
 
 | Target | Limit | Rev A (run v8h) | Rev B (on run v8h) | Source | State |
 |---|---|---|---|---|---|
-| Setup, routed, every corner and mode | 0 ps | +2.4 ps | +9.9 ps | whole sign-off | open (met before round 1) |
-| Hold, routed, every corner and mode | 0 ps | +3.1 ps | +6.1 ps | whole sign-off | open (met before round 1) |
-| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | not timed before round 1 | not timed before round 1 | whole sign-off, shift mode | open |
-| Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | open (met before round 1) |
-| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 150.4 ps at 470 ps (150 ps asked) | met; least slack 14.5 ps at 588 ps, registers up to 64.2 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | open (met before round 1) |
-| Core-domain skew | 80 ps | 62.2 ps SS, 72.6 ps FF | 62.2 ps SS, 72.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | open (met before round 1) |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.4 ps at TT; port skew 18.6 ps SS, 23.3 ps FF | 51.4 ps at TT; port skew 18.9 ps SS, 22.8 ps FF | whole sign-off, clocks | open (met before round 1) |
-| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 1.98% | VDD 1.99%, VSS 1.98% | whole sign-off, ir | open (met before round 1) |
-| Rev B changed cells | 3% of 84,204 (2,526) | not applicable | 3: 2 added (hold buffers), 1 resized (LVT to RVT), 0 moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen and goals | open (met before round 1) |
-| Rev B clock diff | empty | not applicable | empty (3,135 clock cells, 11,018 sink pins) | `make revb-clock-diff` | open (met before round 1) |
+| Setup, routed, every corner and mode | 0 ps | +2.4 ps | +9.9 ps | whole sign-off | open (met on commit 3c0dba6) |
+| Hold, routed, every corner and mode | 0 ps | +3.1 ps | +6.1 ps | whole sign-off | open (met on commit 3c0dba6) |
+| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | not timed on commit 3c0dba6 | not timed on commit 3c0dba6 | whole sign-off, shift mode | open |
+| Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | open (met on commit 3c0dba6) |
+| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 150.4 ps at 470 ps (150 ps asked) | met; least slack 14.5 ps at 588 ps, registers up to 64.2 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | open (met on commit 3c0dba6) |
+| Core-domain skew | 80 ps | 62.2 ps SS, 72.6 ps FF | 62.2 ps SS, 72.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | open (met on commit 3c0dba6) |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.4 ps at TT; port skew 18.6 ps SS, 23.3 ps FF | 51.4 ps at TT; port skew 18.9 ps SS, 22.8 ps FF | whole sign-off, clocks | open (met on commit 3c0dba6) |
+| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 1.98% | VDD 1.99%, VSS 1.98% | whole sign-off, ir | open (met on commit 3c0dba6) |
+| Rev B changed cells | 3% of 84,204 (2,526) | not applicable | 3: 2 added (hold buffers), 1 resized (LVT to RVT), 0 moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen and goals | open (met on commit 3c0dba6) |
+| Rev B clock diff | empty | not applicable | empty (3,135 clock cells, 11,018 sink pins) | `make revb-clock-diff` | open (met on commit 3c0dba6) |
 | Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 1,000 (998 reordered) | same RTL | bench, workload | met |
 | Castout out | 800 cycles per 100 lines | 634 (692 reordered) | same RTL | bench | met |
@@ -84,11 +85,11 @@ run's layout), rev B's from the rev B ECO on run v8h.
 | Mutants | 85% all, 70% control | 30 of 30, 20 of 20 | same RTL | `make mutants` | met |
 | Coverage | 90% of lines and branches | 99.46% lines, 98.14% branches | same RTL | `make coverage` | met |
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
-| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | open (met before round 1) |
-| SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,206 | `make slvt-share` | open (met before round 1) |
+| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | open (met on commit 3c0dba6) |
+| SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,206 | `make slvt-share` | open (met on commit 3c0dba6) |
 | Outline | 2:1, 52% utilization, die at most 135,000 um2 | run v10: core 512.352 x 255.960 um, 52.41%; die 516.672 x 260.280 um (134,479 um2) | same outline | `make outline`, floorplan check | met on run v10's placement (rev B not yet built) |
-| Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline (12 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | open (met before round 1) |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | clean (same sampled windows) | whole sign-off | open (met before round 1) |
+| Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline (12 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | open (met on commit 3c0dba6) |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | clean (same sampled windows) | whole sign-off | open (met on commit 3c0dba6) |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
 | Power | reported | 111.0 mW with the bench workload's activity | 111.1 mW | whole sign-off | reported |
 | Cells | about 67,000 planned | 72,087 after synthesis, 84,204 routed | 84,206 | sign-off, `make revb-diff` | reported |
@@ -110,7 +111,7 @@ Open items that are known now:
   rev B ECO, both whole sign-offs and the own checks (shift mode with the
   clock gates open, and rev A's south port margin on the extracted SPEF,
   among them) are still to run.
-- Release 1.0 (issue 11) waits on this layout.
+- Release 1.0 waits on this layout.
 - The step `eco_final` was tried once on a copy of run v9's swapped
   database: the repair cleared the 14 nets over the slew limit (9 buffers,
   4 resized cells) and hold (93 buffers, +5.0 ps on its estimate), 224
@@ -130,7 +131,7 @@ Open items that are known now:
 - Hold passes with 3.1 ps in run v8h, after 22 register swaps; run v8,
   without them, missed by 1.6 ps on 7 endpoints.
 - Rev B's check rounds in full context (`eco/cut_round.tcl`) were not
-  needed on run v8h and have never finished: the one try this session
+  needed on run v8h and have never finished: their one try, on run v8h,
   reached 25 GB at a fifth of its first pass. A check that leaves new
   markers after the re-check therefore still stops rev B in practice.
 - Rev B's south ports keep 14.5 ps at 588 ps, since the registers stay at
@@ -145,7 +146,8 @@ Open items that are known now:
   sign-off's own routing check still judges every GDS.
 - Two `make` runs at once in one build folder race on the stages' stamps
   (seen once, with no damage); run one at a time. Rev A's results were
-  held with `make -o` while rev B ran on them this session.
+  held with `make -o` while rev B ran on them in the rev B run on run v8h
+  (runs/revb_v8h.rst).
 - Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Tools
