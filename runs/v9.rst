@@ -23,7 +23,7 @@ times and repairs what it did in run v8h.
 
 ::
 
-   synthesis              73,214 cells (72,087 before round 1), 67,339 um2
+   synthesis              73,214 cells (72,087 on commit 3c0dba6), 67,339 um2
    floorplan to place     design area 69,229 um2, 53% utilization
    clock tree             slow setup +30.1 ps, hold +11.6 ps; fast hold +3.3 ps
    global route           0 overflow on M2 to M7; setup +48.9 ps, hold -52.1 ps
