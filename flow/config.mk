@@ -68,8 +68,8 @@ export FLOORPLAN_UTILIZATION = 52
 # Core height frozen at RTL freeze (255.960 um), from 52% of the synthesized
 # area of run v3. Tag pin channels of 383 sites (20.682 um) give a core of
 # 512.352 x 255.960 um and a die of 516.672 x 260.280 um (134,479 um2): the
-# round 1 RTL fills it to 52.45% at the start, within 51.5 to 52.5%, where
-# the 381 sites of RTL freeze gave 52.54%.
+# RTL fills it to 52.41% at the start (run v10), within 51.5 to 52.5%, where
+# the 381 sites of RTL freeze gave 52.54% on the RTL of run v9.
 export LCO_CORE_HEIGHT       = 255.960
 export LCO_TAG_CHANNEL_SITES = 383
 

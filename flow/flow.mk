@@ -38,9 +38,10 @@ FLOW_ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_ORFS)/Makefile \
 # A stage reruns when the content of its own inputs changes, or when the stage
 # before it ran again. Each stage's inputs are summed into a stamp that keeps
 # its date while their content stays the same, so that a checkout laid anew
-# over an old build folder reruns nothing. The stamp also holds the section
-# of config.mk that the stage reads.
-FLOW_SECTION = sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk
+# over an old build folder reruns nothing. The stamp also holds the settings
+# of the section of config.mk that the stage reads, without its comments and
+# blank lines, so that a comment's edit reruns nothing either.
+FLOW_SECTION = sed -n '/^\# $(1)/,/^\# $(2)/{/^\#/d;/[^[:space:]]/p}' flow/config.mk
 
 # $(1) stage, $(2) files, $(3) first and last config.mk section headings
 define flow_stamp
