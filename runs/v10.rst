@@ -81,10 +81,41 @@ cells were placed with every other cell locked (largest move 23.8 um), and
 1,813 nets have changed pins. The repair ran in about 9 minutes and wrote
 ``5_2_eco_placed.odb``.
 
-4. Not run yet
---------------
+4. ECO on the routed database: route, swaps and the last repair
+---------------------------------------------------------------
 
-The ECO's route of every net (about 4 h in run v9), the swap stage, step
-``eco_final``, the GDS, rev B's ECO, both whole sign-offs and the
-project's own checks. The build resumes with ``make signoff THREADS=12``
-while the build folder stands; ``5_2_eco_placed.odb`` is its next input.
+``make gds`` resumed the build from ``5_2_eco_placed.odb`` at 21:59 and
+wrote the GDS at 01:45, at 12 threads, with nothing else running:
+
+::
+
+   ECO route (all)        every signal net's wires removed (85,247) and
+                          routed again from the guides: 36,124, 6,935,
+                          4,851, 171, 4, 1 and 0 markers after seven
+                          passes; 3 h 05 min, 30.8 GB peak; 35,425 nets
+                          with unchanged pins kept their wires entry for
+                          entry, 49,822 were rerouted, 0 open
+                          (run v9: 4 h 00 min, 33.1 GB)
+   swap stage             2 pins over the slew limit on 1 driver, which
+                          no swap within its outline clears; 50 endpoints
+                          under its 6 ps hold margin, 36 swaps (35 scan
+                          flops and 1 buffer, LVT to RVT), 1 endpoint left
+                          under the margin at +1.50 ps; setup +12.16 ps;
+                          no swap changed pin shapes, so no cut route
+                          (87,060 wires unchanged); 8 min
+   swapped timing         extracted, both corners: setup +12.2 ps, hold
+                          +1.5 ps, least south port setup slack 197.6 ps
+                          (south_lco_rx_data[228])
+   eco_final              1 slew violation (1 cell resized) and 1 hold
+                          endpoint under the 5 ps margin (1 hold buffer);
+                          setup +12.2 ps, hold +6.1 ps on its estimate;
+                          4 touched nets, cut route 65 s, 0 markers, 4
+                          wires spliced; check in full context: baseline
+                          of 1,173 markers over the die (423 s), 301
+                          markers in the windows, all in the baseline
+                          (PASS); 15 min
+   fill, final, GDS       01:33 to 01:45
+
+The routed picture ``v10_routed.png`` is ``flow/image_routed.py`` on this
+run's ``6_final.gds``.
+

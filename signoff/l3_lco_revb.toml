@@ -93,6 +93,16 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through its own reset synchronizer"
 
+# In test, scan_mode bypasses both reset synchronizers (Design Specification,
+# section 12.4), so each reset pin reaches the flops' reset logic directly.
+# The shift mode leaves scan_en free, which the crossing search takes as 0,
+# so those paths show there as crossings from an asynchronous input.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "with scan_mode high each reset_sync passes its reset pin straight through: in test the resets are tester inputs, applied with a pattern at the test clock and held while scan_en shifts, not asynchronous events"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.request", "u_ring.acknowledge"]
