@@ -170,13 +170,14 @@ overflow is the global router's, and area is the standard-cell area.
      - 0 router markers after the ECO's route; sign-off DRC not run
      - 67,339 at synthesis (73,214 cells)
    * - v10 (RTL of commit cff30b8; outline of commit 2701416; flow 66362af, ECO margins 864fbdd)
-     - the ECO's repair on the detailed route; its route, the swaps, eco_final, rev B and sign-off not run yet
-     - +7.2 detailed route (extracted); +50.2 at global route; +1.8 after the tree
+     - GDS after the ECO (route of every net, swaps, eco_final); rev A's first whole sign-off 28 passed, crossings failed (shift-mode reset entry added after it, --only crossings 9 of 9); rev A own checks all pass (v10_signoff.txt, v10_own_checks.txt, v10_routed.png); rev B not finished
+     - +12.2 (sign-off, func SS); +50.2 at global route
      - 0
-     - -33.8 detailed route (extracted; repaired by the ECO); -43.15 at global route
+     - +5.6 (sign-off, FF); shift setup +574.5 at SS
      - 0
-     - 0 router markers after six passes of the first detailed route
-     - 67,290 at synthesis (72,557 cells)
+     - 0 router markers after the ECO's route (7 passes); eco_final cut check 0 beyond the baseline; sign-off routing, DRC and LVS pass
+     - 67,290 at synthesis (72,557 cells); 85,826 cells placed
+
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
 lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``) and, on run v8h,

@@ -2,9 +2,9 @@
 .. v10.rst  Layout of the RTL of commit cff30b8, rev A
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 Run v10: layout of the RTL of commit cff30b8, rev A
-==================================================
+===================================================
 
 Run v10 builds rev A from synthesis with the RTL of commit cff30b8 (a
 RELEASE clears its slot from the directory's matches in flight) on
@@ -118,4 +118,63 @@ wrote the GDS at 01:45, at 12 threads, with nothing else running:
 
 The routed picture ``v10_routed.png`` is ``flow/image_routed.py`` on this
 run's ``6_final.gds``.
+
+5. Rev A: whole sign-off and own checks
+---------------------------------------
+
+``make rebuilt-views`` wrote the bump feed points and both pin files again;
+all three equal the committed copies. ``signoff run signoff/l3_lco.toml -j
+12 --record`` (01:46 to 02:27, ``v10_signoff.txt``): **SIGNOFF FAIL, 28
+checks passed, crossings failed**. Every timing, layout and function check
+passed:
+
+::
+
+   setup, func            SS +12.2 ps, TT +236.5 ps, FF +302.1 ps
+   hold, func             SS +6.4 ps, TT +10.0 ps, FF +5.6 ps
+   shift mode             setup at SS +574.5 ps (scan_en to an SE pin),
+                          hold at FF +5.6 ps; 61,659 endpoints timed
+   slew, capacitance      0 pins over in both modes at every corner;
+                          worst slew 297.7 ps at FF against 320 ps
+   clocks                 clock pin slew 41.4 ps at TT (60 ps), core
+                          port skew 31.5 ps SS, 27.3 TT, 30.1 FF (58.8 ps)
+   IR drop                VDD 2.09%, VSS 1.98% (3%)
+   routing, drc, lvs      0 opens, shorts and rule violations; DRC deck
+                          clean on its 258 rules; LVS 7 of 7
+   size, power            85,826 placed cells, die 134,479 um2, 111.4 mW
+
+Crossings failed in shift mode alone: 1,637 crossings from ``core_rst_n``
+and ``ring_rst_n`` had no entry. With ``scan_mode`` high each reset
+synchronizer passes its reset pin straight through (Design Specification,
+section 12.4), and the shift mode now leaves ``scan_en`` free, which the
+crossing search takes as 0, so the reset pins reach the flops' reset logic
+there as crossings from an asynchronous input. The release run held
+``scan_en`` at 1 in shift mode, which blocked those paths. Both
+configurations now list the resets in shift mode (scheme ``other``, with
+its reason), and ``signoff run --only crossings`` on the same layout then
+passed, 9 of 9 (02:27 to 02:32). The whole sign-off has not been run again
+with the entry.
+
+``make own-signoff-checks`` (02:27 to 02:37, ``v10_own_checks.txt``): all
+six pass.
+
+::
+
+   scan shift             17 of 17 chains shift (16 on core_clk, 1 on
+                          ring_clk), 11,170 scan flops, on the final
+                          netlist (85,848 cells)
+   four-state             0 unknown in 2,638 samples of 14 control bits
+   core-domain skew       76.3 ps at SS, 64.4 ps at FF (80 ps)
+   SLVT share             6,502 of 85,826 cells (7.6%)
+   outline                aspect 2.0017, starting utilization 52.41%
+   south ports            1,285 ports, no register beyond 10 um (4.8 um
+                          the farthest), least setup slack 197.6 ps
+                          (south_lco_rx_data[228]) on the extracted SPEF,
+                          against the 150 ps of Design Specification,
+                          section 16.2
+
+The skew plan's 65.9 ps at SS came out as 76.3 ps. The plan was made on the
+first detailed route's clock wires, and the ECO's route of every net routed
+the clock nets again too; that this is the cause is likely but was not
+measured.
 

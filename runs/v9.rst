@@ -2,9 +2,9 @@
 .. v9.rst  Layout of the RTL of commit b802d72, rev A
 .. ----------------------------------------------------------------------------
 
-=================================================
+==================================================
 Run v9: layout of the RTL of commit b802d72, rev A
-=================================================
+==================================================
 
 Run v9 builds rev A from an empty build folder with the RTL of commit
 b802d72 (which commit 959a235 keeps) and the flow of run v8h unchanged, at

@@ -7,23 +7,31 @@ macros: sixteen 2048x39 tag macros, four 128x64 pseudo-LRU register files and
 two 64x256 line buffers. The chip carries sixteen copies. A rev B ECO on
 rev A's routed database takes new south-edge budgets and a changed bus order.
 
-![Routed design, release run](runs/release_routed.png)
+![Routed design, run v10](runs/v10_routed.png)
 
-The picture is the GDS of rev A from the release run (`make signoff` from
-a clean checkout of commit 3c0dba6, runs/release.rst), M2 to M7 with rails
-and straps: the sixteen tag macros stand as mirrored pairs in the tag row,
-the line buffers and LRU register files in the south band, and the south
-port registers in a thin strip along the south edge, at their pins. That
-GDS is run v8h's record for record, dates aside.
+The picture is the GDS of rev A from run v10 (runs/v10.rst; the RTL of
+commit cff30b8), M2 to M7 with rails and straps: the sixteen tag macros
+stand as mirrored pairs in the tag row, the line buffers and LRU register
+files in the south band, and the south port registers in a thin strip
+along the south edge, at their pins.
 
 ## Status
 
-**The present RTL (commit cff30b8) passes the function checks; its layout,
-run v10, is being built (runs/v10.rst), and neither revision of it has been
-signed off yet.** The layout figures in the table below come from run v8h,
-the layout of the RTL of commit 3c0dba6, which passed both whole sign-offs
-in the release run (runs/release.rst: rev A SIGNOFF PASS with 29 checks,
-rev B with 30). They stand until run v10 replaces them.
+**Rev A of the present RTL (commit cff30b8) is laid out (run v10) and meets
+every timing, layout and own-check target; its one whole sign-off failed
+on crossings alone, which the configuration of commit d6a556c mends, and
+it has not been run whole again. Rev B's ECO on run v10 is not finished,
+and rev B is not signed off.** Rev A's figures in the table come from run
+v10's first whole sign-off (`signoff run signoff/l3_lco.toml`, 28 checks
+passed, runs/v10_signoff.txt) and its own checks (runs/v10_own_checks.txt).
+That sign-off found 1,637 crossings from the reset pins in shift mode with
+no entry: with `scan_mode` high the reset synchronizers pass their pins
+straight through, and the shift mode leaves `scan_en` free. Both
+configurations now list them for shift mode, and `signoff run --only
+crossings` on the same layout passes (9 of 9). Rev B's figures in the
+table are those of the rev B ECO on run v8h, the layout of the RTL of
+commit 3c0dba6, which passed both whole sign-offs in the release run
+(runs/release.rst); they stand until rev B is built on run v10.
 
 The present RTL differs from that of commit 3c0dba6 in seven points, each
 with its bench case (tb/README.rst, section 4):
@@ -49,50 +57,51 @@ with its bench case (tb/README.rst, section 4):
 The function checks pass on commit cff30b8: `make test` (16 items), coverage
 99.46% of lines and 98.13% of branches, mutants 100% and 100%, four-state.
 Run v10 lays this RTL out on a core of 512.352 x 255.960 um (die 134,479
-um2), where the starting utilization is 52.41% and the floorplan check
-passes. Its first detailed route has 0 markers, and the ECO on it (skew
-edits, repair, route of every net, swaps, and step `eco_final`, a last
-repair after the swaps) is running.
+um2), where the starting utilization is 52.41%. Its ECO on the routed
+database (skew edits, repair, the route of every net, swaps and the last
+repair, step `eco_final`) ended with 0 router markers and a cut check that
+found nothing beyond its baseline.
 
 The SDC leaves `scan_en` free in shift mode, so sign-off times the
 registers behind the 11 clock gates, the gates' checks and `scan_en` to its
-loads at the test clock; the release run held `scan_en` at the port and
-left 3,328 endpoints behind the gates untimed. Rev A's south-port check
-reads the extracted SPEF; the release run's 150.4 ps came from placement
-estimates. Both rows are open until run v10 is signed off.
+loads at the test clock: on run v10, setup at SS +574.5 ps and hold at FF
++5.6 ps. Rev A's south-port check reads the extracted SPEF: least setup
+slack 197.6 ps against the 150 ps of Design Specification, section 16.2.
 
 Targets against measured results. Function figures come from `make test`,
-`make coverage`, `make mutants` and `make four-state` on commit cff30b8;
-the layout figures of rev A from run `v8h` (commit 9665728, the release
-run's layout), rev B's from the rev B ECO on run v8h.
+`make coverage`, `make mutants` and `make four-state` on commit cff30b8 and
+from run v10's sign-off; rev A's layout figures from run v10 (commit
+d6a556c's records), rev B's from the rev B ECO on run v8h (RTL of commit
+3c0dba6).
 
-| Target | Limit | Rev A (run v8h) | Rev B (on run v8h) | Source | State |
+| Target | Limit | Rev A (run v10) | Rev B (on run v8h, earlier RTL) | Source | State |
 |---|---|---|---|---|---|
-| Setup, routed, every corner and mode | 0 ps | +2.4 ps | +9.9 ps | whole sign-off | open (met on commit 3c0dba6) |
-| Hold, routed, every corner and mode | 0 ps | +3.1 ps | +6.1 ps | whole sign-off | open (met on commit 3c0dba6) |
-| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | not timed on commit 3c0dba6 | not timed on commit 3c0dba6 | whole sign-off, shift mode | open |
-| Slew, capacitance | Liberty and SDC limits | no pin over | no pin over | whole sign-off, electrical | open (met on commit 3c0dba6) |
-| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 5.0 um, least slack 150.4 ps at 470 ps (150 ps asked) | met; least slack 14.5 ps at 588 ps, registers up to 64.2 um from the moved pins (not judged) | sign-off ports; `scripts/south_ports.tcl` | open (met on commit 3c0dba6) |
-| Core-domain skew | 80 ps | 62.2 ps SS, 72.6 ps FF | 62.2 ps SS, 72.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | open (met on commit 3c0dba6) |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 51.4 ps at TT; port skew 18.6 ps SS, 23.3 ps FF | 51.4 ps at TT; port skew 18.9 ps SS, 22.8 ps FF | whole sign-off, clocks | open (met on commit 3c0dba6) |
-| Static IR drop from the bumps | 3% per rail | VDD 1.99%, VSS 1.98% | VDD 1.99%, VSS 1.98% | whole sign-off, ir | open (met on commit 3c0dba6) |
-| Rev B changed cells | 3% of 84,204 (2,526) | not applicable | 3: 2 added (hold buffers), 1 resized (LVT to RVT), 0 moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen and goals | open (met on commit 3c0dba6) |
-| Rev B clock diff | empty | not applicable | empty (3,135 clock cells, 11,018 sink pins) | `make revb-clock-diff` | open (met on commit 3c0dba6) |
+| Setup, routed, every corner and mode | 0 ps | +12.2 ps (func SS) | +9.9 ps | whole sign-off | rev A met; rev B open |
+| Hold, routed, every corner and mode | 0 ps | +5.6 ps (func and shift FF) | +6.1 ps | whole sign-off | rev A met; rev B open |
+| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | setup +574.5 ps at SS, hold +5.6 ps at FF | not timed on run v8h | whole sign-off, shift mode | rev A met; rev B open |
+| Slew, capacitance | Liberty and SDC limits | no pin over (worst slew 297.7 ps at FF, 320 ps limit) | no pin over | whole sign-off, electrical | rev A met; rev B open |
+| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 4.8 um, least slack 197.6 ps at 470 ps on the extracted SPEF (150 ps asked) | met; least slack 14.5 ps at 588 ps, registers up to 64.2 um from the moved pins (not judged) | `scripts/south_ports.tcl` | rev A met; rev B open |
+| Core-domain skew | 80 ps | 76.3 ps SS, 64.4 ps FF | 62.2 ps SS, 72.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | rev A met; rev B open |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 41.4 ps at TT; port skew 31.5 ps SS, 27.3 ps TT, 30.1 ps FF | 51.4 ps at TT; port skew 18.9 ps SS, 22.8 ps FF | whole sign-off, clocks | rev A met; rev B open |
+| Static IR drop from the bumps | 3% per rail | VDD 2.09%, VSS 1.98% | VDD 1.99%, VSS 1.98% | whole sign-off, ir | rev A met; rev B open |
+| Clock-domain crossings | every crossing listed with its scheme | failed in the whole run (1,637 unlisted, shift mode); 9 of 9 in `--only crossings` with the entry of commit d6a556c | passed on run v8h (shift mode held `scan_en`) | sign-off crossings | open until a whole run |
+| Rev B changed cells | 3% of the routed cells | not applicable | 3 of 84,204: 2 added (hold buffers), 1 resized (LVT to RVT), 0 moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen and goals | open |
+| Rev B clock diff | empty | not applicable | empty (3,135 clock cells, 11,018 sink pins) | `make revb-clock-diff` | open |
 | Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 1,000 (998 reordered) | same RTL | bench, workload | met |
 | Castout out | 800 cycles per 100 lines | 634 (692 reordered) | same RTL | bench | met |
 | Castout in | 800 cycles per 100 lines | 619 (612 reordered) | same RTL | bench | met |
-| Mutants | 85% all, 70% control | 30 of 30, 20 of 20 | same RTL | `make mutants` | met |
-| Coverage | 90% of lines and branches | 99.46% lines, 98.14% branches | same RTL | `make coverage` | met |
+| Mutants | 85% all, 70% control | 100%, 100% | same RTL | `make mutants`, sign-off | met |
+| Coverage | 90% of lines and branches | 99.46% lines, 98.13% branches | same RTL | `make coverage`, sign-off | met |
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
-| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | open (met on commit 3c0dba6) |
-| SLVT share | 35% of cells | 9.3% of 84,204 cells | 9.3% of 84,206 | `make slvt-share` | open (met on commit 3c0dba6) |
-| Outline | 2:1, 52% utilization, die at most 135,000 um2 | run v10: core 512.352 x 255.960 um, 52.41%; die 516.672 x 260.280 um (134,479 um2) | same outline | `make outline`, floorplan check | met on run v10's placement (rev B not yet built) |
-| Routing | no markers, no rule broken | 0 markers after 14 passes (ECO route of every net), cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline (12 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | open (met on commit 3c0dba6) |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 173,780 markers in 16 rules that stock blocks break too are not judged) | clean (same sampled windows) | whole sign-off | open (met on commit 3c0dba6) |
+| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 on run v8h | `make scan-shift` | rev A met; rev B open |
+| SLVT share | 35% of cells | 7.6% of 85,826 cells | 9.3% of 84,206 | `make slvt-share` | rev A met; rev B open |
+| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 512.352 x 255.960 um, 52.41%; die 516.672 x 260.280 um (134,479 um2) | run v8h's outline | `make outline`, floorplan check | rev A met; rev B open |
+| Routing | no markers, no rule broken | 0 markers after 7 passes (ECO route of every net), eco_final cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline | run records, whole sign-off | rev A met; rev B open |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 163,477 markers in 16 rules that stock blocks break too are not judged); LVS 7 of 7 | clean (same sampling) | whole sign-off | rev A met; rev B open |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
-| Power | reported | 111.0 mW with the bench workload's activity | 111.1 mW | whole sign-off | reported |
-| Cells | about 67,000 planned | 72,087 after synthesis, 84,204 routed | 84,206 | sign-off, `make revb-diff` | reported |
+| Power | reported | 111.4 mW with the bench workload's activity | 111.1 mW | whole sign-off | reported |
+| Cells | about 67,000 planned | 72,557 after synthesis, 85,826 placed and routed | 84,206 | flow, sign-off | reported |
 
 The requirements planned about 50,000 cells. The first synthesis counted
 67,114, and the specification's planned size was corrected to about 67,000
@@ -102,24 +111,20 @@ count by half.
 
 Open items that are known now:
 
-- The layout of the present RTL (run v10) and both sign-offs of it. Run
-  v10's first detailed route ended with 0 markers (3 h 14 min, 32 GB),
-  at setup +7.2 ps and hold -33.8 ps extracted, least south port slack
-  203.6 ps in the flow's timing, and the ECO's repair on it is done (skew
-  plan 65.9 ps at SS and 65.7 ps at FF, 852 hold buffers). The ECO's route
-  of every net (about 4 h in run v9), the swaps, step `eco_final`, the
-  rev B ECO, both whole sign-offs and the own checks (shift mode with the
-  clock gates open, and rev A's south port margin on the extracted SPEF,
-  among them) are still to run.
-- Release 1.0 waits on this layout.
-- The step `eco_final` was tried once on a copy of run v9's swapped
-  database: the repair cleared the 14 nets over the slew limit (9 buffers,
-  4 resized cells) and hold (93 buffers, +5.0 ps on its estimate), 224
-  nets in all, and the cut route of those nets went from 605 router
-  markers to 45 in six passes; it was stopped in its seventh, at 23 GB
-  with 3 threads, since the first detailed route of run v10 needed the
-  memory. The
-  splice and the check in full context have not run on it.
+- Rev A's whole sign-off with the shift-mode crossing entry (commit
+  d6a556c): only `--only crossings` has run with it. Rev A is not signed
+  off until a whole run says SIGNOFF PASS.
+- Rev B on run v10: its ECO (`make revb-gds`), pin file, whole sign-off and
+  own checks (`make revb-own-checks revb-clock-diff revb-diff`). Its
+  figures in the table are of the earlier RTL's layout (run v8h).
+- Release 1.0 waits on both sign-offs.
+- Step `eco_final` repaired 1 slew driver and 1 hold endpoint on run v10;
+  on a copy of run v9's database, with 224 touched nets, its cut route was
+  stopped at 45 markers in its seventh pass and never finished. How it
+  behaves on a larger repair is therefore not known.
+- The skew plan's 65.9 ps at SS came out as 76.3 ps after the ECO route
+  (limit 80 ps); the ECO's route of every net routes the clock nets again,
+  which the plan does not foresee.
 - `make lint` stops on 10 unused-signal warnings: the bits of the tracker
   interfaces above 8 entries, the unread address bits and ports that the
   sign-off configuration lists, and `scan_in`, which scan stitching uses.
@@ -128,16 +133,14 @@ Open items that are known now:
   checked. A hold of install beats to a way that was not asked for would
   only delay them, and no case can catch it, since the specification
   bounds no install beat's latency.
-- Hold passes with 3.1 ps in run v8h, after 22 register swaps; run v8,
-  without them, missed by 1.6 ps on 7 endpoints.
 - Rev B's check rounds in full context (`eco/cut_round.tcl`) were not
   needed on run v8h and have never finished: their one try, on run v8h,
   reached 25 GB at a fifth of its first pass. A check that leaves new
   markers after the re-check therefore still stops rev B in practice.
 - Rev B's south ports keep 14.5 ps at 588 ps, since the registers stay at
   rev A's places, up to 64.2 um from the moved pins.
-- The ECO's route is `all` (every net routed again, 1.5 h), not an ECO in
-  fact: check rounds in full context stopped on pins without access point
+- The ECO's route is `all` (every net routed again, 3 h 05 min on run
+  v10 at 12 threads), not an ECO in fact: check rounds in full context stopped on pins without access point
   (DRT-1231), and each restart cost 45 minutes (runs/v7.rst, section 5).
 - The router's check (`drt::check_drc`) reports false markers at its
   tiles' edges; `eco/cut_check.tcl` now checks each new marker again in a
