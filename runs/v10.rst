@@ -178,3 +178,47 @@ first detailed route's clock wires, and the ECO's route of every net routed
 the clock nets again too; that this is the cause is likely but was not
 measured.
 
+
+6. Rev B on run v10
+-------------------
+
+``make revb-rebuilt-views`` (``REVB_THREADS`` 4) started at 02:37 on a
+copy of this run's ``6_final.odb``, alone on the machine:
+
+::
+
+   pins                   685 pins moved to rev B's places; the farthest
+                          cell on a moved pin's net 64.0 um away
+                          (south_victim_slot[3])
+   cut route              685 touched nets in a cut of 21,172 components
+                          and 21,371 held nets; 0 markers after 658 s;
+                          680 wires spliced, 0 nets released
+   check in full context  baseline of 1,173 markers over the die (953 s);
+                          212 markers in the windows, 206 in the baseline,
+                          6 not found again in a box around them (PASS)
+   timing                 flow's timing on its own extraction: setup
+                          +12.2 ps, hold +5.4 ps; least south port setup
+                          slack 76.6 ps at 588 ps (south_lco_rx_data[228];
+                          14.5 ps on run v8h)
+   repair                 changed no cell (nothing under its margins)
+   own checks             scan shift 17 of 17 on rev B's netlist; all pass
+
+The machine's memory use peaked at 28.5 GB (03:00, the check in full
+context).
+
+Rev B's GDS was written at 03:32, and its pin file as the layout places it
+equals the committed ``flow/pins_revb.tcl``. ``v10_revb_routed.png`` is
+``flow/image_routed.py`` on rev B's GDS. ``make revb-diff revb-clock-diff
+revb-own-checks`` (03:35 on, ``v10_revb_own_checks.txt``): 0 standard
+cells added, resized or moved of 85,826 (PASS); clock diff empty (3,320
+clock cells, 11,206 sink pins; PASS); south ports at 588 ps least slack
+76.6 ps, registers up to 62.6 um from the moved pins (not judged); SLVT
+7.6%; outline PASS; core-domain skew 76.3 ps at SS (rev A's tree).
+
+7. Not run yet
+--------------
+
+Rev A's whole sign-off with the shift-mode crossing entry, and rev B's
+whole sign-off (``signoff run signoff/l3_lco_revb.toml``). Both need the
+build folder of this run; ``make signoff`` would rebuild nothing before
+them while it stands.

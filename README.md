@@ -20,18 +20,17 @@ along the south edge, at their pins.
 **Rev A of the present RTL (commit cff30b8) is laid out (run v10) and meets
 every timing, layout and own-check target; its one whole sign-off failed
 on crossings alone, which the configuration of commit d6a556c mends, and
-it has not been run whole again. Rev B's ECO on run v10 is not finished,
-and rev B is not signed off.** Rev A's figures in the table come from run
+it has not been run whole again. Rev B's ECO on run v10 is built and passes
+`make revb-diff` and `make revb-clock-diff`, but rev B is not signed off.** Rev A's figures in the table come from run
 v10's first whole sign-off (`signoff run signoff/l3_lco.toml`, 28 checks
 passed, runs/v10_signoff.txt) and its own checks (runs/v10_own_checks.txt).
 That sign-off found 1,637 crossings from the reset pins in shift mode with
 no entry: with `scan_mode` high the reset synchronizers pass their pins
 straight through, and the shift mode leaves `scan_en` free. Both
 configurations now list them for shift mode, and `signoff run --only
-crossings` on the same layout passes (9 of 9). Rev B's figures in the
-table are those of the rev B ECO on run v8h, the layout of the RTL of
-commit 3c0dba6, which passed both whole sign-offs in the release run
-(runs/release.rst); they stand until rev B is built on run v10.
+crossings` on the same layout passes (9 of 9). Rev B's figures come from
+its ECO on run v10 and its own checks (runs/v10.rst, section 6); rows that
+only sign-off judges stay open for rev B.
 
 The present RTL differs from that of commit 3c0dba6 in seven points, each
 with its bench case (tb/README.rst, section 4):
@@ -70,23 +69,22 @@ slack 197.6 ps against the 150 ps of Design Specification, section 16.2.
 
 Targets against measured results. Function figures come from `make test`,
 `make coverage`, `make mutants` and `make four-state` on commit cff30b8 and
-from run v10's sign-off; rev A's layout figures from run v10 (commit
-d6a556c's records), rev B's from the rev B ECO on run v8h (RTL of commit
-3c0dba6).
+from run v10's sign-off; rev A's layout figures from run v10, rev B's from the rev B ECO on run v10
+(its own checks; rev B's whole sign-off has not run).
 
-| Target | Limit | Rev A (run v10) | Rev B (on run v8h, earlier RTL) | Source | State |
+| Target | Limit | Rev A (run v10) | Rev B (on run v10) | Source | State |
 |---|---|---|---|---|---|
-| Setup, routed, every corner and mode | 0 ps | +12.2 ps (func SS) | +9.9 ps | whole sign-off | rev A met; rev B open |
-| Hold, routed, every corner and mode | 0 ps | +5.6 ps (func and shift FF) | +6.1 ps | whole sign-off | rev A met; rev B open |
-| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | setup +574.5 ps at SS, hold +5.6 ps at FF | not timed on run v8h | whole sign-off, shift mode | rev A met; rev B open |
-| Slew, capacitance | Liberty and SDC limits | no pin over (worst slew 297.7 ps at FF, 320 ps limit) | no pin over | whole sign-off, electrical | rev A met; rev B open |
-| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 4.8 um, least slack 197.6 ps at 470 ps on the extracted SPEF (150 ps asked) | met; least slack 14.5 ps at 588 ps, registers up to 64.2 um from the moved pins (not judged) | `scripts/south_ports.tcl` | rev A met; rev B open |
-| Core-domain skew | 80 ps | 76.3 ps SS, 64.4 ps FF | 62.2 ps SS, 72.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | rev A met; rev B open |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 41.4 ps at TT; port skew 31.5 ps SS, 27.3 ps TT, 30.1 ps FF | 51.4 ps at TT; port skew 18.9 ps SS, 22.8 ps FF | whole sign-off, clocks | rev A met; rev B open |
-| Static IR drop from the bumps | 3% per rail | VDD 2.09%, VSS 1.98% | VDD 1.99%, VSS 1.98% | whole sign-off, ir | rev A met; rev B open |
-| Clock-domain crossings | every crossing listed with its scheme | failed in the whole run (1,637 unlisted, shift mode); 9 of 9 in `--only crossings` with the entry of commit d6a556c | passed on run v8h (shift mode held `scan_en`) | sign-off crossings | open until a whole run |
-| Rev B changed cells | 3% of the routed cells | not applicable | 3 of 84,204: 2 added (hold buffers), 1 resized (LVT to RVT), 0 moved; frozen check 8 of 8 | `make revb-diff`, sign-off frozen and goals | open |
-| Rev B clock diff | empty | not applicable | empty (3,135 clock cells, 11,018 sink pins) | `make revb-clock-diff` | open |
+| Setup, routed, every corner and mode | 0 ps | +12.2 ps (func SS) | not signed off; +12.2 ps in the flow's timing | whole sign-off | rev A met; rev B open |
+| Hold, routed, every corner and mode | 0 ps | +5.6 ps (func and shift FF) | not signed off; +5.4 ps in the flow's timing | whole sign-off | rev A met; rev B open |
+| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | setup +574.5 ps at SS, hold +5.6 ps at FF | not signed off | whole sign-off, shift mode | rev A met; rev B open |
+| Slew, capacitance | Liberty and SDC limits | no pin over (worst slew 297.7 ps at FF, 320 ps limit) | not signed off | whole sign-off, electrical | rev A met; rev B open |
+| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 4.8 um, least slack 197.6 ps at 470 ps on the extracted SPEF (150 ps asked) | met; least slack 76.6 ps at 588 ps, registers up to 62.6 um from the moved pins (not judged) | `scripts/south_ports.tcl` | met |
+| Core-domain skew | 80 ps | 76.3 ps SS, 64.4 ps FF | 76.3 ps SS, 64.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | met |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 41.4 ps at TT; port skew 31.5 ps SS, 27.3 ps TT, 30.1 ps FF | not signed off | whole sign-off, clocks | rev A met; rev B open |
+| Static IR drop from the bumps | 3% per rail | VDD 2.09%, VSS 1.98% | not signed off | whole sign-off, ir | rev A met; rev B open |
+| Clock-domain crossings | every crossing listed with its scheme | failed in the whole run (1,637 unlisted, shift mode); 9 of 9 in `--only crossings` with the entry of commit d6a556c | not signed off | sign-off crossings | open until a whole run |
+| Rev B changed cells | 3% of the routed cells | not applicable | 0 of 85,826: the repair changed no cell; sign-off's frozen check not run | `make revb-diff`, sign-off frozen and goals | `make revb-diff` met; sign-off open |
+| Rev B clock diff | empty | not applicable | empty (3,320 clock cells, 11,206 sink pins) | `make revb-clock-diff` | met |
 | Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 1,000 (998 reordered) | same RTL | bench, workload | met |
 | Castout out | 800 cycles per 100 lines | 634 (692 reordered) | same RTL | bench | met |
@@ -94,14 +92,14 @@ d6a556c's records), rev B's from the rev B ECO on run v8h (RTL of commit
 | Mutants | 85% all, 70% control | 100%, 100% | same RTL | `make mutants`, sign-off | met |
 | Coverage | 90% of lines and branches | 99.46% lines, 98.13% branches | same RTL | `make coverage`, sign-off | met |
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
-| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 on run v8h | `make scan-shift` | rev A met; rev B open |
-| SLVT share | 35% of cells | 7.6% of 85,826 cells | 9.3% of 84,206 | `make slvt-share` | rev A met; rev B open |
-| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 512.352 x 255.960 um, 52.41%; die 516.672 x 260.280 um (134,479 um2) | run v8h's outline | `make outline`, floorplan check | rev A met; rev B open |
-| Routing | no markers, no rule broken | 0 markers after 7 passes (ECO route of every net), eco_final cut route 0, check 0 beyond the baseline; sign-off routing passes | cut routes 0 markers; checks 0 beyond the baseline | run records, whole sign-off | rev A met; rev B open |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 163,477 markers in 16 rules that stock blocks break too are not judged); LVS 7 of 7 | clean (same sampling) | whole sign-off | rev A met; rev B open |
+| Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | met |
+| SLVT share | 35% of cells | 7.6% of 85,826 cells | 7.6% of 85,826 | `make slvt-share` | rev A met; rev B open |
+| Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 512.352 x 255.960 um, 52.41%; die 516.672 x 260.280 um (134,479 um2) | same outline, PASS | `make outline`, floorplan check | met |
+| Routing | no markers, no rule broken | 0 markers after 7 passes (ECO route of every net), eco_final cut route 0, check 0 beyond the baseline; sign-off routing passes | cut route 0 markers; check 0 beyond the baseline (6 markers at the checker's tile edges not found again); sign-off not run | run records, whole sign-off | rev A met; rev B open |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 163,477 markers in 16 rules that stock blocks break too are not judged); LVS 7 of 7 | not signed off | whole sign-off | rev A met; rev B open |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
-| Power | reported | 111.4 mW with the bench workload's activity | 111.1 mW | whole sign-off | reported |
-| Cells | about 67,000 planned | 72,557 after synthesis, 85,826 placed and routed | 84,206 | flow, sign-off | reported |
+| Power | reported | 111.4 mW with the bench workload's activity | not signed off | whole sign-off | reported |
+| Cells | about 67,000 planned | 72,557 after synthesis, 85,826 placed and routed | 85,826 | flow, sign-off, `make revb-diff` | reported |
 
 The requirements planned about 50,000 cells. The first synthesis counted
 67,114, and the specification's planned size was corrected to about 67,000
@@ -114,9 +112,8 @@ Open items that are known now:
 - Rev A's whole sign-off with the shift-mode crossing entry (commit
   d6a556c): only `--only crossings` has run with it. Rev A is not signed
   off until a whole run says SIGNOFF PASS.
-- Rev B on run v10: its ECO (`make revb-gds`), pin file, whole sign-off and
-  own checks (`make revb-own-checks revb-clock-diff revb-diff`). Its
-  figures in the table are of the earlier RTL's layout (run v8h).
+- Rev B's whole sign-off on run v10 (`signoff run
+  signoff/l3_lco_revb.toml`) has not run.
 - Release 1.0 waits on both sign-offs.
 - Step `eco_final` repaired 1 slew driver and 1 hold endpoint on run v10;
   on a copy of run v9's database, with 224 touched nets, its cut route was
@@ -137,8 +134,8 @@ Open items that are known now:
   needed on run v8h and have never finished: their one try, on run v8h,
   reached 25 GB at a fifth of its first pass. A check that leaves new
   markers after the re-check therefore still stops rev B in practice.
-- Rev B's south ports keep 14.5 ps at 588 ps, since the registers stay at
-  rev A's places, up to 64.2 um from the moved pins.
+- Rev B's south ports keep 76.6 ps at 588 ps on run v10, with the
+  registers at rev A's places, up to 62.6 um from the moved pins.
 - The ECO's route is `all` (every net routed again, 3 h 05 min on run
   v10 at 12 threads), not an ECO in fact: check rounds in full context stopped on pins without access point
   (DRT-1231), and each restart cost 45 minutes (runs/v7.rst, section 5).
