@@ -86,10 +86,15 @@ revb-rebuilt-views: revb-gds
 
 # Rev B is the ECO on a copy of rev A's routed database (eco/eco.mk); it is
 # judged by its own configuration, its own checks, the clock diff and the
-# count of changed cells against rev A.
+# count of changed cells against rev A. SIGNOFF_FLAGS = --release applies
+# sign-off's release bars in place of --record: the figures are compared
+# with runs/signoff.csv, and no item may stay open.
+SIGNOFF_FLAGS ?= --record
+$(if $(filter-out --record --release,$(SIGNOFF_FLAGS)),$(error SIGNOFF_FLAGS is --record or --release, not '$(SIGNOFF_FLAGS)'))
+
 signoff: gds rebuilt-views revb-gds revb-rebuilt-views
-	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/l3_lco
-	signoff run $(REVB_CONFIG) -j $(THREADS) --record --out build/signoff/l3_lco_revb
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/l3_lco
+	signoff run $(REVB_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/l3_lco_revb
 	$(MAKE) --no-print-directory own-signoff-checks
 	$(MAKE) --no-print-directory revb-own-checks revb-clock-diff revb-diff
 

@@ -18,27 +18,21 @@ sixteen copies, each abutting its region's data array and fabric stop on
 the south edge and the core's L2 on the north edge, with the register ring
 and the test and clock ports on the west edge. The east edge has no pins.
 
-The die is 515.808 x 260.280 um (134,255 um2), with the core at
-511.488 x 255.960 um inside it. Two revisions are delivered. Rev A is the
-routed database of run v8h (runs/v8.rst), which passes the whole sign-off
+The die is 516.672 x 260.280 um (134,479 um2), with the core at
+512.352 x 255.960 um inside it. Two revisions are delivered. Rev A is the
+routed database of run v10 (runs/v10.rst), which passes the whole sign-off
 and the project's own checks. Rev B is an ECO on a copy of rev A's
 database, which moves 685 pins along the south edge, routes their nets
 again and times the south ports against a larger budget (Design
-Specification, section 17; runs/revb_v8h.rst), made on a copy of run
-v8h's database, which passes the whole sign-off and the project's own
-checks too. Both revisions have the same
-ports, function, clock tree and power grid; they differ in the south
-pins' places, the wires of the port nets, and three cells that rev B's
-repair changed (two hold buffers added, one cell from LVT to RVT).
+Specification, section 17; runs/v10.rst, sections 6 and 7); it passes the
+whole sign-off and the project's own checks too. Both revisions have
+the same ports, function, cells, clock tree and power grid; they differ in
+the south pins' places and the wires of the port nets. Rev B's repair
+changed no cell.
 
-The views of both revisions were last built from run v8h and its rev B
-ECO.
-The tables of sections 4.2, 4.3, 5.1, 6 and 7 still give the figures of
-run v3, from which they were first written; runs v5 and v8h have the same
-ports, budgets and scan chains, and their own figures for skew, drop and
-slack stand in section 8, runs/v5.rst and runs/v8.rst. Run v8h's grid
-puts each VSS strap of M8 and M9 beside its VDD strap, so its VSS feed
-points differ from run v5's.
+The views of both revisions were built from run v10 and its rev B ECO, and
+the figures of sections 2.3 to 7 are theirs and those of run v10's whole
+sign-off of rev A, unless a section names another run.
 
 2. Views
 --------
@@ -141,36 +135,19 @@ Liberty    Parses in OpenSTA and in the check's own reader. Its pins are the
            clock-to-output and insertion delay falls from SS to TT to FF.
 ========== ======================================================================
 
-On run v8h (rev A) and on its rev B the check passed all 18 items. The SDC
-checks' OpenSTA runs gave +2.4 ps of setup and +3.1 ps of hold at SS in
-func on rev A (sign-off: +2.4 and +3.1 ps), and +9.9 ps and +6.4 ps on
-rev B (sign-off: +9.9 ps, and +6.1 ps of hold at its worst corner). Rev
-B's configuration now compares its committed pin file with the one built
-from its layout (``rebuilt``), and the two agree.
-
-On run v5 (rev A) and on rev B the check passed all 18 items. Their SDC
-checks' OpenSTA runs gave +15.1 ps of setup and +9.1 ps of hold at SS in
-func for both revisions (sign-off: +15.1 ps, and +3.8 ps of hold at its
-worst corner), and +17.0 ps of hold in shift. The paragraph below is run
-v3's, where the check first ran.
-
-On run v3 the check passed every item. The SDC check's OpenSTA run gave
--45.1 ps of setup and -15.9 ps of hold at SS in func, against sign-off's
--45.1 and -16.0 ps (section 8). The hold figure differs by 0.1 ps because
-the budgets' reference register differs (section 4.1). In shift it gave -16.0 ps of hold, as
-sign-off does. Its worst setup in shift, 924.0 ps, is the clock gating check
-from ``scan_en`` to the test enable of the castout-in queue's entry 3, which
-exists only with the clock gates left open. The worst of the other paths,
-4,018.7 ps, equals sign-off's. The eight damaged cases were each rejected:
-a model without one input's arcs, a fast model with the slow timing, an
-abstract without one pin, a pin file with one pin moved by a track, a GDS
-without one label, a netlist with an unknown cell, parasitics without one
-net, and an SDC without one output's budget. Sign-off compares the
-committed rev A pin file with the one built from the layout (``rebuilt``),
-and rev B's configuration has since taken the same entry for its own pin file. Built
-from rev A's layout under rev B's order, the pin file differs from the
-committed rev B file on exactly the 685 pins that the swap moves
-(section 3.2).
+On run v10 (rev A) and on its rev B the check passed all 18 items. The
+SDC checks' OpenSTA runs gave +12.2 ps of setup and +6.4 ps of hold at SS
+in func on rev A, and +12.2 ps and +6.9 ps on rev B, as sign-off gives at
+SS; sign-off's worst hold, +5.6 ps (rev A) and +5.4 ps (rev B), is at FF.
+The eight damaged cases were each rejected for both revisions: a model
+without one input's arcs, a fast model with the slow timing, an abstract
+without one pin, a pin file with one pin moved by a track, a GDS without
+one label, a netlist with an unknown cell, parasitics without one net, and
+an SDC without one output's budget. Sign-off compares each revision's
+committed pin file with the one built from its layout (``rebuilt``), and
+both agree. Built from rev A's layout under rev B's order, the pin file
+differs from the committed rev B file on exactly the 685 pins that the
+swap moves (section 3.2).
 
 3. Pins
 -------
@@ -297,11 +274,11 @@ latency, and no hold check. In shift both clocks run at 10 ns, ``scan_mode``
 is held at 1, ``scan_en`` is free, and every budget is 5,000 ps.
 
 The SDC views give each budget a reference pin, the register nearest the
-mean arrival at all three corners. In func the budgets of ``core_clk`` name
-``u_castout.gen_entry[6].gen_used.copy_way_q[1]$_DFFE_PP_/CLK`` and those
-of ``ring_clk`` name ``u_ring.request_addr[6]$_DFFE_PP_/CLK``. In shift
-``core_clk`` names ``u_stage.stage_addr[14]$_DFF_P_/CLK``. Sign-off chooses the register at each corner on its own, so its reference
-can differ from these by a few ps.
+mean arrival at all three corners. In both modes the budgets of
+``core_clk`` name ``u_install.u_copy_offer.stay_index[1]$_SDFF_PN0_/CLK``
+and those of ``ring_clk`` name ``u_ring.u_core_reset_sync.q$_DFF_P_/CLK``
+(rev A's views). Sign-off chooses the register at each corner on its own,
+so its reference can differ from these by a few ps.
 
 4.2 Clock latency
 ~~~~~~~~~~~~~~~~~
@@ -309,29 +286,31 @@ can differ from these by a few ps.
 The neighbours' budgets hold only if their registers are clocked at the
 block's mean arrival. The top's tree must therefore deliver the clock to
 ``core_clk`` and ``ring_clk`` earlier than to the neighbours' registers by
-the block's mean arrival. The figures of run v3 are given below. The
-first column is the whole sign-off's, with the SDC's ``BUFx4_ASAP7_75t_R``
-at the clock port and the derates applied. The others come from the rev A
-views without a driver. The mean is midway between the early and late
-arrivals with the derates, as the budgets take it, and the insertion is the
-models' clock tree path from the clock pin to the earliest and the latest
-register, without derates.
+the block's mean arrival. The figures of rev A are given below. The mean
+is sign-off's (``clocks``), with the SDC's ``BUFx4_ASAP7_75t_R`` at the
+clock port and the derates applied, midway between the early and late
+arrivals at the port registers, as the budgets take it. The insertion is
+the rev A models' clock tree path from the clock pin to the earliest and
+the latest register, without a driver and without derates. Rev B has the
+same tree.
 
-======== ====== ============= ============= =============== ===============
-Clock    Corner Mean,         Mean, no      Insertion min,  Insertion max,
-                sign-off (ps) driver (ps)   rise/fall (ps)  rise/fall (ps)
-======== ====== ============= ============= =============== ===============
-core_clk SS     647.4         636.5         583.1 / 636.8   724.6 / 784.1
-core_clk TT     508.5         501.7         466.2 / 503.0   571.1 / 619.3
-core_clk FF     429.3         424.5         389.4 / 413.3   486.9 / 528.8
-ring_clk SS     109.8         94.4          77.8 / 83.9     105.8 / 113.6
-ring_clk TT     85.1          76.0          59.7 / 63.1     86.5 / 92.8
-ring_clk FF     72.4          66.5          50.0 / 52.0     76.6 / 82.0
-======== ====== ============= ============= =============== ===============
+======== ====== ============= =============== ===============
+Clock    Corner Mean,         Insertion min,  Insertion max,
+                sign-off (ps) rise/fall (ps)  rise/fall (ps)
+======== ====== ============= =============== ===============
+core_clk SS     634.0         574.4 / 630.8   661.7 / 731.8
+core_clk TT     488.6         447.8 / 480.6   521.7 / 564.8
+core_clk FF     406.0         372.9 / 389.1   444.0 / 474.2
+ring_clk SS     117.0         89.8 / 100.6    108.9 / 119.7
+ring_clk TT     87.8          68.8 / 73.3     85.6 / 91.3
+ring_clk FF     72.2          57.2 / 59.3     72.8 / 76.2
+======== ====== ============= =============== ===============
 
-The spread of the core clock's arrival is the core-domain skew of section 8
-(133.3 ps at SS). The latest sinks are the output port registers of the
-install data along the south strip.
+The spread of the core clock's arrival at its flops is the core-domain
+skew, 76.3 ps at SS (630.5 to 706.8 ps) and 64.4 ps at FF in the project's
+own check, against 80 ps. Sign-off's port skew, the spread of the port registers about
+the mean, is at most 31.5 ps at SS, 27.3 ps at TT and 30.1 ps at FF
+(limit 58.8 ps).
 
 4.3 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -346,27 +325,30 @@ models' load point of 11.52 fF.
 ========== ====== ============ ============ ===================
 Interface  Corner Setup (ps)   Hold (ps)    Clock-to-output (ps)
 ========== ====== ============ ============ ===================
-South      SS     -367.5       502.1        891.6
-South      TT     -326.0       416.5        679.8
-South      FF     -297.4       371.0        558.7
-North      SS     -174.7       568.5        988.0
-North      TT     -163.7       448.3        749.3
-North      FF     -156.1       381.8        619.0
-Ring       SS     470.9        54.3         243.6
-Ring       TT     311.6        51.2         176.6
-Ring       FF     222.7        50.7         138.8
-Scan       SS     -14.3        574.5        1,196.2
-Scan       TT     -20.1        453.7        944.5
-Scan       FF     -22.8        386.1        796.8
+South      SS     -253.8       469.5        848.4
+South      TT     -254.3       387.0        640.3
+South      FF     -248.9       338.5        526.1
+North      SS     -213.0       489.0        1,000.3
+North      TT     -182.7       389.8        769.5
+North      FF     -154.0       334.7        634.7
+Ring       SS     522.1        53.3         258.1
+Ring       TT     339.4        45.8         186.4
+Ring       FF     239.5        43.7         145.2
+Scan       SS     89.3         521.8        1,121.8
+Scan       TT     49.7         404.1        887.0
+Scan       FF     27.6         339.1        748.6
 ========== ====== ============ ============ ===================
 
-The worst south setup is on ``south_lco_rx_class[1]`` at SS and TT and on
-``south_victim_data[203]`` at FF, the worst south hold on the castout-in
-data, and the worst south clock-to-output on ``south_link_ready``. The
-worst north setup is on ``north_resp_ready``, the one port that is not
-registered beside its pin, and the worst north clock-to-output on
-``north_req_ready``. The resets have setup arcs only, the worst being
-``ring_rst_n`` at -77.7 ps (SS), -60.4 ps (TT) and -50.5 ps (FF).
+The figures are those that the views' check prints for each model. The
+worst south setup is on ``south_lco_rx_data[228]`` at every corner, the
+worst south hold on ``south_lco_rx_cmd[1]``, and the worst south
+clock-to-output on ``south_array_valid`` at SS and ``south_link_ready`` at
+TT and FF. The worst north setup is on ``north_req_valid`` at SS and on
+``north_resp_ready``, the one port that is not registered beside its pin,
+at TT and FF; the worst north hold is on ``north_req_cmd[0]`` and the worst
+north clock-to-output on ``north_resp_result[2]``. The resets have setup
+arcs only, the worst being ``ring_rst_n`` at -99.4 ps (SS), -77.2 ps (TT)
+and -63.8 ps (FF).
 
 5. Resets
 ---------
@@ -400,7 +382,8 @@ comes out of reset in the steps below.
    off, and are written over the ring.
 
 The release of each reset is timed as a synchronous input against its
-budget (section 4.1), with 695.8 ps of recovery slack at SS in run v3.
+budget (section 4.1), with 692.8 ps of recovery slack at SS in rev A's
+sign-off.
 
 5.2 One domain's reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,14 +422,14 @@ waiting until STATUS shows no busy entry or slot.
 The block has full scan with 17 chains, stitched after placement in
 placement order. No chain crosses a clock domain, no lockup latch is used,
 and every chain is non-inverting from ``scan_in`` to ``scan_out``. The
-synchronizer flops and the macros are not on the chains. The chains of run
-v3 are listed below.
+synchronizer flops and the macros are not on the chains. The chains of
+run v10 are listed below.
 
 ======== ========== ====================== =======================
 Chains   Clock      Ports                  Flops each
 ======== ========== ====================== =======================
-0 to 15  core_clk   ``scan_in[0:15]``,     619 (chains 0, 4, 8 and
-                    ``scan_out[0:15]``     12) or 620
+0 to 15  core_clk   ``scan_in[0:15]``,     690, or 691 in chains 3, 7,
+                    ``scan_out[0:15]``     11 and 15
 16       ring_clk   ``scan_in[16]``,       126
                     ``scan_out[16]``
 ======== ========== ====================== =======================
@@ -465,7 +448,8 @@ shift  free      1           Both clocks 10 ns, every port budget 5,000 ps
 opens all of them. The shift mode leaves ``scan_en`` free, which times the
 shift paths, the capture paths and ``scan_en`` itself at the test clock. ``scan_mode`` high passes each reset pin straight around its
 synchronizer, so that the tester drives the resets directly. The chains
-shift in simulation on the final netlist (17 of 17 chains in run v3).
+shift in simulation on the final netlist (17 of 17 chains in run v10, and
+17 of 17 on rev B).
 
 7. Power
 --------
@@ -487,31 +471,31 @@ abstract's ``VDD`` and ``VSS`` pins are the 42 M9 straps of each net, each
 Static drop is at most 3% of the supply on each rail, 21 mV at the typical
 corner of 0.70 V. That limit is the block's own share, measured from ideal
 sources at the bumps, and the chip's package and bump resistance add their
-own drop on top of it. The whole sign-off of run v8h (rev A) found the
-figures below, at 111.0 mW (TT, the bench workload's activity).
+own drop on top of it. Rev A's whole sign-off of run v10 found the
+figures below, at 111.4 mW (TT, the bench workload's activity).
 
 ===== ============ ========= ===============================================
 Rail  Drop         Limit     Worst point
 ===== ============ ========= ===============================================
-VDD   1.99%        3%        ``macro_clock_buffer_6`` (433.1, 77.0 um), 13.9 mV
-VSS   1.98%        3%        ``macro_clock_buffer_2`` (92.4, 77.2 um), 13.8 mV
+VDD   2.09%        3%        ``macro_clock_buffer_6`` (433.8, 77.0 um), 14.6 mV
+VSS   1.98%        3%        ``macro_clock_buffer_2`` (92.7, 77.2 um), 13.8 mV
 ===== ============ ========= ===============================================
 
-Both worst points lie beside the LRU banks at the ends of the band, where
-run v4 added M5 straps over the register files. Run v5's grid, which rev
-B still carries, read 2.90% on VSS, since its M8 and M9 straps left every
-VSS bump 7.3 um from a VSS via stack (runs/ir_vss.rst); from run v7 on,
-each VSS strap runs 1.0 um beside its VDD strap.
+Both worst points lie beside the LRU banks at the ends of the band, which
+carry M5 straps over the register files. Each VSS strap of M8 and M9 runs
+1.0 um beside its VDD strap, so that every bump meets a via stack of its
+own net (runs/ir_vss.rst gives the drop of a grid without that).
 
 8. Open items
 -------------
 
-Rev A passes the whole sign-off on run v8h (SIGNOFF PASS, 29 checks), and
-all its own checks pass. Rev B, made on run v8h's database, passes its
+Rev A passes the whole sign-off on run v10 (SIGNOFF PASS, 29 checks), and
+all its own checks pass. Rev B, made on run v10's database, passes its
 whole sign-off (SIGNOFF PASS, 30 checks) and all its own checks, with its
-clock diff empty and 3 of rev A's 84,204 standard cells changed
-(runs/revb_v8h.rst). Neither figure set comes from ``make signoff`` on a
-clean checkout yet. The items below are open, each with its figure.
+clock diff empty and none of rev A's 85,826 standard cells changed
+(runs/v10.rst, sections 5 to 7). Neither figure set comes from ``make
+signoff`` on a clean checkout with an empty build folder yet. The items
+below are open, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -521,19 +505,19 @@ clean checkout yet. The items below are open, each with its figure.
      - Figure
      - Run
    * - Clean rebuild
-     - neither revision rebuilt by ``make signoff`` from a clean checkout;
-       run v8h is run v8's route with its swap stage run again, and rev B
-       ran with rev A's results held as they were
-     - v8, v8h, rev B on v8h
+     - neither revision rebuilt by ``make signoff`` from a clean checkout
+       with an empty build folder; the figures come from run v10's build
+       folder
+     - v10, rev B on v10
    * - Hold margin
-     - +3.1 ps at the worst corner; flat timing at the top may read hold
-       inside a block a few ps worse than the block alone
-     - v8h, whole sign-off
+     - +5.4 ps (rev B) and +5.6 ps (rev A) at FF; flat timing at the top
+       may read hold inside a block a few ps worse than the block alone
+     - v10, whole sign-offs
    * - Rev B south ports
-     - 14.5 ps of setup slack at 588 ps at the least, with the registers
-       up to 64.2 um from their moved pins
-     - rev B on v8h, project check
+     - 76.6 ps of setup slack at 588 ps at the least, with the registers
+       up to 62.6 um from their moved pins
+     - rev B on v10, project check
 
-Setup (+2.4 ps), slew, static drop (VDD 1.99%, VSS 1.98%), port skew
-(23.3 ps at FF) and clock pin slew (51.4 ps at TT) pass in run v8h. The
-block's share of the 3% static drop leaves about 1% to the chip's grid.
+Setup (+12.2 ps), slew, static drop (VDD 2.09%, VSS 1.98%), port skew
+(31.5 ps at SS) and clock pin slew (41.4 ps at TT) pass in run v10. The
+block's share of the 3% static drop leaves about 0.9% to the chip's grid.

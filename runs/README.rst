@@ -170,7 +170,7 @@ overflow is the global router's, and area is the standard-cell area.
      - 0 router markers after the ECO's route; sign-off DRC not run
      - 67,339 at synthesis (73,214 cells)
    * - v10 (RTL of commit cff30b8; outline of commit 2701416; flow 66362af, ECO margins 864fbdd)
-     - GDS after the ECO (route of every net, swaps, eco_final); rev A's first whole sign-off 28 passed, crossings failed (shift-mode reset entry added after it, --only crossings 9 of 9); rev A own checks all pass (v10_signoff.txt, v10_own_checks.txt, v10_routed.png); rev B built, 0 changed cells, its own checks, clock diff and diff pass (v10_revb_own_checks.txt, v10_revb_routed.png); rev B's whole sign-off not run
+     - GDS after the ECO (route of every net, swaps, eco_final); rev A's first whole sign-off 28 passed, crossings failed; with the shift-mode reset entry its second SIGNOFF PASS (29 checks); rev A own checks all pass (v10_signoff.txt, v10_own_checks.txt, v10_routed.png); rev B built, 0 changed cells, its own checks, clock diff and diff pass, SIGNOFF PASS (30 checks; v10_revb_signoff.txt, v10_revb_own_checks.txt, v10_revb_routed.png)
      - +12.2 (sign-off, func SS); +50.2 at global route
      - 0
      - +5.6 (sign-off, FF); shift setup +574.5 at SS

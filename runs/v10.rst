@@ -148,7 +148,7 @@ and ``ring_rst_n`` had no entry. With ``scan_mode`` high each reset
 synchronizer passes its reset pin straight through (Design Specification,
 section 12.4), and the shift mode now leaves ``scan_en`` free, which the
 crossing search takes as 0, so the reset pins reach the flops' reset logic
-there as crossings from an asynchronous input. The release run held
+there as crossings from an asynchronous input. Run v8h's SDC held
 ``scan_en`` at 1 in shift mode, which blocked those paths. Both
 configurations now list the resets in shift mode (scheme ``other``, with
 its reason), and ``signoff run --only crossings`` on the same layout then
@@ -215,10 +215,61 @@ clock cells, 11,206 sink pins; PASS); south ports at 588 ps least slack
 76.6 ps, registers up to 62.6 um from the moved pins (not judged); SLVT
 7.6%; outline PASS; core-domain skew 76.3 ps at SS (rev A's tree).
 
-7. Not run yet
---------------
+7. Whole sign-offs with the shift-mode reset entry, and the views
+-----------------------------------------------------------------
 
-Rev A's whole sign-off with the shift-mode crossing entry, and rev B's
-whole sign-off (``signoff run signoff/l3_lco_revb.toml``). Both need the
-build folder of this run; ``make signoff`` would rebuild nothing before
-them while it stands.
+On 2026-12-25, with the build folder of this run and the configuration of
+commit d6a556c, each run alone at 12 threads except for the views beside
+it (3 threads):
+
+::
+
+   rev A   signoff run signoff/l3_lco.toml -j 12 --record, 04:31 to 05:17:
+           SIGNOFF PASS, 29 checks (v10_signoff.txt, second run); its
+           figures equal the first run's, so runs/signoff.csv is unchanged
+   rev B   signoff run signoff/l3_lco_revb.toml -j 12 --record, 05:17 to
+           06:06: SIGNOFF PASS, 30 checks (v10_revb_signoff.txt)
+
+Rev B's sign-off, against rev A's figures:
+
+::
+
+   setup, func            SS +12.2 ps (A +12.2), TT +222.8, FF +272.5
+   hold, func             SS +6.9 ps, TT +10.1 ps, FF +5.4 ps (A +5.6)
+   shift mode             setup at SS +569.0 ps (A +574.5), hold at FF
+                          +5.4 ps (A +5.6); 61,659 endpoints timed
+   slew, capacitance      0 pins over; worst slew 297.7 ps at FF
+   clocks                 clock pin slew 41.4 ps at TT; core port skew
+                          31.0 ps SS, 27.6 TT, 31.0 FF (58.8 ps)
+   IR drop                VDD 2.09%, VSS 1.98%, as rev A
+   frozen                 8 of 8: ports, logic, clock tree, outline and
+                          layers V7 to M9 unchanged against rev A
+   goals                  0 changed cells (at most 2,526)
+   routing, drc, lvs      0 opens, shorts and rule violations; DRC on 281
+                          of 1,404 windows; LVS 7 of 7
+   power                  111.5 mW (A 111.4 mW)
+
+``make views`` built rev A's views beside rev A's sign-off and ``make views
+VIEWS_REVISION=b VIEWS_DB=build/flow/results/asap7/l3_lco/revb`` rev B's
+beside rev B's, with the databases held by ``make -o`` so that no stage of
+the flow was considered. Each check passed 18 of 18; the SDC checks gave
+setup +12.2 ps and hold +6.4 ps at SS in func on rev A, and +12.2 ps and
++6.9 ps on rev B. ``make views-cases`` rejected all eight damaged views of
+rev A. On rev B it first rejected seven: the case of the moved pin damaged
+rev A's pin file by name, which rev B's folder does not hold; the case now
+damages the folder's own pin file at that pin's place, and rejects it in
+both revisions (8 of 8 each).
+
+Rev B's goal on changed cells was a count against a bound of 2,526, 3% of
+run v8h's 84,204 standard cells. It is now the share of rev A's standard
+cells, which the goal reckons from rev B's figures as ``placed_cells -
+cells_added + cells_removed`` against at most 0.03, and the count stays as
+a recorded figure. ``signoff run signoff/l3_lco_revb.toml --only
+frozen,size,placement,goals --record`` on this layout gave a share of 0
+(the bench goals erred there, since that run measures no bench figure),
+and a copy of the configuration under build/ with a goal of at most 85,825
+on that denominator failed with 85,826, rev A's count. The whole sign-off
+of rev B above ran with the count's bound of 2,526.
+
+Neither revision has been built by ``make signoff`` from a clean checkout
+with an empty build folder.

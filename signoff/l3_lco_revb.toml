@@ -59,13 +59,19 @@ keep   = ["ports", "logic", "clock_tree", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "rev B moves pins on rev A's routed database and routes their nets again; every cell stays, and a repair may only add or size data-path cells"
 
-# At most 3% of rev A's 84,204 standard cells (run v8h, as eco/revb_diff.tcl
-# counts them: logic, buffers and tie cells, without fill and taps) may be
-# added, resized or moved.
+# At most 3% of rev A's standard cells (as eco/revb_diff.tcl counts them:
+# logic, buffers and tie cells, without fill and taps; sign-off's
+# placed_cells counts the same) may be added, resized or moved. Rev A's
+# count is rev B's with the added cells taken off and the removed ones put
+# back, so the bound follows rev A's layout.
 [[goal]]
 figure = "eco_cell_changes"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 2526
+
+[[goal]]
+figure = "eco_cell_change_share"
+value  = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max    = 0.03
 
 # ============================================================================
 # Macros

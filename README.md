@@ -17,20 +17,18 @@ along the south edge, at their pins.
 
 ## Status
 
-**Rev A of the present RTL (commit cff30b8) is laid out (run v10) and meets
-every timing, layout and own-check target; its one whole sign-off failed
-on crossings alone, which the configuration of commit d6a556c mends, and
-it has not been run whole again. Rev B's ECO on run v10 is built and passes
-`make revb-diff` and `make revb-clock-diff`, but rev B is not signed off.** Rev A's figures in the table come from run
-v10's first whole sign-off (`signoff run signoff/l3_lco.toml`, 28 checks
-passed, runs/v10_signoff.txt) and its own checks (runs/v10_own_checks.txt).
-That sign-off found 1,637 crossings from the reset pins in shift mode with
-no entry: with `scan_mode` high the reset synchronizers pass their pins
-straight through, and the shift mode leaves `scan_en` free. Both
-configurations now list them for shift mode, and `signoff run --only
-crossings` on the same layout passes (9 of 9). Rev B's figures come from
-its ECO on run v10 and its own checks (runs/v10.rst, section 6); rows that
-only sign-off judges stay open for rev B.
+**Both revisions of the present RTL (commit cff30b8) are signed off on run
+v10: SIGNOFF PASS for rev A (29 checks) and for rev B (30 checks), and
+every own check of both passes.** Rev A's figures in the table come from
+run v10's whole sign-off (`signoff run signoff/l3_lco.toml`,
+runs/v10_signoff.txt, second run) and its own checks
+(runs/v10_own_checks.txt); rev B's from its whole sign-off on the ECO made
+on a copy of run v10's database (`signoff run signoff/l3_lco_revb.toml`,
+runs/v10_revb_signoff.txt) and its own checks, clock diff and count of
+changed cells (runs/v10_revb_own_checks.txt). The figures come from the
+build folder of run v10 with the configuration of commit d6a556c; they do
+not yet come from `make signoff` on a clean checkout with an empty build
+folder (release 1.0, open).
 
 The present RTL differs from that of commit 3c0dba6 in seven points, each
 with its bench case (tb/README.rst, section 4):
@@ -64,26 +62,27 @@ found nothing beyond its baseline.
 The SDC leaves `scan_en` free in shift mode, so sign-off times the
 registers behind the 11 clock gates, the gates' checks and `scan_en` to its
 loads at the test clock: on run v10, setup at SS +574.5 ps and hold at FF
-+5.6 ps. Rev A's south-port check reads the extracted SPEF: least setup
++5.6 ps for rev A, +569.0 ps and +5.4 ps for rev B. Rev A's south-port check reads the extracted SPEF: least setup
 slack 197.6 ps against the 150 ps of Design Specification, section 16.2.
 
 Targets against measured results. Function figures come from `make test`,
 `make coverage`, `make mutants` and `make four-state` on commit cff30b8 and
-from run v10's sign-off; rev A's layout figures from run v10, rev B's from the rev B ECO on run v10
-(its own checks; rev B's whole sign-off has not run).
+from run v10's sign-off; rev A's layout figures from run v10's second
+whole sign-off and its own checks, rev B's from the whole sign-off and own
+checks of the rev B ECO on run v10.
 
 | Target | Limit | Rev A (run v10) | Rev B (on run v10) | Source | State |
 |---|---|---|---|---|---|
-| Setup, routed, every corner and mode | 0 ps | +12.2 ps (func SS) | not signed off; +12.2 ps in the flow's timing | whole sign-off | rev A met; rev B open |
-| Hold, routed, every corner and mode | 0 ps | +5.6 ps (func and shift FF) | not signed off; +5.4 ps in the flow's timing | whole sign-off | rev A met; rev B open |
-| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | setup +574.5 ps at SS, hold +5.6 ps at FF | not signed off | whole sign-off, shift mode | rev A met; rev B open |
-| Slew, capacitance | Liberty and SDC limits | no pin over (worst slew 297.7 ps at FF, 320 ps limit) | not signed off | whole sign-off, electrical | rev A met; rev B open |
-| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 4.8 um, least slack 197.6 ps at 470 ps on the extracted SPEF (150 ps asked) | met; least slack 76.6 ps at 588 ps, registers up to 62.6 um from the moved pins (not judged) | `scripts/south_ports.tcl` | met |
+| Setup, routed, every corner and mode | 0 ps | +12.2 ps (func SS) | +12.2 ps (func SS) | whole sign-off | met |
+| Hold, routed, every corner and mode | 0 ps | +5.6 ps (func and shift FF) | +5.4 ps (func and shift FF) | whole sign-off | met |
+| Shift mode with the clock gates open, `scan_en` to its loads | 0 ps setup at SS, hold at FF | setup +574.5 ps at SS, hold +5.6 ps at FF | setup +569.0 ps at SS, hold +5.4 ps at FF | whole sign-off, shift mode | met |
+| Slew, capacitance | Liberty and SDC limits | no pin over (worst slew 297.7 ps at FF, 320 ps limit) | no pin over (worst slew 297.7 ps at FF) | whole sign-off, electrical | met |
+| South port budget | 470 ps (A), 588 ps (B) | met; port registers within 4.8 um, least slack 197.6 ps at 470 ps on the extracted SPEF (150 ps asked) | met in sign-off at 588 ps; least slack 76.6 ps in the own check, registers up to 62.6 um from the moved pins (not judged) | `scripts/south_ports.tcl`, whole sign-off | met |
 | Core-domain skew | 80 ps | 76.3 ps SS, 64.4 ps FF | 76.3 ps SS, 64.4 ps FF (rev A's tree) | `scripts/clock_skew.tcl` | met |
-| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 41.4 ps at TT; port skew 31.5 ps SS, 27.3 ps TT, 30.1 ps FF | not signed off | whole sign-off, clocks | rev A met; rev B open |
-| Static IR drop from the bumps | 3% per rail | VDD 2.09%, VSS 1.98% | not signed off | whole sign-off, ir | rev A met; rev B open |
-| Clock-domain crossings | every crossing listed with its scheme | failed in the whole run (1,637 unlisted, shift mode); 9 of 9 in `--only crossings` with the entry of commit d6a556c | not signed off | sign-off crossings | open until a whole run |
-| Rev B changed cells | 3% of the routed cells | not applicable | 0 of 85,826: the repair changed no cell; sign-off's frozen check not run | `make revb-diff`, sign-off frozen and goals | `make revb-diff` met; sign-off open |
+| Clock pin slew, clock port skew | 60 ps at TT; 58.8 ps | 41.4 ps at TT; port skew 31.5 ps SS, 27.3 ps TT, 30.1 ps FF | 41.4 ps at TT; port skew 31.0 ps SS, 27.6 ps TT, 31.0 ps FF | whole sign-off, clocks | met |
+| Static IR drop from the bumps | 3% per rail | VDD 2.09%, VSS 1.98% | VDD 2.09%, VSS 1.98% | whole sign-off, ir | met |
+| Clock-domain crossings | every crossing listed with its scheme | 9 of 9 (the resets listed in shift mode, scheme other) | 9 of 9 | whole sign-off, crossings | met |
+| Rev B changed cells | 3% of the routed cells | not applicable | 0 of 85,826 (sign-off: 2,526 at most in the whole run, now a share of at most 3%, 0 on run v10); frozen 8 of 8 (ports, logic, clock tree, outline, V7 to M9) | `make revb-diff`, sign-off frozen and goals | met |
 | Rev B clock diff | empty | not applicable | empty (3,320 clock cells, 11,206 sink pins) | `make revb-clock-diff` | met |
 | Snoop response, uncontended | 7 cycles | 7 | same RTL | bench, workload | met |
 | Directory throughput | 1,000 cycles per 1,000 ops | 1,000 (998 reordered) | same RTL | bench, workload | met |
@@ -93,28 +92,28 @@ from run v10's sign-off; rev A's layout figures from run v10, rev B's from the r
 | Coverage | 90% of lines and branches | 99.46% lines, 98.13% branches | same RTL | `make coverage`, sign-off | met |
 | Four-state outputs after reset | none unknown | 0 unknown | same RTL | `make four-state` | met |
 | Scan chains | 16 core, 1 ring, shifting | shift simulation 17 of 17 on the final netlist | 17 of 17 | `make scan-shift` | met |
-| SLVT share | 35% of cells | 7.6% of 85,826 cells | 7.6% of 85,826 | `make slvt-share` | rev A met; rev B open |
+| SLVT share | 35% of cells | 7.6% of 85,826 cells | 7.6% of 85,826 | `make slvt-share` | met |
 | Outline | 2:1, 52% utilization, die at most 135,000 um2 | core 512.352 x 255.960 um, 52.41%; die 516.672 x 260.280 um (134,479 um2) | same outline, PASS | `make outline`, floorplan check | met |
-| Routing | no markers, no rule broken | 0 markers after 7 passes (ECO route of every net), eco_final cut route 0, check 0 beyond the baseline; sign-off routing passes | cut route 0 markers; check 0 beyond the baseline (6 markers at the checker's tile edges not found again); sign-off not run | run records, whole sign-off | rev A met; rev B open |
-| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 163,477 markers in 16 rules that stock blocks break too are not judged); LVS 7 of 7 | not signed off | whole sign-off | rev A met; rev B open |
+| Routing | no markers, no rule broken | 0 markers after 7 passes (ECO route of every net), eco_final cut route 0, check 0 beyond the baseline; sign-off routing passes | cut route 0 markers; check 0 beyond the baseline (6 markers at the checker's tile edges not found again); sign-off routing passes | run records, whole sign-off | met |
+| DRC, LVS | clean | clean (DRC on the deck's 281 sampled windows of 1,404; 163,477 markers in 16 rules that stock blocks break too are not judged); LVS 7 of 7 | clean (281 of 1,404 windows; 163,871 markers in those 16 rules not judged); LVS 7 of 7 | whole sign-off | met |
 | Antennas | clean | not applicable: the kit has no antenna rules | same | whole sign-off | not judged |
-| Power | reported | 111.4 mW with the bench workload's activity | not signed off | whole sign-off | reported |
+| Power | reported | 111.4 mW with the bench workload's activity | 111.5 mW | whole sign-off | reported |
 | Cells | about 67,000 planned | 72,557 after synthesis, 85,826 placed and routed | 85,826 | flow, sign-off, `make revb-diff` | reported |
 
 The requirements planned about 50,000 cells. The first synthesis counted
 67,114, and the specification's planned size was corrected to about 67,000
-then (runs/first_synthesis.rst). The locked limits set the size check's
-ceiling at 100,000 cells on purpose, since synthesis settings alone move the
-count by half.
+then (runs/first_synthesis.rst). The locked limits plan 100,000 cells on
+purpose, since synthesis settings alone move the count by half; sign-off's
+size check allows 1.5 times that and counts 65,572 cells, buffers and ties
+aside.
 
 Open items that are known now:
 
-- Rev A's whole sign-off with the shift-mode crossing entry (commit
-  d6a556c): only `--only crossings` has run with it. Rev A is not signed
-  off until a whole run says SIGNOFF PASS.
-- Rev B's whole sign-off on run v10 (`signoff run
-  signoff/l3_lco_revb.toml`) has not run.
-- Release 1.0 waits on both sign-offs.
+- Release 1.0: the figures above come from run v10's build folder, not
+  from `make signoff` on a clean checkout with an empty build folder. Such
+  a rebuild takes longer than one working session (the ECO's route of
+  every net alone took 3 h 05 min), so it has to resume from its stages'
+  stamps in a later one.
 - Step `eco_final` repaired 1 slew driver and 1 hold endpoint on run v10;
   on a copy of run v9's database, with 224 touched nets, its cut route was
   stopped at 45 markers in its seventh pass and never finished. How it
@@ -196,6 +195,17 @@ eco/eco.mk, and every other wire is checked unchanged), or `none`. After the
 swaps, step `eco_final` repairs what they leave (slew, then setup and hold
 with 5 ps in hand) with new and resized cells, whose nets are routed in a
 cut and spliced back as in rev B's steps.
+
+Some parts of the ECO run only when an earlier step calls for them, and
+run v10 did not need them; they stay in the build as its fallbacks, and
+the stages' stamps hash them. The swap stage's cut route runs only for a
+swap that changes pin shapes: run v10's 36 swaps changed none, and it last
+ran in the release run of commit 3c0dba6 (runs/release.rst). The release
+of nets that a cut route leaves with markers (`eco/release_nets.py`) and
+the check rounds in full context (`eco/cut_round.tcl`) run only when a cut
+leaves markers after its re-check: neither ran on run v10 or its rev B,
+and the rounds have never run to an end (open items below). Rev B's
+repair step ran on run v10 and changed no cell, so it routed nothing.
 
 Other targets: `make test` (lock, design and bench), `make coverage`,
 `make mutants`, `make lint`, `make model` (the two Murphi models, outside
