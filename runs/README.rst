@@ -181,7 +181,7 @@ overflow is the global router's, and area is the standard-cell area.
 Run v3's record is ``v3.rst``, the probes of its misses ``v3_probes.rst``,
 run v4's record ``v4.rst``, run v5's ``v5.rst`` (its whole sign-off's check
 lines in ``v5_signoff.txt``) and rev B's ``revb.rst`` (``revb_signoff.txt``) and, on run v8h,
-``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``), the release run's ``release.rst`` (``release_signoff.txt``, ``release_revb_signoff.txt``, ``release_routed.png``), run v9's ``v9.rst`` (RTL of commit b802d72) and run v10's ``v10.rst`` (RTL of commit cff30b8). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
+``revb_v8h.rst`` (``revb_v8h_signoff.txt``, ``revb_v8h_routed.png``), the release run of commit 3c0dba6's ``release.rst`` (``release_signoff.txt``, ``release_revb_signoff.txt``, ``release_routed.png``), run v9's ``v9.rst`` (RTL of commit b802d72) and run v10's ``v10.rst`` (RTL of commit cff30b8) and the release rebuild of commit ed2d356's ``release_v10.rst`` (stopped in its first detailed route). Further records: ``rtl_timing_pass.rst`` (a timing change set aside
 for its throughput), ``first_tree.rst``, ``rtl_freeze.rst``,
 ``route_449111b.rst``, ``v6.rst``, ``v7.rst`` and ``v8.rst`` (the rebuilds; ``v8.rst`` also holds run v8h) and ``ir_vss.rst`` (the cause of VSS's static drop
 offset, traced on a copy of rev A).

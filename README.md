@@ -111,9 +111,12 @@ Open items that are known now:
 
 - Release 1.0: the figures above come from run v10's build folder, not
   from `make signoff` on a clean checkout with an empty build folder. Such
-  a rebuild takes longer than one working session (the ECO's route of
-  every net alone took 3 h 05 min), so it has to resume from its stages'
-  stamps in a later one.
+  a rebuild takes longer than one working session (the first detailed
+  route took 3 h 11 min and the ECO's route of every net 3 h 05 min), so it
+  resumes from its stages' stamps. The rebuild of commit ed2d356 with the
+  release bars reached global route, equal to run v10 there, and was
+  stopped in its first detailed route (runs/release_v10.rst); the rest has
+  not run.
 - Step `eco_final` repaired 1 slew driver and 1 hold endpoint on run v10;
   on a copy of run v9's database, with 224 touched nets, its cut route was
   stopped at 45 markers in its seventh pass and never finished. How it
